@@ -1,0 +1,21 @@
+// =============================================================================
+// mkr_sync.sv  Two-flop synchronizer
+// =============================================================================
+
+module mkr_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  // No reset, so that the chain stays a plain pair of flops
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
