@@ -1,0 +1,146 @@
+..
+   ===========================================================================
+   integration.rst  Notes for placing mkr on the NIC
+   ===========================================================================
+
+====================================
+MKR Key Resolver: Integration Notes
+====================================
+
+1 Design
+========
+
+``mkr`` resolves RDMA memory keys into direct segments for one 400G port. The
+NIC carries two copies, one per port. Each copy takes requests from its
+transport at the west edge, sends segments to its address translation at the
+east edge, and reads contexts and lists from host memory through its own AXI4
+read master at the north edge. Clocks, resets and scan enter at the south
+edge. The block is hardened flat in ASAP7, with 12 SRAM macros, in a core of
+about 262 x 131 um (first estimate, fixed at RTL freeze). Its ports and
+behaviour are given in the MKR Key Resolver Interface Datasheet, and its
+internals in the Block Specification.
+
+2 Clocks and resets
+===================
+
+The NIC must supply the following clocks and resets to each copy.
+
+=============  ==========================================  ==========================================
+Pin            Supply                                      Notes
+=============  ==========================================  ==========================================
+``clk``        900 MHz (1.111 ns), the NIC core clock      100 MHz in scan shift
+``clk_fab``    800 MHz (1.250 ns), the host fabric clock   Asynchronous to ``clk``, 100 MHz in scan
+                                                           shift
+``rst_n``      Core reset, active low                      Asserted asynchronously, released through
+                                                           a synchronizer in the block
+``rst_fab_n``  Fabric reset, active low                    As ``rst_n``, with the release rule below
+``scan_en``    Scan shift enable                           0 in functional mode
+``scan_mode``  Scan mode                                   0 in functional mode, 1 in scan, where it
+                                                           hands every reset to its raw pin
+=============  ==========================================  ==========================================
+
+Each reset must be held for at least 16 cycles of both clocks. Both clocks
+must run while either reset is asserted and for 16 cycles of each clock after
+its release, because the two domains clear their shared FIFOs through a
+handshake. The two resets may be asserted separately. A reset of one domain
+leaves the other running.
+
+The release of ``rst_fab_n`` is a system rule. It may be released only after
+the host fabric has discarded every read that this master had outstanding. The
+block reuses its AXI IDs after a fabric reset, so a beat of an old read
+arriving after the release would be taken as data for a new read.
+
+The scan chains are ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz
+with both clocks at 10 ns. Each chain stays inside one clock domain. The number
+of chains in each domain is fixed at the first synthesis and recorded with
+its run.
+
+3 Port timing
+=============
+
+Each port is registered at its edge inside the block. The NIC must meet the
+following budgets, which are counted from the mean arrival of the clock at
+the block's port registers.
+
+=====================================  =========  ===============================================
+Ports                                  Clock      Budget
+=====================================  =========  ===============================================
+``req_valid``, ``req_data``            ``clk``    Input delay at most 500 ps of 1,111 ps
+``req_ready``                          ``clk``    Output delay at most 500 ps
+``seg_valid``, ``seg_data``            ``clk``    Output delay at most 500 ps
+``seg_ready``                          ``clk``    Input delay at most 500 ps
+``fab_`` inputs                        clk_fab    Input delay at most 500 ps of 1,250 ps
+``fab_`` outputs                       clk_fab    Output delay at most 500 ps
+=====================================  =========  ===============================================
+
+``req_ready`` is driven from a register. ``seg_ready`` is used inside the
+block in the same cycle, which is why its output register stands at the east
+edge. No port has a combinational path from an input to an output, apart from
+the raw resets, which reach the valid and ready outputs of their domain
+through one gate each so that these fall as soon as a reset is asserted.
+
+4 Pins and abstract
+===================
+
+The pins are on the following edges and layers.
+
+=====  ========================  =====  =======
+Edge   Interface                 Pins   Layers
+=====  ========================  =====  =======
+West   ``req_``                  162    M4, M6
+East   ``seg_``                  162    M4, M6
+North  ``fab_``                  319    M5, M7
+South  Clocks, resets and scan   22     M5, M7
+=====  ========================  =====  =======
+
+The ``fab_`` pins lie between about x = 40 um and x = 146 um from the west
+core edge, and the south pins near the middle of the south edge. Both copies
+are placed in R0, so that each keeps these sides and the west to east flow of
+the NIC pipeline. The block uses M1 to M7 for signals and M8 and M9 for its
+power mesh, so the NIC routes no signal over it.
+
+5 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, and the NIC's
+grid connects to them from above. The block's static IR drop is held at 3% of
+the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
+12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
+levels add, so the NIC grid must keep its own drop to the block's M9 pins
+within the remainder of the chip's budget. The block's power and IR drop are
+to be measured on the mixed workload run.
+
+6 Revisions
+===========
+
+Both revisions are delivered, each with GDS, netlist, parasitics, timing
+reports, Liberty, LEF and constraints. The base revision tapes out first. The
+ECO revision, for the next stepping, is a script on the routed base database
+with no RTL change, so its pins, macros, flops and clock tree are those of the
+base, and its abstract has the same pins. Its netlist is equivalent to the
+frozen netlist. The revisions differ in the following targets.
+
+=======================================  ===========  ===============
+Target                                   Base         ECO revision
+=======================================  ===========  ===============
+Hold uncertainty                         5 ps         10 ps
+Maximum transition                       160 ps       120 ps
+Cells added or resized                   \-           at most 2,000
+Cells moved                              \-           at most 400
+Setup uncertainty                        33 ps        33 ps
+Hold buffer share of cell area           under 8%     under 8%
+=======================================  ===========  ===============
+
+The cells changed by the ECO and its hold buffer share are to be measured.
+
+7 Two copies on the NIC
+=======================
+
+The two copies are identical and share nothing inside the NIC other than their
+clocks. Each has its own transport, translation and fabric connections, its own
+resets, and its own configuration (enable bit and context table base), which
+its transport sets with configuration packets. Both copies use AXI IDs 0 to 15,
+so the fabric interconnect must tell the two masters apart by its own port or
+ID extension. When the two copies share a context table or lists in host
+memory, software must send each invalidate to both copies, because each holds
+its own cached copy.

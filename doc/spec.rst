@@ -1,0 +1,725 @@
+..
+   ===========================================================================
+   spec.rst  Block specification of the key resolver
+   ===========================================================================
+
+=======================================
+MKR Key Resolver: Block Specification
+=======================================
+
+1 Design
+========
+
+``mkr`` resolves RDMA memory keys for one 400G port of the NIC, and the NIC
+carries two copies. Requests arrive from the transport at the west edge, and
+resolved segments leave to address translation at the east edge, both on
+160-bit valid/ready links in the 900 MHz core clock. A direct key resolves to
+one segment after one lookup in a 256-entry key context cache and a check of
+valid bit, rights, protection domain and bounds. An indirect key points to a
+host-resident list of 128-bit (key, offset, length) entries. A walker with 16
+contexts searches the list eight entries per step with a running prefix sum,
+splits the range at entry boundaries and descends through nested indirect keys
+to a depth of 4, checking at every level. List lines are held in a 64-line
+cache. Misses are fetched through an AXI4 read master with 256-bit data at the
+north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and about 50,000
+cells, in a 2:1 outline of about 262 x 131 um. Direct-key hits leave after a
+fixed 7 cycles, and a walk reads its next list line every 5 cycles.
+
+What is seen at the ports is specified in the MKR Key Resolver Interface
+Datasheet, which this specification does not repeat. The top module is
+``mkr``. Its sign-off configuration includes the locked limits, and the ECO
+revision has a separate configuration that includes the same limits.
+
+2 Interfaces and pins
+=====================
+
+Each interface has one port prefix and one die edge, so that data crosses the
+block west to east as it crosses the NIC pipeline. The pins are as follows.
+
+=====  ===========================  ===========  =====  ============
+Edge   Interface                    Prefix       Pins   Layers
+=====  ===========================  ===========  =====  ============
+West   Transport requests           ``req_``     162    M4, M6
+East   Segments to translation      ``seg_``     162    M4, M6
+North  Fabric AXI4 read master      ``fab_``     319    M5, M7
+South  Clocks, resets and scan      ``scan_``    22     M5, M7
+=====  ===========================  ===========  =====  ============
+
+The 665 pins are placed by script, sorted by bus and bit, alternating between
+the two layers of their edge. The ``req_`` and ``seg_`` pins are spread over
+the full height of their edges. The ``fab_`` pins are spread over the north
+edge from about x = 40 um to x = 146 um (x counted from the west core edge), so
+that they land above the fetch engine and the key context cache rather than
+above the list macros. The south pins are grouped near the middle of the south
+edge, where the clock enters.
+
+Each port is driven by, or drives, a register placed at its edge. The AXI
+fields that never change are fixed values inside the block and have no pins.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks, with the names and periods below. The sign-off
+limits and the constraints use exactly these names.
+
+========  ===========  =====================  ===========  ======================================
+Clock     Port         Functional             Scan shift   Domain
+========  ===========  =====================  ===========  ======================================
+Core      ``clk``      900 MHz (1.111 ns)     100 MHz      Everything except the fabric side
+Fabric    ``clk_fab``  800 MHz (1.250 ns),    100 MHz      AXI port registers, the write side of
+                       asynchronous to                     the response FIFO and the read side of
+                       ``clk``                             the request FIFO
+========  ===========  =====================  ===========  ======================================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 by case analysis and both clocks run at 10 ns. The block
+has full scan and clock gating. Each clock domain has its own chains, so no
+chain crosses a domain and no lockup latch is needed. The 8 chains are shared
+between the domains in proportion to their flop counts after the first
+synthesis, and are balanced within each domain. Clock gates, synchronizers and
+SRAMs are instantiated only through wrappers, and the clock gate wrapper takes
+``scan_en`` as its test enable.
+
+3.2 Resets
+----------
+
+Each domain has its own reset, ``rst_n`` and ``rst_fab_n``, asserted
+asynchronously and released through a two-flop reset synchronizer.
+``scan_mode`` selects the raw reset input, so that scan controls both resets.
+ASAP7 has no scan flop with an asynchronous reset, so all flops other than
+those of the synchronizers take a synchronous reset. Each ready and valid
+output is gated at its port by the raw reset of its domain, so it falls in the
+cycle in which the reset is asserted.
+
+After the core reset, the two tag macros are swept to clear their valid bits
+(128 cycles, the line tags in the first 64), and ``req_ready`` stays low until
+the sweep ends. A reset of one domain leaves the other running. The behaviour
+of each reset alone, the FIFO flush handshake and the rule for releasing
+``rst_fab_n`` are given in the interface datasheet (section 12).
+
+3.3 Clock domain crossings
+--------------------------
+
+The two domains meet only at the crossings below. Each is bounded by a maximum
+delay of one core period (1.111 ns) that ignores clock latency, with hold
+timing cut, because each is either a Gray-coded pointer or a level signal
+sampled by a two-flop synchronizer.
+
+========================  ==============  ==============================================
+Crossing                  Direction       Structure
+========================  ==============  ==============================================
+Request FIFO              core to fabric  AR requests, 8 entries, Gray pointers
+Response FIFO             fabric to core  R beats of 263 bits (data 256, ID 4, response
+                                          2, last 1), 8 entries, Gray pointers
+Core in reset             core to fabric  Two-flop synchronizer
+Fabric in reset           fabric to core  Two-flop synchronizer
+Drain done                fabric to core  Two-flop synchronizer
+Flush acknowledge         both            Two-flop synchronizer in each direction
+Flush complete            both            Two-flop synchronizer in each direction
+========================  ==============  ==============================================
+
+The FIFO storage is written in the source domain and read through the
+synchronized pointers, so its data paths fall under the same bound.
+
+4 Units and pipeline
+====================
+
+4.1 Units
+---------
+
+The block contains the following units, each a module in its own file.
+
+===================  ======================  =====================================================
+Unit                 Module                  Function
+===================  ======================  =====================================================
+Ingress              ``mkr_ingress``         Port register, kind decode, configuration packets and
+                                             their fences, walk admission queue
+Lookup arbiter       ``mkr_lookup_arbiter``  Shares the lookup port between ingress and walker
+Key context cache    ``mkr_ctx_cache``       256 contexts, two ways by 128 sets, one lookup a
+                                             cycle, checks, fills
+List-segment cache   ``mkr_list_cache``      64 direct-mapped lines of 1,024 bits, miss merge,
+                                             fill beats written as they arrive
+Search               ``mkr_search``          Running prefix sum and covering-entry compare over
+                                             ``ENTRIES_PER_STEP`` entries a step, range split
+Walker               ``mkr_walker``          16 walk contexts, five list read slots, walk stack
+                                             push and pop
+Fetch engine         ``mkr_fetch``           AXI4 read master, 16 IDs, both FIFOs, reset
+                                             handshake
+Egress               ``mkr_egress``          Merges the fixed-latency path with walker segments and
+                                             configuration answers, queue, output register
+===================  ======================  =====================================================
+
+``ENTRIES_PER_STEP`` is 8 by default and may be set to 4. It is the main lever
+on the cell count.
+
+4.2 Direct path
+---------------
+
+A direct-key hit takes 7 cycles from its ``req_`` transfer to its ``seg_``
+transfer, one below the limit of 8. The stages, counted in core clock edges
+from the transfer edge, are as follows.
+
+=====  ================  ========================================  ===========================
+Edge   Stage             Work in the cycle before the edge         Placed
+=====  ================  ========================================  ===========================
+0      Input register    Transfer from the port                    West edge
+1      Tag read          Set address (key[6:0]) to the tag macro   West of centre
+2      Data read         Tag compare, way select, {set, way} to    Key context cache
+                         the four data macros
+3      Capture           256-bit context out of the data macros    Beside the data macro pins
+4      Checks            Valid, rights, domain, bounds (65 bits),  East of the key context
+                         segment formed                            cache
+5      Mid-die register  Travel east                               South-east band
+6      Output register   Travel east, merge with the egress queue  East edge
+7      Transfer          ``seg_valid`` high, ``seg_ready`` high    Port
+=====  ================  ========================================  ===========================
+
+The path spans the die west to east, so the checks and the mid-die register
+are placed along that line. ``seg_ready`` stops only the egress. Requests that
+need a walk leave this path at the checks stage for the walk admission queue
+(section 4.7).
+
+4.3 Lookup port
+---------------
+
+The key context cache has one lookup port, because each of its macros has one
+port. A lookup reads the tag macro at one edge and the selected way from the
+four data macros at the next, so one lookup starts each cycle. The ingress
+and the walker share the port. Each walk that holds a list read slot (section
+4.5) owns one lookup cycle in each rotation of 5 cycles, ahead of the
+ingress, and claims it one cycle ahead. The claim reaches the registered
+``req_ready`` before a request is accepted that would need that cycle, so an
+accepted direct hit keeps its fixed latency. A reserved cycle that is not
+claimed, and all other cycles, are shared round robin between the ingress and
+the walker's other lookups (retries after a context fill). A segment that the walker forms without a lookup (a list that ends
+early, a fetch error) also claims a port cycle, so that it has an output cycle
+at the egress.
+
+A context fill, from the fetch engine or from a context write, takes two port
+cycles. In the first it reads the tag set again, and in the second it writes
+the tag word and the four data words. It rewrites the way that already holds
+the key, else the victim, so one key never sits in both ways. The replacement
+bit names the next victim of its set and changes only when a fill places a new
+key, because the single-ported tag macro cannot be written on each hit.
+
+4.4 Walk loop
+-------------
+
+A walk that searches a list reads its next line 5 cycles after the previous
+read. The loop stages, counted in edges from the read, are as follows.
+
+=====  ======================  ==================================================  ====================
+Edge   Stage                   Work in the cycle before the edge                   Placed
+=====  ======================  ==================================================  ====================
+0      Read                    Line index to the four list macros and the line     List channel
+                               tag macro
+1      Capture                 1,024-bit line and tag into registers beside the    Beside the list
+                               macro pins                                          macro pins
+2      Prefix                  Tag compare, running prefix sums of the 8 entry     List channel
+                               lengths
+3      Compare                 Covering-entry compare and priority encode, sub-    List channel
+                               request formed
+4      Next address            Next line index (same line, next line, or hold)     List channel
+5      Next read               As edge 0                                           List channel
+=====  ======================  ==================================================  ====================
+
+Each read handles at most one covered entry. A range that covers several
+entries of one line reads that line again for each of them. The lookup of the
+covered entry's key uses the slot's reserved lookup cycle, with its tag read at
+edge 4, and its segment follows the direct path's stages from there. The next
+read does not wait for that lookup. When the lookup shows an indirect key, the
+reads already made for the parent are dropped and the walk descends (section
+4.6).
+
+With ``ENTRIES_PER_STEP`` = 4, the prefix sums and compare of entries 0 to 3
+share the prefix stage, those of entries 4 to 7 share the compare stage, and
+the first half's total is carried into the second. The priority encode then
+moves into the next-address stage. The loop stays at 5 cycles.
+
+4.5 List read slots
+-------------------
+
+The list read port (the line tag macro and the four list data macros, read
+together) runs five fixed slots in rotation, one per cycle. A walk that
+searches a list holds one slot until it leaves that list, so it reads every 5
+cycles however many walks are active, and other walks wait for a free slot. A
+walk whose line misses releases its slot, waits for the fill, and then asks for
+a slot again. A walk whose lookup misses in the key context cache also releases
+its slot while the context is fetched. Fill beats are written in free slots, one beat and one macro a
+slot, with priority for the next free slot. The first beat also clears the
+line's valid bit, and the last sets it with the new tag. A fill for a line
+whose index is being filled for another address waits until that fill has
+ended, so beats of two lines do not mix in one index.
+
+4.6 Descent and return
+----------------------
+
+Descending into a nested key and returning to the parent are separate
+latencies, not steps of one list. Both are counted from read to read, with
+all lookups and lines hitting, and the walk keeps its slot throughout.
+
+============  ==========  ==================================================================
+Move          Latency     From and to
+============  ==========  ==================================================================
+Walk step     5 cycles    One read of a list to the next read of the same list
+Descent       10 cycles   The parent's read that finds the covering entry to the child's
+                          first read
+Return        10 cycles   The child's read that finds its last covered entry to the
+                          parent's next read
+============  ==========  ==================================================================
+
+The descent waits for the checks of the child key at edge 7 of the parent's
+read, pushes the parent's state into the walk stack at edge 8, and takes the
+slot's next read at edge 10. It has one cycle to spare. The return pops the
+parent's state at edge 4 and takes the read at edge 10. The parent's state is
+small: line address, position in the line, entries left and remaining length.
+The parent resumes at an entry boundary, so no prefix sum is stored.
+
+4.7 Queues
+----------
+
+The walk admission queue holds requests that need a walk context (a context
+miss or an indirect key). Whether a request needs one is known only at its
+capture stage, so the queue must take all requests that can be between the
+input register and that stage. Its depth of 8 is derived as follows.
+
++----------------------------------------------------------+---------+
+| Contribution                                             | Entries |
++==========================================================+=========+
+| Requests in the input, tag read, data read and capture   | 4       |
+| stages                                                   |         |
++----------------------------------------------------------+---------+
+| One more request accepted while the registered req_ready | 1       |
+| falls                                                    |         |
++----------------------------------------------------------+---------+
+| One cycle from a walk taking an entry to the credit      | 1       |
+| reaching req_ready                                       |         |
++----------------------------------------------------------+---------+
+| Needed to keep one admission a cycle                     | 6       |
++----------------------------------------------------------+---------+
+| Depth, rounded up to a power of two                      | 8       |
++----------------------------------------------------------+---------+
+
+``req_ready`` follows the credits of the admission queue and of the egress
+queue, so a direct hit stalls only when one of them is full, never for want of
+a free walk context.
+
+The egress queue holds the segments that are still on their way when the
+output register is refused by ``seg_ready``. The stop reaches ``req_ready``
+through a register at the east edge and the mid-die register. Its depth of 10
+is derived as follows.
+
++----------------------------------------------------------+---------+
+| Contribution                                             | Entries |
++==========================================================+=========+
+| Lookups in the tag read, data read, capture, checks and  | 5       |
+| mid-die stages at the refused edge                       |         |
++----------------------------------------------------------+---------+
+| Request in the input register                            | 1       |
++----------------------------------------------------------+---------+
+| Requests accepted in the 2 cycles before req_ready falls | 2       |
++----------------------------------------------------------+---------+
+| Needed                                                   | 8       |
++----------------------------------------------------------+---------+
+| One more register on the stop path, if placement needs   | 1       |
+| it                                                       |         |
++----------------------------------------------------------+---------+
+| Spare                                                    | 1       |
++----------------------------------------------------------+---------+
+| Depth                                                    | 10      |
++----------------------------------------------------------+---------+
+
+After a refused edge, ``req_ready`` stays low, and the walker starts no
+lookup, until the egress queue and the direct pipeline are empty. The queue
+therefore does not delay a later direct hit.
+
+4.8 Caches
+----------
+
+The key context cache has 128 sets of two ways. The set is key[6:0] and the tag
+is key[31:7]. Tag word bits [31:0] hold way 0 ({valid, tag} in [25:0], the
+replacement bit in [26]) and bits [63:32] hold way 1. Data macro k holds
+context bits [64k + 63:64k] at address {set, way}.
+
+The list-segment cache has 64 direct-mapped lines of 128 bytes. The line address
+is the host address shifted right by 7, the index is line address bits [5:0],
+and the tag word is {valid, line address bits [32:6]}. Misses on a line that is
+already being fetched join that fetch. Entries 2k and 2k + 1 of each line are
+held in list macro k, so one fill beat is one macro word.
+
+4.9 Fetch engine
+----------------
+
+The fetch engine sends context reads of one beat and line reads of four beats,
+with the walk context number as the AXI ID, and holds both asynchronous FIFOs.
+A walk waits for at most one read at a time. An ID is not used again until its
+read has completed or been drained. During a core reset the fabric side drains
+the reads already sent, and new reads wait for the drain to end. During a
+fabric reset each waiting walk ends with a fetch error.
+
+4.10 Protocol models
+--------------------
+
+Keeping the caches coherent with host memory through the invalidate is a main
+job of the block, so the invalidate, fill and lookup protocol is model-checked
+in Murphi before the cache RTL is written. One model covers the messages and
+one the context cache pipeline, with its tag read and later tag write. They
+include two misses on one key, a miss and an invalidate on one key, a line fill
+over a line that a walk has just hit, and a list line that outlives the
+invalidate of its key. Their results, the choices made in them, and what they
+leave out are added to this section when they have run. They have not run yet.
+
+5 Memories
+==========
+
+The block uses 12 macros of the ASAP7 platform, listed below. All but the walk
+stacks are single-ported.
+
+==================  =====================  =====  ============  ============  ==============================================
+Use                 Macro                  Count  Size (um)     Area (um2)    Organization
+==================  =====================  =====  ============  ============  ==============================================
+Context data        ``fakeram_256x64``     4      16.72 x 42.0  2,808.96      One 64-bit slice of each 256-bit context,
+                                                                              address {set, way}
+Context tags        ``fakeram7_128x64``    1      16.72 x 21.6  361.15        Two 32-bit ways a set, with the replacement
+                                                                              bit
+List lines          ``fakeram7_64x256``    4      33.25 x 46.8  6,224.40      Entries 2k and 2k + 1 of each line in macro
+                                                                              k
+Line tags           ``fakeram7_64x28``     1      14.63 x 6.0   87.78         27 address bits and a valid bit
+Walk stacks         ``fakeregfile_64x64``  2      8.36 x 28.0   468.16        One 128-bit level a word over both macros,
+                                                                              address {context, level}
+Total                                      12                   9,950.45
+==================  =====================  =====  ============  ============  ==============================================
+
+Each macro has its signal pins on one vertical edge on M4, which is its west
+edge in R0, and its supply pins as M4 stripes across its width. A macro therefore faces its logic with R0 (pins west)
+or MY (pins east), and no other orientation is used. The obstructions cover M1
+to M4, so signals may cross a macro on M5 to M7. The macros have 3,259 signal
+pins, of which 1,745 are inputs other than clocks.
+
+The macros' Liberty is a single typical view. Sign-off derates it by 10%, so
+the read time of 218 ps becomes 240 ps, and each input needs 50 ps of hold.
+Figures in this specification that rest on these models are estimates.
+Only ``fakeram_256x64`` ships a usable simulation model, so the project writes
+behavioural models of all five types.
+
+6 Throughput and latency
+========================
+
+The testbench prints the following figures, and the locked goals hold the
+first three.
+
+============================  ====================  ================================================
+Figure                        Bound                 Definition
+============================  ====================  ================================================
+``segments_per_kcycle``       at least 1000         Output transfers per 1,000 cycles over 4,000
+                                                    cycles or more, direct-key hits offered every
+                                                    cycle, ``seg_ready`` high
+``direct_latency_cycles``     at most 8 (design 7)  Longest count from a direct-key hit's ``req_``
+                                                    transfer to its ``seg_`` transfer, over every
+                                                    run, while ``seg_ready`` stays high
+``walk_step_cycles``          at most 5 (design 5)  Longest count between consecutive reads of one
+                                                    list by one walk, every lookup hitting, seen at
+                                                    the ports as the interval between its segments
+``walk_segments_per_kcycle``  1000 S / L            Segments per 1,000 cycles of indirect traffic,
+                                                    reported against the bound below
+============================  ====================  ================================================
+
+The single lookup port bounds the rate of indirect traffic, since each key on
+a resolution path takes one lookup. A request whose range covers p direct
+entries of one indirect key takes one lookup for the indirect key and one for
+each entry, p + 1 in all. Each nested indirect level adds one more lookup for
+its key. The port starts one lookup a cycle, so a workload with S segments
+and L lookups runs at most at
+
+   rate = 1000 S / L segments per 1,000 cycles.
+
+A single range in one entry gives 1000 x 1 / 2 = 500. A range over four
+entries gives 1000 x 4 / 5 = 800. A chain of four nested indirect keys ending
+in one direct entry gives 1000 x 1 / 5 = 200. One walk yields at most one
+segment per 5 cycles (200 per 1,000 cycles), so the bound is reached only when
+five or more walks search at once. The workload run measures the rate against
+the bound computed from the keys it uses, and the README names the lookup port as
+what limits indirect throughput. The measured rate is to be measured.
+
+The workload run is one sustained, mixed workload of direct, indirect and
+nested keys, with misses and fills. The first three figures come from windows
+inside it or from the runs that target them, and its activity gives the power,
+so the walk loop, the list channel and the fills are busy in it.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 2:1 rectangle, wide west to east, at 54% utilization, counted
+as standard cells, taps and macros over the core area on the final routed
+database before fill. The first estimate is derived as follows.
+
+==========================================  ================
+Item                                        Value
+==========================================  ================
+Cells after scan, clock tree and repair     8,600 um2
+Macros (section 5)                          9,950 um2
+Sum                                         18,550 um2
+Core area at 54% (18,550 / 0.54)            34,352 um2
+Height, sqrt(34,352 / 2)                    131.1 um
+Width, twice the height                     262.1 um
+Core                                        262 x 131 um
+==========================================  ================
+
+These cells fill 35% of the 24,372 um2 of rows left beside the macros (a core
+of 34,322 um2 less 9,950 um2 of macros), which leaves room for the dense list
+channel and for the ECO's free sites. The outline is recomputed at RTL freeze (section 11).
+
+7.2 Regions
+-----------
+
+The regions follow the data flow from west to east, as the following table
+gives. The macro groups stand side by side, because the key context column
+(105.6 um) and a list macro (46.8 um) together exceed the core height. The x
+ranges are measured from the west core edge and are those of the first drawn
+placement.
+
+=================  ==============  =============================================================
+Region             x (um)          Contents
+=================  ==============  =============================================================
+West               0 to 38         Ingress port registers, parser and admission queue, along the
+                                   ``req_`` pins
+West of centre     38 to 93        Key context cache from the south edge (about 51 x 106 um):
+                                   two columns of two data macros facing an 18 um channel, the
+                                   tag macro at the north end of the east column, capture
+                                   beside the pins
+Centre             93 to 144       Checks stage, walk stacks against the south edge, walker,
+                                   lookup arbiter, and at the north end the fetch engine and both FIFOs under
+                                   the ``fab_`` pins
+North-east         144 to 245      List macros against the north edge as two columns of two
+                                   facing a 30 um channel (about 97 x 94 um), holding line
+                                   capture, prefix sums, compare and fill data drivers, and the
+                                   line tag macro below the channel's south end
+South-east band    144 to 262      Below the list macros (y from 0 to 35): the direct path's
+                                   mid-die register and the egress queue
+East               245 to 262      Output registers along the ``seg_`` pins
+South              middle          Clock entry, reset synchronizers and scan ports, near the
+                                   south pins
+=================  ==============  =============================================================
+
+7.3 Macro placement
+-------------------
+
+The macros are placed by a script that finds them by query and applies the
+rules below. The first placement is given in the following table, with x and y
+of the lower left corner.
+
+=====================  =============  =================  ===========  =============
+Macro                  Group          x, y (um)          Orientation  Pins face
+=====================  =============  =================  ===========  =============
+Context data 0         West column    40.00, 0.00        MY           East
+Context data 1         West column    40.00, 42.00       MY           East
+Context data 2         East column    74.72, 0.00        R0           West
+Context data 3         East column    74.72, 42.00       R0           West
+Context tags           East column    74.72, 84.00       R0           West
+Walk stack 0           Centre         95.44, 0.00        MY           East
+Walk stack 1           Centre         95.44, 28.00       MY           East
+List lines 0           West column    146.00, 84.20      MY           East
+List lines 1           West column    146.00, 37.40      MY           East
+List lines 2           East column    209.25, 84.20      R0           West
+List lines 3           East column    209.25, 37.40      R0           West
+Line tags              Below channel  186.94, 29.40      R0           West
+=====================  =============  =================  ===========  =============
+
+Each group's macros face a shared channel. The key context columns face an
+18 um channel, and the list columns a 30 um channel. Entries 0 to 3 of a line
+are in the west list column and entries 4 to 7 in the east, so the prefix sum
+runs across the channel once. The list macros are flush with the north core
+edge and the key context columns and walk stacks with the south core edge. All
+positions lie on the placement grid.
+
+The list channel carries about 2,100 macro pins: 1,024 read data, 1,024 write
+data, and the addresses and enables, with the line tag macro's 65 pins below
+it. Each read bit is captured beside its pin, and the 256-bit fill bus reaches
+all four macros. The width is set by the signals that must run along the
+channel past the middle of a column: the fill bus (256 signals) and the half of
+the captured line that the prefix and compare stages need from the far pair of
+macros (512 signals). These 768 signals run on M3, M5 and M7, which offer 27.8,
+20.8 and 15.6 tracks per um. Taking 40% of those tracks for through routes,
+and leaving the rest to pin access, the M5 straps and local wiring, gives
+
+   768 / (0.4 x 64.2 tracks per um) = 30 um.
+
+The channel's registers (about 1,500 scan flops, 550 um2) take about 22% of its
+row area. The width is judged on the global-route congestion map. If the
+channel does not route, the fallback is to turn the columns back to back, each
+facing its own channel, with the first half's prefix total carried over the
+macros on M5 to M7.
+
+The key context channel carries 694 pins but only about 200 signals along it,
+which need under 8 um of tracks at the same rate. Its width of 18 um is set by
+the minimum row of 14 um and the two 2 um keep-outs.
+
+7.4 Keep-outs and tap rows
+--------------------------
+
+Each macro has a placement keep-out of 2 um on each side. Each row segment
+left between two macros, or between a macro and the core edge, is either
+absent (the keep-outs meet, or the macro is flush with the edge) or at least
+14 um wide, so that each row holds its end caps and tap cells and no sliver
+rows remain. The placement above meets this rule. The narrowest rows are the
+14 um of the key context channel and the 17.5 um strip east of the list
+macros. The walk stacks leave no row on their west side, because their
+keep-out meets that of the key context column.
+
+7.5 Routing layers and power grid
+---------------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is built
+as follows:
+
+* M1 and M2 rails along the standard cell rows,
+* M5 and M6 straps over the rows,
+* M5 straps over each macro that join its M4 supply pins,
+* an M8 and M9 mesh whose M9 straps are the block's supply pins (``VDD`` and
+  ``VSS``).
+
+Static IR drop must stay within 3% per rail at the SS corner (18.9 mV at
+0.63 V), with 1.5 mW added for each SRAM (18 mW in all) to the power of the
+workload run. The strap pitches are sized from that check. The drop is to be
+measured.
+
+8 Timing budgets
+================
+
+8.1 Targets
+-----------
+
+The slow corner is ASAP7 SS (0.63 V, 100 C) with 5% derates, early and late,
+on cells and nets. Hold is also signed off at FF (0.77 V, 0 C). The targets of
+both revisions are as follows.
+
+==============================================  ==================  ==================
+Item                                            Base                After the ECO
+==============================================  ==================  ==================
+Setup uncertainty                               33 ps               33 ps
+Hold uncertainty                                5 ps                10 ps
+Maximum transition                              160 ps              120 ps
+Transport input delay (``req_`` inputs)         500 ps              500 ps
+Translation output delay (``seg_`` outputs)     500 ps              500 ps
+Ready signals (``req_ready``, ``seg_ready``)    500 ps              500 ps
+Fabric input and output delay                   500 ps of 1,250 ps  500 ps of 1,250 ps
+Scan shift period                               10 ns               10 ns
+SLVT share of cells                             at most 32%         at most 32%
+Hold buffer share of cell area                  under 8%            under 8%
+==============================================  ==================  ==================
+
+Port delays are counted from the mean arrival of the clock at the port
+registers, so the insertion delay of the tree is not charged to the port
+budget. The inside of each port path then has the following budget.
+
+==================================  ==================================  ==========
+Path                                Arithmetic                          Budget
+==================================  ==================================  ==========
+``req_`` input to input register    1,111 - 500 - 33                    578 ps
+Output register to ``seg_`` output  1,111 - 500 - 33                    578 ps
+``seg_ready`` to output register    1,111 - 500 - 33                    578 ps
+``fab_`` input or output            1,250 - 500 - 33                    717 ps
+Core register to register           1,111 - 33                          1,078 ps
+Macro read stage (estimate)         1,078 - 240 (derated read)          838 ps
+==================================  ==================================  ==========
+
+LVT cells may be used without limit, and SLVT is kept for the paths that need
+it, mainly the macro read stages of both loops and the checks stage.
+
+8.2 Hold at the macros
+----------------------
+
+The 1,745 macro inputs need 50 ps of hold (estimate, from the typical model).
+The plan meets it with useful skew: the clock pins of the macros arrive a few
+tens of picoseconds early on the register tree. That costs the address and
+write-data paths what it gives the read paths. The clock tree is frozen in the
+ECO, so the skew is set against the ECO's 10 ps of hold uncertainty from the
+start, not the base's 5 ps. The delay cells that remain are counted at the
+first clock tree and must leave the hold buffer share under 8% in both
+revisions. The skew chosen and the share reached are to be measured.
+
+9 ECO plan
+==========
+
+The ECO revision adopts 10 ps of hold uncertainty and a maximum transition of
+120 ps. It is a script on the routed base database, with no RTL change. The
+clock tree, macros, pins and flops stay frozen, at most 2,000 cells are added
+or resized and at most 400 moved, and setup stays met. The ECO netlist must be
+equivalent to the frozen netlist, and its record counts the cells added,
+resized and moved and reports the hold buffer share.
+
+Placement keeps free sites in and beside the macro channels, where the hold and
+slew fixes will land. From the first routed base run, the run record counts the
+endpoints, in both modes and at both corners, with hold slack under 5 ps,
+which the raised uncertainty will fail, and the nets with a transition above
+120 ps. If that count predicts more than about 1,000 ECO cells, the base hold
+and slew repair takes a margin, chosen from the count and recorded with its
+reason, so that the ECO stays inside its limits.
+
+The ECO's targets are not in the base limits. The ECO configuration carries
+them itself: its constraints set 10 ps of hold uncertainty and a 120 ps
+maximum transition, its frozen table names what stays fixed, and its goals
+bound cells added plus cells resized at 2,000 and cells moved at 400. A short
+project script checks that the ECO constraints carry the ECO's values.
+
+10 Risks
+========
+
+The known risks and the planned answers are as follows.
+
++--------------------------------------+--------------------------------------------------------------+
+| Risk                                 | Planned answer                                               |
++======================================+==============================================================+
+| The search loop (1,024-bit read,     | Capture beside the macro pins, prefix and compare in         |
+| prefix adders and compares, next     | separate stages, five fixed read slots, one covered entry a  |
+| read address) in 5 cycles            | read, useful skew on the macro clocks. With ENTRIES_PER_STEP |
+|                                      | = 4, each half takes one stage.                              |
++--------------------------------------+--------------------------------------------------------------+
+| The direct path spans the die in 8   | A mid-die register, and one cycle of slack in the plan       |
+| cycles                               |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Fill and read fanout crowd the list  | Channel width from the pin count, density limits in the      |
+| channel                              | channel, fill beats written one macro at a time, back to     |
+|                                      | back columns as the fallback                                 |
++--------------------------------------+--------------------------------------------------------------+
+| Hold into macros against setup, and  | Useful skew set against 10 ps, free sites for the ECO,       |
+| the tighter slew, in the same        | exposure counted from the first routed run                   |
+| channels                             |                                                              |
++--------------------------------------+--------------------------------------------------------------+
+| Indirect throughput below one        | Bound stated and measured. The single-ported context macros  |
+| segment a cycle                      | allow one lookup a cycle.                                    |
++--------------------------------------+--------------------------------------------------------------+
+| The macro models are typical only    | Sign-off derates them by 10%, and the figures that rest on   |
+|                                      | them are marked as estimates                                 |
++--------------------------------------+--------------------------------------------------------------+
+
+11 Status
+=========
+
+The RTL is not yet frozen, and no part of the flow has run. The outline of
+section 7 is the first estimate. At RTL freeze it is recomputed from the first
+placed cell area and from a drawn macro placement that fits it with its
+channels and keep-outs, and it then joins the sign-off limits. The figures
+below are to be measured and will be entered here with the run that gave them.
+
+=========================================  ======================
+Figure                                     Value
+=========================================  ======================
+Synthesized cell count                     to be measured
+Placed cell area and count                 to be measured
+Core outline at RTL freeze                 to be measured
+Utilization on the routed database         to be measured
+Useful skew at the macro clock pins        to be measured
+Hold buffer share, base and ECO            to be measured
+SLVT share                                 to be measured
+Static IR drop per rail                    to be measured
+``walk_segments_per_kcycle`` and bound     to be measured
+ECO cells added, resized and moved         to be measured
+=========================================  ======================
