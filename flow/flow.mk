@@ -1,0 +1,115 @@
+# ==============================================================================
+# flow.mk  Layout flow targets of the key resolver
+# ==============================================================================
+
+SHELL       := /bin/bash
+FLOW_OUT    ?= build/mkr
+RTL_FILES   ?= rtl/mkr_pkg.sv $(filter-out rtl/mkr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC    := constraints/mkr_func.sdc
+SHIFT_SDC   := constraints/mkr_shift.sdc
+SIGNOFF_SDC  := /opt/signoff/sdc.tcl
+SETTINGS    := flow/settings.tcl
+FLOW_LOGS   := $(FLOW_OUT)/logs
+
+LAYOUT_ENV  := FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_OUT)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Content sums
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# sum file is rewritten only when the sum differs, and the sum of the stage
+# before it is one of its inputs, so a change reaches every later stage.
+# $(call stage_sum,STAGE,INPUTS)
+define stage_sum
+$(FLOW_OUT)/$(1).sum: $(filter %.sum,$(2)) FORCE
+	@mkdir -p $(FLOW_OUT)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call layout_stage,STAGE,PREVIOUS,INPUTS)
+define layout_stage
+$(call stage_sum,$(1),$(FLOW_OUT)/$(2).sum $(SETTINGS) flow/$(1).tcl $(3))
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum $(FLOW_OUT)/$(2).sum $(if $(filter synth,$(2)),$(FLOW_OUT)/1_synth.v,$(FLOW_OUT)/$(2).odb)
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout: $(1)"
+	@set -o pipefail; $(LAYOUT_ENV) $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log > /dev/null \
+	    || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+
+.PHONY: $(1)
+$(1): $(FLOW_OUT)/$(1).odb
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(eval $(call stage_sum,synth,tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SIGNOFF_SDC)))
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.sum
+	@mkdir -p $(FLOW_LOGS) $(FLOW_OUT)/synth
+	@echo "synthesis"
+	@set -o pipefail; $(SYNTHESIS_RUN) $(FLOW_OUT)/synth $(FUNC_SDC) $(RTL_FILES) 2>&1 | tee $(FLOW_LOGS)/synth.log > /dev/null \
+	    || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+	@cp $(FLOW_OUT)/synth/mkr.v $@
+	@grep -E "$(SYNTHESIS_SUMMARY)" $(FLOW_LOGS)/synth.log
+
+.PHONY: synth
+synth: $(FLOW_OUT)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+$(eval $(call layout_stage,floorplan,synth,))
+$(eval $(call layout_stage,macros,floorplan,))
+$(eval $(call layout_stage,pins,macros,))
+$(eval $(call layout_stage,taps,pins,))
+$(eval $(call layout_stage,pdn,taps,))
+$(eval $(call layout_stage,scan_swap,pdn,flow/netlist.tcl))
+$(eval $(call layout_stage,place,scan_swap,$(FUNC_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,scan_stitch,place,flow/netlist.tcl))
+$(eval $(call layout_stage,detail_place,scan_stitch,$(FUNC_SDC) $(SIGNOFF_SDC)))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-ci floorplan-check floorplan-check-bad constraint-check
+flow-ci: constraint-check floorplan-check
+
+constraint-check: $(FLOW_OUT)/detail_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@for mode in func shift; do \
+	    echo "check: constraints, macros and supplies in $$mode"; \
+	    $(LAYOUT_ENV) CHECK_MODE=$$mode $(LAYOUT_RUN) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^ci_checks:" $(FLOW_LOGS)/ci_$$mode.log; \
+	    if grep -E "$(LAYOUT_CONSTRAINT_MISSES)" $(FLOW_LOGS)/ci_$$mode.log; then \
+	        echo "check: a constraint in $$mode matches nothing"; exit 1; \
+	    fi; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+floorplan-check: $(FLOW_OUT)/detail_place.odb
+	@$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check.log | grep -E "^check_floorplan:"; \
+	    grep -q "^check_floorplan: PASS" $(FLOW_LOGS)/floorplan_check.log
+
+# The check on a layout with known faults; this target passes only if it fails
+floorplan-check-bad: $(FLOW_OUT)/detail_place.odb
+	@$(LAYOUT_ENV) CHECK_EDIT=tests/cases/floorplan_bad_edit.tcl $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/floorplan_check_bad.log | grep -E "^check_floorplan:" | head -20
+	@if grep -q "^check_floorplan: PASS" $(FLOW_LOGS)/floorplan_check_bad.log; then \
+	    echo "check: the floorplan check passed a faulty layout"; exit 1; \
+	else \
+	    echo "check: the floorplan check failed on the faulty layout, as it must"; \
+	fi
+
+.PHONY: flow-clean
+flow-clean:
+	rm -rf $(FLOW_OUT)

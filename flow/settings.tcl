@@ -1,0 +1,141 @@
+# ==============================================================================
+# settings.tcl  Paths and settings of the layout flow
+# ==============================================================================
+
+set design    mkr
+set flow_dir  [file dirname [file normalize [info script]]]
+set repo_dir  [file dirname $flow_dir]
+set out_dir   [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/mkr"}]
+set threads   8
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform/lib/NLDM
+set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
+set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64}
+
+set cell_lefs {}
+foreach vt {L R SL} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $sram_masters {
+    lappend cell_lefs $platform/lef/$master.lef
+}
+
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend slow_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+    }
+}
+foreach master $sram_masters {
+    lappend slow_libs $lib_dir/$master.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICG*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site_name         asap7sc7p5t
+set utilization       0.54
+set aspect            2.0
+set core_margin       1.35
+# Growth of the cell area from the scan netlist to the routed design (taps,
+# placement buffers, clock tree, timing and hold repair); placement alone
+# added 12% on the first netlist
+set area_growth       1.20
+# Set both to freeze the outline; zero derives it from the netlist
+set core_width_fixed  0
+set core_height_fixed 0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro_halo        2.0
+set tap_row_min       14.0
+set context_channel   18.36
+set list_channel      30.0
+set context_west      0.19
+set east_band         18.0
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_layers(west)  {M4 M6}
+set pin_layers(east)  {M4 M6}
+set pin_layers(north) {M5 M7}
+set pin_layers(south) {M5 M7}
+set pin_groups(west)  {req_}
+set pin_groups(east)  {seg_}
+set pin_groups(north) {fab_}
+set pin_groups(south) {clk clk_fab rst_n rst_fab_n scan_en scan_mode scan_in scan_out}
+
+# ------------------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------------------
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+# Chain numbers of each clock, so that no chain crosses a domain
+set scan_chains {
+    clk     {0 1 2 3 4 5 6}
+    clk_fab {7}
+}
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 48
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.62
+set place_pad         1
+set area_per_period   20
+
+# ------------------------------------------------------------------------------
+# Common steps
+# ------------------------------------------------------------------------------
+
+proc read_timing_views {} {
+    global slow_libs dont_use_cells platform
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+    set_dont_use $dont_use_cells
+    source $platform/setRC.tcl
+}
+
+proc read_mode {mode} {
+    global repo_dir
+    read_sdc $repo_dir/constraints/mkr_$mode.sdc
+}
+
+proc load_stage {stage} {
+    global out_dir threads
+    set_thread_count $threads
+    read_db $out_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    global out_dir
+    write_db $out_dir/$stage.odb
+}
