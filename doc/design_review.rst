@@ -42,20 +42,23 @@ or the Interface Datasheet.
 |      |          | separate cycles (6 cycles).       | compare of each half share one    |                          |
 |      |          |                                   | stage.                            |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| R3   | High     | The list line of key K at host    | An invalidate can name one key,   | Testbench case of a key  |
-|      |          | address 0x00_4000_0000 is cached. | all keys, a host address range of | registered again over    |
-|      |          | K is invalidated and K' is        | list lines, or all lines. The     | the same list address,   |
-|      |          | written with a new list at the    | range invalidate sweeps the 64    | and the message model    |
+| R3   | High     | The list line of key K at host    | An invalidate can name one key,   | test=coherence, and the  |
+|      |          | address 0x00_4000_0000 is cached. | all keys, a host address range of | message model            |
+|      |          | K is invalidated and K' is        | list lines, or all lines. The     |                          |
+|      |          | written with a new list at the    | range invalidate sweeps the 64    |                          |
 |      |          | same address. A request on K'     | line tags inside its fence. The   |                          |
-|      |          | hits the old line and leaves with | case is part of the message       |                          |
-|      |          | the old entry's key.              | model.                            |                          |
+|      |          | hits the old line and leaves with | message model found the same case |                          |
+|      |          | the old entry's key.              | and fixed the order of the        |                          |
+|      |          |                                   | software steps, which the         |                          |
+|      |          |                                   | Interface Datasheet gives         |                          |
+|      |          |                                   | (section 6.4).                    |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| R4   | Medium   | With one walk context free,       | A walk admission queue of 8       | Run with all 16 walk     |
-|      |          | misses N0 to N2 are accepted on   | entries after the data read, with | contexts waiting on slow |
-|      |          | successive cycles before the      | req_ready driven from its         | fetches while hits and   |
-|      |          | first is known to miss. N1 and N2 | credits. Direct hits stall only   | misses mix, checked for  |
-|      |          | then have neither a context nor   | when a queue is full.             | loss and hit latency     |
-|      |          | storage, and stalling them would  |                                   |                          |
+| R4   | Medium   | With one walk context free,       | A walk admission queue of 8       | test=busy_walks, with    |
+|      |          | misses N0 to N2 are accepted on   | entries after the data read, with | all 16 walk contexts     |
+|      |          | successive cycles before the      | req_ready driven from its         | waiting on slow fetches  |
+|      |          | first is known to miss. N1 and N2 | credits. Direct hits stall only   | while hits and misses    |
+|      |          | then have neither a context nor   | when a queue is full.             | mix, checked for loss    |
+|      |          | storage, and stalling them would  |                                   | and hit latency          |
 |      |          | hold the direct hits behind them. |                                   |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
 | R5   | High     | seg_ready low for 20 cycles with  | An egress queue of 10 entries     | test=backpressure,       |
@@ -65,22 +68,22 @@ or the Interface Datasheet.
 |      |          | because the stop reaches the west |                                   |                          |
 |      |          | edge cycles later.                |                                   |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| R6   | High     | rst_fab_n alone clears only the   | Each reset is synchronized into   | test=resets, each reset  |
-|      |          | fabric side's pointers. The       | the other domain, both pointer    | alone in mid-traffic     |
-|      |          | fabric side then sends stale AR   | sets of each FIFO are cleared     | with reads in flight and |
-|      |          | entries whose IDs now belong to   | when either domain is reset, and  | a transfer in the first  |
-|      |          | new walks, the core takes stale   | core in reset, fabric in reset    | cycle after it ends, and |
-|      |          | beats as fills, and walks waiting | and drain done cross as listed    | the sign-off crossing    |
-|      |          | on the lost reads never end. A    | synchronizers. An ID is not used  | check                    |
-|      |          | core reset alone fails in the     | again until its read has          |                          |
+| R6   | High     | rst_fab_n alone clears only the   | Each reset is synchronized into   | test=core_reset and      |
+|      |          | fabric side's pointers. The       | the other domain, both pointer    | test=fabric_reset, each  |
+|      |          | fabric side then sends stale AR   | sets of each FIFO are cleared     | reset alone in           |
+|      |          | entries whose IDs now belong to   | when either domain is reset, and  | mid-traffic with reads   |
+|      |          | new walks, the core takes stale   | core in reset, fabric in reset    | in flight and traffic    |
+|      |          | beats as fills, and walks waiting | and drain done cross as listed    | across its release, and  |
+|      |          | on the lost reads never end. A    | synchronizers. An ID is not used  | the sign-off crossing    |
+|      |          | core reset alone fails in the     | again until its read has          | check                    |
 |      |          | mirror way.                       | completed or been drained.        |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| R7   | High     | rst_n falls 0.3 ns into a cycle   | Each valid and ready output is    | test=resets, with a      |
-|      |          | while req_valid and the           | gated at the port by the raw      | reset asserted inside a  |
-|      |          | registered req_ready are high, so | reset of its domain. The kind     | cycle on each port and   |
-|      |          | the transport counts a transfer   | field marks continuation beats,   | between the two beats of |
-|      |          | that the reset discards. A reset  | and a continuation that no first  | a context write          |
-|      |          | between the two beats of a        | beat opened is dropped.           |                          |
+| R7   | High     | rst_n falls 0.3 ns into a cycle   | Each valid and ready output is    | test=core_reset and      |
+|      |          | while req_valid and the           | gated at the port by the raw      | test=fabric_reset, with  |
+|      |          | registered req_ready are high, so | reset of its domain. The kind     | a reset asserted inside  |
+|      |          | the transport counts a transfer   | field marks continuation beats,   | a cycle on each port and |
+|      |          | that the reset discards. A reset  | and a continuation that no first  | between the two beats of |
+|      |          | between the two beats of a        | beat opened is dropped.           | a context write          |
 |      |          | context write makes the parser    |                                   |                          |
 |      |          | take context data as a new        |                                   |                          |
 |      |          | packet.                           |                                   |                          |
@@ -139,8 +142,8 @@ five more cases were found. The following table enters each with its fix.
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
 | No.  | Severity | Failing case                      | Fix                               | Covered by               |
 +======+==========+===================================+===================================+==========================+
-| S1   | High     | A walk whose next line misses     | A walk whose line misses releases | test=walk_step           |
-|      |          | keeps its read slot during the    | its slot, waits for the fill, and |                          |
+| S1   | High     | A walk whose next line misses     | A walk whose line misses releases | test=walk_step, and the  |
+|      |          | keeps its read slot during the    | its slot, waits for the fill, and | message model            |
 |      |          | fetch. With five walks waiting    | then asks for a slot again.       |                          |
 |      |          | this way, no slot is free for the |                                   |                          |
 |      |          | fill beats, and all five wait     |                                   |                          |
@@ -154,7 +157,7 @@ five more cases were found. The following table enters each with its fix.
 |      |          | cycles, although seg_ready stays  |                                   |                          |
 |      |          | high from its transfer on.        |                                   |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| S3   | High     | The fabric is reset alone with    | rst_fab_n may be released only    | test=resets, whose       |
+| S3   | High     | The fabric is reset alone with    | rst_fab_n may be released only    | test=fabric_reset, whose |
 |      |          | reads outstanding. The host       | after the fabric has discarded    | fabric model discards    |
 |      |          | fabric still returns their beats  | the reads of this master that     | outstanding reads on its |
 |      |          | after rst_fab_n is released, and  | were outstanding. This is a       | reset                    |
@@ -162,10 +165,10 @@ five more cases were found. The following table enters each with its fix.
 |      |          | same ID takes them as its data.   | datasheet and the integration     |                          |
 |      |          |                                   | notes.                            |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
-| S4   | High     | On a reset of one domain, that    | The side in reset freezes its     | test=resets, and the     |
-|      |          | side clears its FIFO pointers at  | pointers. The other side stops,   | sign-off crossing check  |
-|      |          | once while the other side still   | clears its own and acknowledges,  |                          |
-|      |          | uses them. The running side sees  | and only then are the frozen      |                          |
+| S4   | High     | On a reset of one domain, that    | The side in reset freezes its     | test=core_reset,         |
+|      |          | side clears its FIFO pointers at  | pointers. The other side stops,   | test=fabric_reset, and   |
+|      |          | once while the other side still   | clears its own and acknowledges,  | the sign-off crossing    |
+|      |          | uses them. The running side sees  | and only then are the frozen      | check                    |
 |      |          | a pointer jump and reads or       | pointers cleared. The running     |                          |
 |      |          | overwrites an old entry as a new  | side treats the FIFO as empty or  |                          |
 |      |          | one.                              | full until the flush has          |                          |
@@ -180,9 +183,22 @@ five more cases were found. The following table enters each with its fix.
 |      |          | lost.                             |                                   |                          |
 +------+----------+-----------------------------------+-----------------------------------+--------------------------+
 
-3 Coverage
+3 Protocol models
+=================
+
+The two protocol models ended in six counterexamples, which the mkr Protocol
+Models give (section 5). One repeats R3, and shows that the range invalidate
+must follow the host write and come before the key operation. One repeats S1.
+One was a fault of the model, and its fix states that key invalidates never
+drop list lines. The other three fixed the context fill, which must choose its
+way at its own re-read of the tag set, ask for the lookup port one cycle ahead,
+and write the tag and the data at the same edge. Each rule and where it is
+stated are listed in the MKR Key Resolver Block Specification (section 4.10).
+
+4 Coverage
 ==========
 
-Bench runs are named by their ``test=`` argument. The runs and checks in the
-last column have not run yet, and their results are recorded with the runs
-when they do.
+Bench runs are named by their ``test=`` argument, and the directed cases are
+listed in the MKR Key Resolver Test Plan. The runs and checks in the last
+column have not run yet, and their results are recorded with the runs when
+they do.

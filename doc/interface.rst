@@ -151,12 +151,11 @@ table gives.
 Op     Name                   Fields of the first beat             Effect
 =====  =====================  ===================================  ==============================================
 0      context write          [159:64] context bits [95:0]         Places the context of ``key`` in the key
-                                                                   context cache. The way that holds ``key`` is
-                                                                   rewritten, else a victim way is used. A
-                                                                   continuation beat must follow.
+                                                                   context cache as a fill does. A continuation
+                                                                   beat must follow.
 1      invalidate key         [63:32] key                          Drops ``key`` from the key context cache
 2      invalidate all keys    none                                 Drops all cached contexts
-3      invalidate list range  [103:64] host start address,         Drops each cached list line whose  128-byte
+3      invalidate list range  [103:64] host start address,         Drops each cached list line whose 128-byte
                               [159:128] byte length                line overlaps [start, start + length). A
                                                                    length of 0 drops none.
 4      invalidate all lines   none                                 Drops all cached list lines
@@ -372,17 +371,43 @@ Contexts are cached in 256 entries (two ways of 128 sets, the set being
 key[6:0]), and list lines in 64 lines (direct mapped, the index being bits
 [12:7] of the host address). A cached copy is used until it is replaced by a
 fill or dropped by a configuration packet. Software that changes a context or
-a list in host memory must drop the cached copy with an invalidate packet, and
-the invalidate's answer marks the point from which no segment uses the old
-copy. Invalidating a key does not drop the list lines of that key's list.
-Software that reuses a list address for another list must also invalidate the
-list range (op 3) or all lines (op 4). Changing the context table base does not
-drop cached contexts either, so it must be followed by an invalidate of all
-keys.
+a list in host memory must write host memory first, and then drop the cached
+copy with an invalidate packet or replace a context with a context write. That
+packet's answer marks the point from which no segment uses the old copy.
 
-A context placed by a context write can later be replaced by a fill. A later
-lookup of that key then reads the context from the host table, so the host
-table must hold the same context.
+An invalidate of one key (op 1) or of all keys (op 2) never drops a list line.
+Changing the context table base does not drop cached contexts, so it must be
+followed by an invalidate of all keys.
+
+A context write must carry exactly the context that software has already
+written to the host table. The written context can later be evicted by a fill,
+and the next miss on that key then reads the host table.
+
+6.4 Registering a key again
+---------------------------
+
+A key can be retired and registered again with a new context whose list lies
+at the same host address as the old list. The same holds when another key
+takes over that list address. Software must take the following steps in this
+order:
+
+1. Write the new context and the new list into host memory.
+2. Send an invalidate of the list range (op 3) that covers the list, or of all
+   lines (op 4).
+3. Send an invalidate of the key (op 1) or of all keys (op 2), or a context
+   write (op 0) of the new context.
+
+From the answer to step 3 on, every request on the key is resolved with the
+new context and the new list. A request on the key that is accepted between
+step 1 and that answer may be resolved with the old or the new context, and
+with the old or the new list lines.
+
+Without step 2 the old line can stay cached, and requests on the key then
+resolve against the old entries after the answer to step 3. The block cannot
+detect this, because the new context points at the same line address (finding
+R3 of the MKR Key Resolver Design Review, section 1). If step 2 is sent before
+step 1, a walk on another key that shares the line can fetch the old list
+again and cache it.
 
 7 Configuration fences
 ======================
@@ -423,8 +448,8 @@ segment is transferred at edge n + 7. This covers:
 * DISABLED and BAD_KIND answers.
 
 Walker segments never delay such a request. The lookup port is shared with the
-walker (section 11.8), but the walker claims it one cycle ahead, so a request
-that would be delayed is not accepted in that cycle.
+walker and with context fills (section 11.8), but both claim it one cycle
+ahead, so a request that would be delayed is not accepted in that cycle.
 
 9.2 Recovery after a stall
 --------------------------
@@ -535,9 +560,9 @@ taken as OKAY. The outcome of a beat with an unknown ID, of an extra or missing
 beat, or of ``fab_rlast`` in the wrong place is not specified.
 
 Misses on a list line that is already being fetched join that fetch, so no
-line is read twice at once. Two misses on one key each send a context
-read, so two reads of the same context address can be outstanding (section
-11.1).
+line is read twice at once. Misses on one key are not merged. Each walk context
+that misses sends its own context read under its own ID, so two reads of the
+same context address can be outstanding (section 11.1).
 
 11 Where requests meet
 ======================
@@ -549,12 +574,12 @@ is free, the testbench must accept any order.
 11.1 Two misses on one key
 --------------------------
 
-Both requests take walk contexts, and each sends a context read. Each
-fill reads the tag set again before it writes, and rewrites the way that
-already holds the key, else the victim way. The key therefore never sits in
-both ways. Each request is resolved after its fill, with the context found
-in the cache at that time. Which fill lands first is free. A retry that misses
-again, because a third fill replaced the key in between, sends a new read.
+Both requests take walk contexts, and each sends a context read. Each fill
+chooses its way again just before it writes, as the MKR Key Resolver Block
+Specification gives (section 4.8), so the key never sits in both ways. Each
+request is resolved after its fill, with the context found in the cache at that
+time. Which fill lands first is free. A retry that misses again, because a
+third fill replaced the key in between, sends a new read.
 
 11.2 A miss and an invalidate of one key
 ----------------------------------------
@@ -574,17 +599,15 @@ new tag. A walk that has read the line before the fill began uses the data it
 read, which was whole and valid. Its next read of that line misses, and it
 fetches the line again. No walk reads a line that is half old and half
 new. When a line misses while another line of the same index is being filled,
-its read is sent only after that fill has ended, so beats of two lines do not
-mix in one index.
+its read is sent only after that fill has ended (Block Specification, section
+4.8).
 
 11.4 A list line and the invalidate of its key
 ----------------------------------------------
 
-A list line stays cached after the key whose list holds it is invalidated. If
-that list address is then given to another key with another list, requests on
-the new key resolve against the old line. Software must drop the line with an
-invalidate of the list range (op 3) or of all lines (op 4). From that packet's
-answer on, no segment uses the old line.
+The list line outlives the invalidate of its key (section 6.3). Requests that
+meet a key registered again over its old list address are resolved as section
+6.4 gives.
 
 11.5 Direct hits and walks
 --------------------------
@@ -615,14 +638,15 @@ walks end or miss in a bounded time.
 --------------------
 
 The context cache starts one lookup a cycle. Each walk that holds a list slot
-owns one lookup cycle in each rotation of 5 cycles, ahead of the ingress. A
+owns one lookup cycle in each rotation of 5 cycles, ahead of all others. A
 reserved cycle that its walk does not claim one cycle ahead is shared like the
-others. The ingress and the walker's other lookups (retries after a context
-fill) share the remaining cycles round robin. ``req_ready`` can therefore fall
-for single cycles while walks are active, and stays low while five walks claim
-every cycle. A context fill takes two cycles of the port (tag read, then tag
-and data write). The walk stacks are addressed by walk context and level, so
-walks do not meet in them.
+others. The shared cycles go first to context fills, each of which takes two
+cycles in a row, and then round robin to the ingress and the walker's other
+lookups (retries after a context fill). The timing of a fill on the port is
+given in the Block Specification (section 4.3). ``req_ready`` can therefore
+fall for single cycles while walks are active and for two cycles at each
+context fill, and stays low while five walks claim every cycle. The walk stacks
+are addressed by walk context and level, so walks do not meet in them.
 
 11.9 One walk context and one AXI ID
 ------------------------------------

@@ -188,23 +188,30 @@ need a walk leave this path at the checks stage for the walk admission queue
 
 The key context cache has one lookup port, because each of its macros has one
 port. A lookup reads the tag macro at one edge and the selected way from the
-four data macros at the next, so one lookup starts each cycle. The ingress
-and the walker share the port. Each walk that holds a list read slot (section
-4.5) owns one lookup cycle in each rotation of 5 cycles, ahead of the
-ingress, and claims it one cycle ahead. The claim reaches the registered
-``req_ready`` before a request is accepted that would need that cycle, so an
-accepted direct hit keeps its fixed latency. A reserved cycle that is not
-claimed, and all other cycles, are shared round robin between the ingress and
-the walker's other lookups (retries after a context fill). A segment that the walker forms without a lookup (a list that ends
+four data macros at the next, so one lookup starts each cycle. The ingress,
+the walker and the context fills share the port. Each walk that holds a list
+read slot (section 4.5) owns one lookup cycle in each rotation of 5 cycles,
+ahead of all others, and claims it one cycle ahead. The claim reaches the
+registered ``req_ready`` before a request is accepted that would need that
+cycle, so an accepted direct hit keeps its fixed latency. A reserved cycle that
+is not claimed, and all other cycles, go first to a context fill and then round
+robin to the ingress and the walker's other lookups (retries after a context
+fill). A segment that the walker forms without a lookup (a list that ends
 early, a fetch error) also claims a port cycle, so that it has an output cycle
 at the egress.
 
-A context fill, from the fetch engine or from a context write, takes two port
-cycles. In the first it reads the tag set again, and in the second it writes
-the tag word and the four data words. It rewrites the way that already holds
-the key, else the victim, so one key never sits in both ways. The replacement
-bit names the next victim of its set and changes only when a fill places a new
-key, because the single-ported tag macro cannot be written on each hit.
+A context fill, from the fetch engine or from a context write, asks for the
+port one cycle ahead, as a walk does, and then holds it for two consecutive
+edges. At the first edge it reads the tag set again and chooses its way
+(section 4.8). At the second it writes the tag word and the four data words of
+that way. A fill is granted only where two cycles in a row are free of
+reserved cycles. The tag and the data must be written at the same edge,
+because a lookup whose tag read fell between a data write and a later tag write
+would match the old tag and take the new key's context. No lookup reads the
+tags between the re-read and the write, and no lookup reads the data macros at
+the write edge. A lookup whose tag read falls at the edge after the write sees
+the new tag with no bypass, because the tag macro is written at one edge and
+read at a later one.
 
 4.4 Walk loop
 -------------
@@ -249,11 +256,9 @@ searches a list holds one slot until it leaves that list, so it reads every 5
 cycles however many walks are active, and other walks wait for a free slot. A
 walk whose line misses releases its slot, waits for the fill, and then asks for
 a slot again. A walk whose lookup misses in the key context cache also releases
-its slot while the context is fetched. Fill beats are written in free slots, one beat and one macro a
-slot, with priority for the next free slot. The first beat also clears the
-line's valid bit, and the last sets it with the new tag. A fill for a line
-whose index is being filled for another address waits until that fill has
-ended, so beats of two lines do not mix in one index.
+its slot while the context is fetched. Fill beats are written in free slots,
+one beat and one macro a slot, with priority for the next free slot. The first
+beat also clears the line's valid bit, and the last sets it with the new tag.
 
 4.6 Descent and return
 ----------------------
@@ -345,11 +350,24 @@ is key[31:7]. Tag word bits [31:0] hold way 0 ({valid, tag} in [25:0], the
 replacement bit in [26]) and bits [63:32] hold way 1. Data macro k holds
 context bits [64k + 63:64k] at address {set, way}.
 
+A fill chooses its way when it reads the tag set again, not when its key
+missed. It takes the way that holds its key, else an empty way (way 0 first),
+else the way that the replacement bit names. Every fill sets the bit to the
+way it did not write. Hits leave the bit unchanged, because the single-ported
+tag macro cannot be written on each hit. Context misses are not merged
+(Interface Datasheet, section 10), so when two fills of one key land, the later
+one finds the key and rewrites its way, and one key never sits in both ways.
+
 The list-segment cache has 64 direct-mapped lines of 128 bytes. The line address
 is the host address shifted right by 7, the index is line address bits [5:0],
-and the tag word is {valid, line address bits [32:6]}. Misses on a line that is
-already being fetched join that fetch. Entries 2k and 2k + 1 of each line are
-held in list macro k, so one fill beat is one macro word.
+and the tag word is {valid, line address bits [32:6]}. Entries 2k and 2k + 1 of
+each line are held in list macro k, so one fill beat is one macro word.
+
+At most one fill is in flight for each index. A miss on the line that is being
+fetched joins that fetch. A miss on another line of an index that is being
+filled sends no read. Its walk waits for that fill to end and then reads its
+line again, and that read starts the line's own fill if it still misses. Beats
+of two lines therefore never mix in one index.
 
 4.9 Fetch engine
 ----------------
@@ -366,12 +384,39 @@ fabric reset each waiting walk ends with a fetch error.
 
 Keeping the caches coherent with host memory through the invalidate is a main
 job of the block, so the invalidate, fill and lookup protocol is model-checked
-in Murphi before the cache RTL is written. One model covers the messages and
-one the context cache pipeline, with its tag read and later tag write. They
-include two misses on one key, a miss and an invalidate on one key, a line fill
-over a line that a walk has just hit, and a list line that outlives the
-invalidate of its key. Their results, the choices made in them, and what they
-leave out are added to this section when they have run. They have not run yet.
+in Murphi before the cache RTL is written. One model covers the messages
+between the units and one the key context cache pipeline edge by edge, with
+its tag read and later tag write. They include two misses on one key, a miss
+and an invalidate on one key, a line fill over a line that a walk has just
+hit, and a list line that outlives the invalidate of its key. Their sizes, runs
+and traces are given in the mkr Protocol Models (sections 3 and 5).
+
+Both models have been checked exhaustively at their sizes and pass under the
+rules below. Each hazard that they found is kept as a variant of a model that
+must end in its counterexample. The rules are as follows.
+
+==========================================  ===========================================  ===================
+Counterexample                              Rule                                         Stated in
+==========================================  ===========================================  ===================
+Invalidate of every key and list lines      Key invalidates never drop list lines        Interface
+                                                                                         Datasheet, 6.3
+Re-registered key over an old list line     Host write, then list invalidate, then key   Interface
+                                            operation                                    Datasheet, 6.4
+Walk that holds its slot over a line miss   Slot released on a line miss, fill beats     Section 4.5
+                                            first to a free slot
+Fill that uses the victim chosen at its     Way chosen at the fill's re-read of the tag  Section 4.8
+miss                                        set
+Fill that takes the port without notice     Fill asks one cycle ahead and holds two      Section 4.3
+                                            consecutive edges
+Fill that writes data ahead of its tag      Tag and data written at one edge             Section 4.3
+==========================================  ===========================================  ===================
+
+The first of these was a fault of the model, and its fix states the rule. The
+models check freedom from deadlock but not fairness, so a walk that loses its
+line to other fills again and again is not ruled out. They leave out nested
+keys, the checks and statuses, resets, fetch errors, the egress and the
+reserved lookup cycles of held slots, which the testbench covers as the MKR
+Key Resolver Test Plan gives.
 
 5 Memories
 ==========
