@@ -20,3 +20,7 @@ TOOL_VERSIONS  := $(SYNTHESIS) $(LAYOUT) $(SIMULATOR) $(EQUIVALENCE)
 .PHONY: tool-versions
 tool-versions:
 	@for tool in $(TOOL_VERSIONS); do $$tool --version; done
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(TOOL_VERSIONS); do command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; done
