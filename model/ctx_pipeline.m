@@ -93,7 +93,7 @@ var
   last_fill   : Key;      -- key written at the previous edge, if any
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- -----------------------------------------------------------------------------
 
 function FindWay(k : Key) : WaySearch;
