@@ -61,7 +61,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=throughput",
+   "+test=backpressure",
+   "+test=busy_walks",
+   "+test=walk_step",
+   "+test=coherence",
+   "+test=status",
+   "+test=fabric_error",
+   "+test=core_reset",
+   "+test=fabric_reset"
   ],
   "timescale": "1ns/1ps"
  },
