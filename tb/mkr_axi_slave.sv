@@ -1,0 +1,238 @@
+// =============================================================================
+// mkr_axi_slave.sv  Host fabric read slave for the testbench
+// =============================================================================
+
+module mkr_axi_slave (
+  input  logic         clk_fab,
+  input  logic         rst_fab_n,
+  input  logic         rst_n,
+  input  logic         fab_arvalid,
+  output logic         fab_arready,
+  input  logic [39:0]  fab_araddr,
+  input  logic [3:0]   fab_arid,
+  input  logic [7:0]   fab_arlen,
+  output logic         fab_rvalid,
+  input  logic         fab_rready,
+  output logic [255:0] fab_rdata,
+  output logic [3:0]   fab_rid,
+  output logic [1:0]   fab_rresp,
+  output logic         fab_rlast
+);
+
+  import mkr_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Settings, written by the test
+  // ---------------------------------------------------------------------------
+
+  mkr_host_memory memory;
+  mkr_random      random;
+  real            drive_delay_ns    = 0.2;
+  int             arready_percent   = 80;
+  int             gap_percent       = 15;
+  int             latency_min       = 2;
+  int             latency_max       = 30;
+  bit             interleave        = 0;
+  bit [39:0]      slow_low          = '0;
+  bit [39:0]      slow_high         = '0;
+  int             slow_latency_min  = 200;
+  int             slow_latency_max  = 400;
+  int             drain_grace       = 8;
+
+  // ---------------------------------------------------------------------------
+  // State
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    bit [3:0]   id;
+    bit [39:0]  address;
+    int         beats;
+    int         beat;
+    int         ready_cycle;
+    bit [255:0] data     [4];
+    bit [1:0]   response [4];
+  } read_t;
+
+  read_t      reads [$];
+  bit         id_busy [16];
+  int         cycle;
+  int         errors;
+  int         reads_accepted;
+  int         line_reads;
+  int         context_reads;
+  int         beats_returned;
+  int         core_reset_cycles;
+  int         ar_first_reset_cycles;
+  bit         reset_seen;
+  int         current;
+  bit         ar_waiting;
+  bit [39:0]  ar_address;
+  bit [3:0]   ar_id;
+  bit [7:0]   ar_length;
+
+  function automatic void fail(string text);
+    errors++;
+    $error("[fabric cycle %0d] %s", cycle, text);
+  endfunction
+
+  function automatic int outstanding();
+    return reads.size();
+  endfunction
+
+  function automatic int find_read(bit [3:0] id);
+    foreach (reads[i]) if (reads[i].id == id) return i;
+    return -1;
+  endfunction
+
+  // Reads of this master are discarded by the fabric while rst_fab_n is low.
+  function automatic void discard_all();
+    reads.delete();
+    foreach (id_busy[i]) id_busy[i] = 0;
+    current = -1;
+  endfunction
+
+  function automatic void take_address(bit [39:0] address, bit [3:0] id, bit [7:0] length);
+    read_t read;
+    int    latency;
+    reads_accepted++;
+    if (length != 8'd0 && length != 8'd3) fail($sformatf("ARLEN %0d at %010h", length, address));
+    if (length == 8'd0 && address[4:0] != 0) fail($sformatf("context read at unaligned %010h", address));
+    if (length == 8'd3 && address[6:0] != 0) fail($sformatf("line read at unaligned %010h", address));
+    if (id_busy[id]) fail($sformatf("ARID %0d reused while its read is outstanding (%010h)", id, address));
+    if (core_reset_cycles > drain_grace && ar_first_reset_cycles > drain_grace)
+      fail($sformatf("AR %010h accepted during core reset", address));
+
+    // one fill at a time on each line index
+    if (length == 8'd3) begin
+      foreach (reads[i]) begin
+        if (reads[i].beats == 4 && reads[i].address[12:7] == address[12:7])
+          fail($sformatf("line read %010h sent while line %010h of the same index is outstanding",
+                         address, reads[i].address));
+      end
+    end
+    if (length == 8'd3) line_reads++;
+    else                context_reads++;
+
+    latency = random.range(latency_min, latency_max);
+    if (address >= slow_low && address < slow_high) latency = random.range(slow_latency_min, slow_latency_max);
+
+    read.id          = id;
+    read.address     = address;
+    read.beats       = (length == 8'd3) ? 4 : 1;
+    read.beat        = 0;
+    read.ready_cycle = cycle + latency;
+    for (int k = 0; k < 4; k++) begin
+      bit [39:0] word_address;
+      word_address     = address + 40'(32 * k);
+      read.data[k]     = memory.read_word(word_address);
+      read.response[k] = memory.response_of(word_address);
+      if (read.response[k] != 2'b00) read.data[k] = {random.next64(), random.next64(), random.next64(), random.next64()};
+    end
+    id_busy[id] = 1;
+    reads.push_back(read);
+  endfunction
+
+  function automatic int pick_read();
+    int choices [$];
+    if (current >= 0 && !interleave) return current;
+    foreach (reads[i]) if (reads[i].ready_cycle <= cycle) choices.push_back(i);
+    if (choices.size() == 0) return -1;
+    return choices[random.range(0, choices.size() - 1)];
+  endfunction
+
+  function automatic void drive_idle_r();
+    fab_rvalid = 0;
+    fab_rdata  = {random.next64(), random.next64(), random.next64(), random.next64()};
+    fab_rid    = random.next32();
+    fab_rresp  = random.next32();
+    fab_rlast  = random.next32();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Port process
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    fab_arready = 0;
+    fab_rvalid  = 0;
+    fab_rdata   = '0;
+    fab_rid     = '0;
+    fab_rresp   = '0;
+    fab_rlast   = 0;
+    current     = -1;
+    forever begin
+      @(posedge clk_fab);
+      cycle++;
+
+      if (!rst_fab_n) begin
+        reset_seen = 1;
+        if (fab_arvalid === 1'b1 || fab_rready === 1'b1) fail("fabric port active while rst_fab_n is low");
+        discard_all();
+        ar_waiting = 0;
+        #(drive_delay_ns);
+        fab_arready = 0;
+        drive_idle_r();
+        continue;
+      end
+      if (!reset_seen) begin
+        #(drive_delay_ns);
+        continue;
+      end
+
+      if (!rst_n) core_reset_cycles++;
+      else        core_reset_cycles = 0;
+
+      // outputs known
+      if ($isunknown(fab_arvalid) || $isunknown(fab_rready)) fail("fab_arvalid or fab_rready unknown");
+      if (fab_arvalid === 1'b1 && ($isunknown(fab_araddr) || $isunknown(fab_arid) || $isunknown(fab_arlen)))
+        fail("AR fields unknown while fab_arvalid is high");
+
+      // AR held until taken
+      if (ar_waiting) begin
+        if (fab_arvalid !== 1'b1) fail($sformatf("fab_arvalid dropped before fab_arready (%010h)", ar_address));
+        else if (fab_araddr != ar_address || fab_arid != ar_id || fab_arlen != ar_length)
+          fail("AR fields changed while waiting for fab_arready");
+      end
+      if (!ar_waiting) ar_first_reset_cycles = core_reset_cycles;
+      ar_waiting = fab_arvalid === 1'b1 && !fab_arready;
+      ar_address = fab_araddr;
+      ar_id      = fab_arid;
+      ar_length  = fab_arlen;
+
+      if (fab_arvalid === 1'b1 && fab_arready) take_address(fab_araddr, fab_arid, fab_arlen);
+
+      // R beat taken
+      if (core_reset_cycles > drain_grace && fab_rvalid && fab_rready !== 1'b1)
+        fail("read data not drained during core reset");
+      if (fab_rvalid && fab_rready === 1'b1) begin
+        beats_returned++;
+        reads[current].beat++;
+        if (reads[current].beat == reads[current].beats) begin
+          id_busy[reads[current].id] = 0;
+          reads.delete(current);
+          current = -1;
+        end
+      end
+
+      #(drive_delay_ns);
+      fab_arready = random.chance(arready_percent);
+      if (fab_rvalid && fab_rready !== 1'b1) continue;
+      if (current >= 0 && interleave) current = -1;
+      if (random.chance(gap_percent)) begin
+        drive_idle_r();
+        continue;
+      end
+      current = pick_read();
+      if (current < 0) begin
+        drive_idle_r();
+        continue;
+      end
+      fab_rvalid = 1;
+      fab_rid    = reads[current].id;
+      fab_rdata  = reads[current].data[reads[current].beat];
+      fab_rresp  = reads[current].response[reads[current].beat];
+      fab_rlast  = reads[current].beat == reads[current].beats - 1;
+    end
+  end
+
+endmodule

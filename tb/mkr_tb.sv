@@ -1,0 +1,1303 @@
+// =============================================================================
+// mkr_tb.sv  Self-checking testbench of the key resolver
+// =============================================================================
+
+module mkr_tb;
+
+  import mkr_ref_pkg::*;
+  import mkr_scoreboard_pkg::*;
+  import mkr_population_pkg::*;
+
+  // ===========================================================================
+  // Clocks, resets and ports
+  // ===========================================================================
+
+  real          period_ns       = 1.111;
+  real          fabric_period   = 1.250;
+  real          drive_delay_ns  = 0.15;
+  real          reset_offset_ns = 0.30;
+
+  logic         clk       = 0;
+  logic         clk_fab   = 0;
+  logic         rst_n     = 0;
+  logic         rst_fab_n = 0;
+  logic         scan_en   = 0;
+  logic         scan_mode = 0;
+  logic [7:0]   scan_in   = '0;
+  logic [7:0]   scan_out;
+
+  logic         req_valid = 0;
+  logic         req_ready;
+  logic [159:0] req_data  = '0;
+  logic         seg_valid;
+  logic         seg_ready = 0;
+  logic [159:0] seg_data;
+
+  logic         fab_arvalid;
+  logic         fab_arready;
+  logic [39:0]  fab_araddr;
+  logic [3:0]   fab_arid;
+  logic [7:0]   fab_arlen;
+  logic         fab_rvalid;
+  logic         fab_rready;
+  logic [255:0] fab_rdata;
+  logic [3:0]   fab_rid;
+  logic [1:0]   fab_rresp;
+  logic         fab_rlast;
+
+  mkr dut (
+    .clk         (clk),
+    .clk_fab     (clk_fab),
+    .rst_n       (rst_n),
+    .rst_fab_n   (rst_fab_n),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data),
+    .seg_valid   (seg_valid),
+    .seg_ready   (seg_ready),
+    .seg_data    (seg_data),
+    .fab_arvalid (fab_arvalid),
+    .fab_arready (fab_arready),
+    .fab_araddr  (fab_araddr),
+    .fab_arid    (fab_arid),
+    .fab_arlen   (fab_arlen),
+    .fab_rvalid  (fab_rvalid),
+    .fab_rready  (fab_rready),
+    .fab_rdata   (fab_rdata),
+    .fab_rid     (fab_rid),
+    .fab_rresp   (fab_rresp),
+    .fab_rlast   (fab_rlast)
+  );
+
+  mkr_axi_slave fabric (
+    .clk_fab     (clk_fab),
+    .rst_fab_n   (rst_fab_n),
+    .rst_n       (rst_n),
+    .fab_arvalid (fab_arvalid),
+    .fab_arready (fab_arready),
+    .fab_araddr  (fab_araddr),
+    .fab_arid    (fab_arid),
+    .fab_arlen   (fab_arlen),
+    .fab_rvalid  (fab_rvalid),
+    .fab_rready  (fab_rready),
+    .fab_rdata   (fab_rdata),
+    .fab_rid     (fab_rid),
+    .fab_rresp   (fab_rresp),
+    .fab_rlast   (fab_rlast)
+  );
+
+  // ===========================================================================
+  // Bench state
+  // ===========================================================================
+
+  string          test_name;
+  int unsigned    seed;
+  int             cycle;
+  int             max_cycles;
+  int             last_progress;
+  bit             core_reset_seen;
+
+  mkr_random      random;
+  mkr_host_memory memory;
+  mkr_reference   reference;
+  mkr_scoreboard  scoreboard;
+  mkr_population  population;
+
+  bit [159:0]     beats [$];
+  bit             queued_tag [bit [9:0]];
+  bit [9:0]       tag_counter;
+  bit [9:0]       write_tag;
+  bit             write_tag_held;
+  int             gap_percent;
+  bit             accepted_now;
+
+  int             stall_percent;
+  int             stall_max;
+  int             stall_left;
+  bit             seg_waiting;
+  logic [159:0]   seg_held;
+
+  bit             window_open;
+  int             window_start;
+  int             window_length;
+  int             window_count;
+  int             window_result;
+
+  int             throughput_result  = -1;
+  int             indirect_result    = -1;
+  int             indirect_bound     = -1;
+
+  // ===========================================================================
+  // Clock generation
+  // ===========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))      seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random     = new(seed);
+    memory     = new();
+    reference  = new(memory);
+    scoreboard = new(reference, test_name);
+    population = new(memory, random);
+    fabric.memory     = memory;
+    fabric.random     = new(seed * 7 + 3);
+    fabric.interleave = random.chance(50);
+  end
+
+  initial begin
+    #0.01;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // asynchronous phase, taken from the seed
+  initial begin
+    #(0.05 + 0.001 * ((seed * 389) % 1000));
+    forever begin
+      #(fabric_period / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  // ===========================================================================
+  // Core clock edge: sample, check, drive
+  // ===========================================================================
+
+  function automatic void fail(string text);
+    scoreboard.fail(text, cycle);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      cycle++;
+      accepted_now = 0;
+
+      if (!rst_n) begin
+        core_reset_seen = 1;
+        if (req_ready !== 1'b0 || seg_valid !== 1'b0) fail("req_ready or seg_valid high while rst_n is low");
+        seg_waiting = 0;
+      end else if (core_reset_seen) begin
+        sample_core();
+      end
+
+      if (cycle > max_cycles && max_cycles > 0) begin
+        fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+        report_and_finish();
+      end
+      if (scoreboard.outstanding() != 0 && cycle - last_progress > 20000) begin
+        fail($sformatf("watchdog: no segment for %0d cycles with %0d requests open",
+                       cycle - last_progress, scoreboard.outstanding()));
+        scoreboard.check_complete(cycle);
+        report_and_finish();
+      end
+      if (scoreboard.outstanding() == 0) last_progress = cycle;
+
+      #(drive_delay_ns);
+      drive_core();
+    end
+  end
+
+  task automatic sample_core();
+    if ($isunknown(req_ready) || $isunknown(seg_valid)) fail("req_ready or seg_valid unknown after reset");
+
+    // request transfer
+    if (req_valid && req_ready === 1'b1) begin
+      bit [159:0] beat;
+      accepted_now = 1;
+      beat = beats.pop_front();
+      if (beat[1:0] != KIND_CONTINUATION) queued_tag.delete(beat[11:2]);
+      if (write_tag_held) begin
+        queued_tag.delete(write_tag);
+        write_tag_held = 0;
+      end
+      if (beat[1:0] == KIND_CONFIG && beat[15:12] == OP_CONTEXT_WRITE) begin
+        write_tag          = beat[11:2];
+        write_tag_held     = 1;
+        queued_tag[write_tag] = 1;
+      end
+      scoreboard.accept(beat, cycle);
+    end
+
+    // segment held until taken
+    if (seg_waiting) begin
+      if (seg_valid !== 1'b1)      fail("seg_valid dropped before seg_ready");
+      else if (seg_data !== seg_held) fail("seg_data changed while seg_ready was low");
+    end
+    if (seg_valid === 1'b1 && $isunknown(seg_data)) fail("seg_data unknown while seg_valid is high");
+    if (seg_valid === 1'b1 && seg_ready) begin
+      scoreboard.observe(seg_data, cycle);
+      last_progress = cycle;
+      if (window_open) begin
+        if (window_start < 0) window_start = cycle;
+        if (cycle < window_start + window_length) window_count++;
+      end
+    end
+    seg_waiting = seg_valid === 1'b1 && !seg_ready;
+    seg_held    = seg_data;
+    if (!seg_ready) scoreboard.ready_low(cycle);
+  endtask
+
+  task automatic drive_core();
+    if (req_valid && !accepted_now && beats.size() != 0) begin
+      req_data = beats[0];
+    end else if (beats.size() != 0 && !random.chance(gap_percent)) begin
+      req_valid = 1;
+      req_data  = beats[0];
+    end else begin
+      req_valid = 0;
+      req_data  = {random.next64(), random.next64(), random.next32()};
+    end
+
+    if (stall_left > 0) begin
+      stall_left--;
+      seg_ready = 0;
+    end else if (stall_percent > 0 && random.chance(stall_percent)) begin
+      stall_left = random.range(0, stall_max - 1);
+      seg_ready  = 0;
+    end else begin
+      seg_ready = 1;
+    end
+  endtask
+
+  // outputs fall as soon as a reset is asserted
+  always @(negedge rst_n) begin
+    #0.02;
+    if (core_reset_seen && (req_ready !== 1'b0 || seg_valid !== 1'b0))
+      fail("req_ready or seg_valid still high just after rst_n fell");
+  end
+
+  always @(negedge rst_fab_n) begin
+    #0.02;
+    if (fabric.reset_seen && (fab_arvalid !== 1'b0 || fab_rready !== 1'b0))
+      fail("fab_arvalid or fab_rready still high just after rst_fab_n fell");
+  end
+
+  // ===========================================================================
+  // Request builders
+  // ===========================================================================
+
+  function automatic bit [9:0] new_tag();
+    for (int i = 0; i < 1024; i++) begin
+      tag_counter++;
+      if (!scoreboard.tag_busy(tag_counter) && !queued_tag.exists(tag_counter)) begin
+        queued_tag[tag_counter] = 1;
+        return tag_counter;
+      end
+    end
+    fail("no free tag");
+    return tag_counter;
+  endfunction
+
+  task automatic push(bit [159:0] beat);
+    while (beats.size() >= 24) @(posedge clk);
+    beats.push_back(beat);
+  endtask
+
+  task automatic send_range(range_t r, bit [3:0] rights, bit [15:0] pd);
+    push(resolve_beat(new_tag(), rights, pd, r.key, r.offset, r.length));
+  endtask
+
+  // a request that passes the checks of its key, when the key is valid
+  task automatic send_key(bit [31:0] key, int span = 0);
+    range_t r;
+    r = population.range_in(key, span);
+    if (population.contexts.exists(key)) send_range(r, population.contexts[key].rights, population.contexts[key].pd);
+    else                                 send_range(r, domain_rights, domain);
+  endtask
+
+  task automatic send_whole(bit [31:0] key);
+    send_range(population.whole(key), population.contexts[key].rights, population.contexts[key].pd);
+  endtask
+
+  task automatic send_enable(bit [39:0] base, bit enable);
+    push(enable_beat(new_tag(), base, enable));
+  endtask
+
+  task automatic send_invalidate_key(bit [31:0] key);
+    push(config_beat(new_tag(), OP_INVALIDATE_KEY, key, '0));
+  endtask
+
+  task automatic send_invalidate_all_keys();
+    push(config_beat(new_tag(), OP_INVALIDATE_ALL_KEYS, random.next32(), '0));
+  endtask
+
+  task automatic send_invalidate_range(bit [39:0] start, bit [31:0] length);
+    push(range_beat(new_tag(), start, length));
+  endtask
+
+  task automatic send_invalidate_all_lines();
+    push(config_beat(new_tag(), OP_INVALIDATE_ALL_LINES, random.next32(), '0));
+  endtask
+
+  task automatic send_context_write(bit [31:0] key, context_t c);
+    bit [255:0] word;
+    word = pack_context(c);
+    word[255:254] = 0;
+    population.contexts[key] = c;
+    push(context_first_beat(new_tag(), key, word));
+    push(continuation_beat(word));
+  endtask
+
+  task automatic wait_idle(int limit = 60000);
+    int start;
+    start = cycle;
+    while (beats.size() != 0 || scoreboard.outstanding() != 0 || reference.write_pending()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("not idle after %0d cycles (%0d beats queued, %0d open)", limit, beats.size(),
+                       scoreboard.outstanding()));
+        scoreboard.check_complete(cycle);
+        report_and_finish();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Resets are held for at least 16 cycles of both clocks.
+  task automatic power_on();
+    rst_n     = 0;
+    rst_fab_n = 0;
+    repeat (20) @(posedge clk_fab);
+    #(reset_offset_ns) rst_fab_n = 1;
+    repeat (4) @(posedge clk);
+    #(reset_offset_ns) rst_n = 1;
+    ready_after_reset();
+  endtask
+
+  task automatic ready_after_reset();
+    int waited;
+    waited = 0;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > READY_AFTER_RESET + 1) begin
+        fail($sformatf("req_ready still low %0d cycles after the core reset", waited));
+        report_and_finish();
+      end
+    end
+  endtask
+
+  // Asserted and released 0.3 ns after a rising edge of clk. The beats in
+  // after_reset, or else a resolve request that must be answered DISABLED,
+  // are offered from the first cycle after the release.
+  bit [159:0] after_reset [$];
+
+  task automatic core_reset(int low_cycles);
+    @(posedge clk);
+    #(reset_offset_ns);
+    rst_n = 0;
+    scoreboard.core_reset(cycle);
+    beats.delete();
+    queued_tag.delete();
+    write_tag_held = 0;
+    if (after_reset.size() == 0) after_reset.push_back(resolve_beat(new_tag(), 4'h1, 16'h0, random.next32(), 64'h0, 32'h1));
+    while (after_reset.size() != 0) beats.push_back(after_reset.pop_front());
+    repeat (low_cycles) @(posedge clk);
+    #(reset_offset_ns);
+    rst_n = 1;
+    ready_after_reset();
+  endtask
+
+  task automatic fabric_reset(int low_cycles);
+    @(posedge clk_fab);
+    #(reset_offset_ns);
+    rst_fab_n = 0;
+    scoreboard.fabric_reset_start();
+    repeat (low_cycles) @(posedge clk_fab);
+    #(reset_offset_ns);
+    rst_fab_n = 1;
+    scoreboard.fabric_reset_end(cycle + FABRIC_SETTLE);
+  endtask
+
+  // Both domains in reset at once, released in either order, with the
+  // fabric released again shortly before a second fabric reset.
+  task automatic overlapping_resets(bit core_first, bit fabric_last);
+    @(posedge clk);
+    #(reset_offset_ns);
+    if (core_first) begin
+      rst_n = 0;
+      scoreboard.core_reset(cycle);
+      beats.delete();
+      queued_tag.delete();
+      write_tag_held = 0;
+      repeat (random.range(2, 12)) @(posedge clk_fab);
+      #(reset_offset_ns);
+      rst_fab_n = 0;
+      scoreboard.fabric_reset_start();
+    end else begin
+      rst_fab_n = 0;
+      scoreboard.fabric_reset_start();
+      repeat (random.range(2, 12)) @(posedge clk);
+      #(reset_offset_ns);
+      rst_n = 0;
+      scoreboard.core_reset(cycle);
+      beats.delete();
+      queued_tag.delete();
+      write_tag_held = 0;
+    end
+    scan_mode = 1;
+    repeat (20) @(posedge clk_fab);
+    scan_mode = 0;
+    repeat (4) @(posedge clk_fab);
+
+    if (fabric_last) begin
+      #(reset_offset_ns) rst_n = 1;
+      repeat (random.range(1, 20)) @(posedge clk_fab);
+      #(reset_offset_ns) rst_fab_n = 1;
+    end else begin
+      #(reset_offset_ns) rst_fab_n = 1;
+      repeat (random.range(1, 20)) @(posedge clk);
+      #(reset_offset_ns) rst_n = 1;
+    end
+    scoreboard.fabric_reset_end(cycle + FABRIC_SETTLE);
+
+    // a second fabric reset while the flush of the first may be running
+    repeat (random.range(2, 8)) @(posedge clk_fab);
+    fabric_reset(20);
+    ready_after_reset();
+  endtask
+
+  task automatic start(bit enable = 1);
+    power_on();
+    if (enable) begin
+      send_enable(population.table_base, 1);
+      wait_idle();
+    end
+  endtask
+
+  // ===========================================================================
+  // Population and traffic
+  // ===========================================================================
+
+  bit [31:0] hot_keys [$];
+  bit [31:0] flat_keys [$];
+  bit [31:0] chain_keys [$];
+  bit [15:0] domain;
+  bit [3:0]  domain_rights;
+
+  function automatic void populate(int hot, int flat, int chains);
+    domain        = 16'h5A00 | 16'(random.range(0, 255));
+    domain_rights = 4'hF;
+    for (int i = 0; i < hot; i++) hot_keys.push_back(population.add_direct(domain, domain_rights));
+    for (int i = 0; i < flat; i++)
+      flat_keys.push_back(population.add_flat(domain, domain_rights, random.range(2, 20), 16, 700, 1));
+    for (int i = 0; i < chains; i++)
+      chain_keys.push_back(population.add_chain(domain, domain_rights, random.range(2, 4), random.range(2, 5)));
+  endfunction
+
+  function automatic bit [31:0] pick(ref bit [31:0] keys [$]);
+    return keys[random.range(0, keys.size() - 1)];
+  endfunction
+
+  // One request of the mixed workload, with the odd configuration packet.
+  task automatic mixed_request(int config_percent = 2);
+    int choice;
+    choice = random.range(0, 99);
+    if (choice < 35) begin
+      send_key(pick(hot_keys));
+    end else if (choice < 45) begin
+      send_key(population.add_direct(domain, domain_rights));
+    end else if (choice < 75) begin
+      send_key(pick(flat_keys), random.range(1, 3000));
+    end else if (choice < 87) begin
+      send_key(pick(chain_keys), random.range(1, 1500));
+    end else if (choice < 90) begin
+      send_whole(pick(flat_keys));
+    end else if (choice < 93) begin
+      range_t r;
+      r = population.range_in(pick(hot_keys));
+      send_range(r, 4'hF, domain ^ 16'h0001);
+    end else if (choice < 96) begin
+      range_t r;
+      r = population.range_in(pick(flat_keys));
+      r.length = r.length + 32'(population.contexts[r.key].length);
+      send_range(r, domain_rights, domain);
+    end else if (choice < 100 - config_percent) begin
+      send_key(pick(hot_keys), 1);
+    end else begin
+      case (random.range(0, 3))
+        0: send_invalidate_key(pick(hot_keys));
+        1: send_invalidate_range(population.contexts[pick(flat_keys)].list_address, 128);
+        2: send_invalidate_all_lines();
+        default: begin
+          bit [31:0] key;
+          key = population.add_direct(domain, domain_rights);
+          send_context_write(key, population.contexts[key]);
+        end
+      endcase
+    end
+  endtask
+
+  // ===========================================================================
+  // Measurement windows
+  // ===========================================================================
+
+  // 128 direct keys, one a set, warmed and then offered every cycle
+  task automatic direct_window(int length);
+    bit [31:0] keys [$];
+    int        sent;
+    for (int set = 0; set < CONTEXT_SETS; set++) keys.push_back(population.add_direct(domain, domain_rights, set));
+    foreach (keys[i]) send_key(keys[i], 64);
+    wait_idle();
+
+    stall_percent = 0;
+    gap_percent   = 0;
+    window_open   = 1;
+    window_start  = -1;
+    window_length = length;
+    window_count  = 0;
+    sent          = 0;
+    while (window_start < 0 || cycle < window_start + length + 16) begin
+      if (beats.size() < 8) begin
+        send_key(keys[sent % keys.size()], 64);
+        sent++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+    window_open = 0;
+    wait_idle();
+    window_result = (window_count * 1000) / length;
+    if (throughput_result < 0 || window_result < throughput_result) throughput_result = window_result;
+    $display("[%s] direct window: %0d segments in %0d cycles", test_name, window_count, length);
+  endtask
+
+  // Pool of direct keys, one a set, under `heads` indirect keys whose lists
+  // sit on lines of their own.
+  bit [31:0] pool [$];
+  bit [31:0] heads [$];
+
+  function automatic void build_walk_set(int head_count, int entries, int first_index = 0);
+    pool.delete();
+    heads.delete();
+    for (int set = head_count; set < CONTEXT_SETS; set++) pool.push_back(population.add_direct(domain, domain_rights, set));
+    for (int h = 0; h < head_count; h++) begin
+      entry_t list [$];
+      for (int i = 0; i < entries; i++) list.push_back(population.entry_for(pool[random.range(0, pool.size() - 1)], random.range(32, 600)));
+      heads.push_back(population.add_indirect(domain, domain_rights, list,
+                                              (first_index + h * ((entries + 7) / 8)) % LINE_INDICES, h));
+    end
+  endfunction
+
+  task automatic warm_heads();
+    foreach (heads[h]) send_whole(heads[h]);
+    wait_idle();
+    foreach (heads[h]) send_whole(heads[h]);
+    wait_idle();
+  endtask
+
+  task automatic walk_window(int rounds);
+    scoreboard.measuring = 1;
+    stall_percent = 0;
+    repeat (rounds) begin
+      foreach (heads[h]) send_whole(heads[h]);
+      wait_idle();
+    end
+    scoreboard.measuring = 0;
+  endtask
+
+  // indirect requests on warm lists, offered back to back
+  task automatic indirect_window(int count);
+    int first_id;
+    int first_cycle;
+    int last_cycle;
+    int segments;
+    int lookups;
+    first_id    = reference.next_id;
+    first_cycle = -1;
+    stall_percent = 0;
+    gap_percent   = 0;
+    repeat (count) begin
+      range_t r;
+      r = population.range_in(heads[random.range(0, heads.size() - 1)], random.range(200, 2000));
+      send_range(r, domain_rights, domain);
+    end
+    wait_idle();
+    segments   = 0;
+    lookups    = 0;
+    last_cycle = 0;
+    foreach (scoreboard.requests[i]) begin
+      mkr_expected item;
+      item = scoreboard.requests[i];
+      if (item.id < first_id || item.is_config) continue;
+      if (first_cycle < 0 || item.accept_cycle < first_cycle) first_cycle = item.accept_cycle;
+      if (item.segment_cycles.size() != 0 && item.segment_cycles[$] > last_cycle) last_cycle = item.segment_cycles[$];
+      segments += item.segments.size();
+      lookups  += item.lookups;
+    end
+    indirect_result = (segments * 1000) / (last_cycle - first_cycle + 1);
+    indirect_bound  = (segments * 1000) / lookups;
+    $display("[%s] indirect window: %0d segments, %0d lookups, %0d cycles", test_name, segments, lookups,
+             last_cycle - first_cycle + 1);
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "throughput":   test_throughput();
+      "backpressure": test_backpressure();
+      "busy_walks":   test_busy_walks();
+      "walk_step":    test_walk_step();
+      "coherence":    test_coherence();
+      "status":       test_status();
+      "fabric_error": test_fabric_error();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained mixed workload and the figure windows
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    populate(48, 24, 8);
+    start();
+
+    // mixed traffic, misses and fills, short stalls
+    stall_percent = 2;
+    stall_max     = 6;
+    gap_percent   = 5;
+    repeat (1500) mixed_request();
+    wait_idle();
+
+    direct_window(4000);
+
+    build_walk_set(16, 16);
+    warm_heads();
+    walk_window(2);
+    indirect_window(300);
+
+    // mixed again, with the list channels and fills busy
+    stall_percent = 2;
+    repeat (500) mixed_request();
+  endtask
+
+  task automatic test_throughput();
+    populate(16, 4, 0);
+    start();
+    repeat (50) send_key(pick(hot_keys), 64);
+    wait_idle();
+    direct_window(4000);
+    direct_window(4000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random seg_ready: stalls with direct hits and walks in flight
+  // ---------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    populate(40, 16, 6);
+    start();
+    foreach (hot_keys[i]) send_key(hot_keys[i], 32);
+    wait_idle();
+
+    // long stalls with hits back to back
+    stall_percent = 4;
+    stall_max     = 24;
+    gap_percent   = 0;
+    repeat (600) send_key(pick(hot_keys), 32);
+    wait_idle();
+
+    // random ready under mixed traffic
+    stall_percent = 30;
+    stall_max     = 4;
+    gap_percent   = 10;
+    repeat (700) mixed_request();
+    wait_idle();
+
+    // one stall of 20 cycles with about 9 hits in flight
+    stall_percent = 0;
+    repeat (10) begin
+      repeat (12) send_key(pick(hot_keys), 16);
+      wait_cycles(4);
+      stall_left = 20;
+      wait_idle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // All 16 walk contexts waiting on slow fetches while hits and misses mix
+  // ---------------------------------------------------------------------------
+
+  task automatic test_busy_walks();
+    bit [31:0] slow [$];
+    populate(32, 8, 2);
+    fabric.slow_low         = population.next_line;
+    fabric.slow_high        = population.next_line + 40'h10_0000;
+    fabric.slow_latency_min = 300;
+    fabric.slow_latency_max = 500;
+    for (int i = 0; i < 24; i++) slow.push_back(population.add_flat(domain, domain_rights, random.range(3, 12), 16, 300));
+    start();
+    foreach (hot_keys[i]) send_key(hot_keys[i], 64);
+    wait_idle();
+
+    repeat (3) begin
+      gap_percent = 0;
+      foreach (slow[i]) send_key(slow[i], random.range(100, 1500));
+      repeat (150) begin
+        if (random.chance(70)) send_key(pick(hot_keys), random.range(1, 256));
+        else                   send_key(population.add_direct(domain, domain_rights), 64);
+      end
+      wait_idle();
+      foreach (slow[i]) send_invalidate_range(population.contexts[slow[i]].list_address, 256);
+      wait_idle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walk step: 16 walks, fills, nested keys, a busy ingress, lines that miss
+  // ---------------------------------------------------------------------------
+
+  task automatic test_walk_step();
+    bit [31:0] cold [$];
+    bit [31:0] nested [$];
+    bit [31:0] long_heads [$];
+    populate(8, 0, 0);
+    start();
+
+    // 16 warm walks at once
+    build_walk_set(16, 16);
+    warm_heads();
+    walk_window(2);
+
+    // warm walks beside cold lists and nested keys
+    for (int i = 0; i < 6; i++) cold.push_back(population.add_flat(domain, domain_rights, 16, 32, 400));
+    for (int i = 0; i < 2; i++) nested.push_back(population.add_chain(domain, domain_rights, 3, 3));
+    scoreboard.measuring = 1;
+    repeat (3) begin
+      foreach (heads[h]) begin
+        send_whole(heads[h]);
+        if (h % 3 == 0) send_whole(cold[random.range(0, cold.size() - 1)]);
+        if (h % 5 == 0) send_whole(nested[random.range(0, nested.size() - 1)]);
+      end
+      wait_idle();
+      send_invalidate_all_lines();
+      wait_idle();
+      warm_heads();
+    end
+    scoreboard.measuring = 0;
+
+    // five long walks with direct hits offered every cycle
+    build_walk_set(5, 40, 20);
+    warm_heads();
+    scoreboard.measuring = 1;
+    repeat (4) begin
+      gap_percent = 0;
+      foreach (heads[h]) send_whole(heads[h]);
+      repeat (120) send_key(pool[random.range(0, pool.size() - 1)], 16);
+      wait_idle();
+    end
+    scoreboard.measuring = 0;
+
+    // five walks whose next lines all miss
+    fabric.latency_min = 40;
+    fabric.latency_max = 120;
+    repeat (4) begin
+      long_heads.delete();
+      for (int i = 0; i < 5; i++) long_heads.push_back(population.add_flat(domain, domain_rights, 24, 32, 300));
+      foreach (long_heads[i]) send_key(long_heads[i], 1);
+      wait_idle();
+      foreach (long_heads[i]) send_whole(long_heads[i]);
+      foreach (heads[h]) send_whole(heads[h]);
+      wait_idle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Invalidates, fences, fills over lines in use, re-registered keys
+  // ---------------------------------------------------------------------------
+
+  task automatic test_coherence();
+    populate(24, 12, 4);
+    start();
+
+    // key re-registered over the same list address
+    repeat (3) begin
+      bit [31:0] old_key;
+      bit [31:0] new_key;
+      context_t  c;
+      entry_t    list [$];
+      old_key = population.add_flat(domain, domain_rights, 6, 64, 256);
+      send_whole(old_key);
+      wait_idle();
+
+      new_key = population.new_key();
+      c = population.contexts[old_key];
+      for (int i = 0; i < 6; i++) list.push_back(population.entry_for(pick(hot_keys), random.range(64, 256)));
+      for (int i = 0; i < 6; i += 2) begin
+        scoreboard.plan_word(c.list_address + 40'(16 * i), {list[i + 1], list[i]});
+      end
+      c.length = 0;
+      foreach (list[i]) c.length += 64'(list[i].length);
+      send_invalidate_key(old_key);
+      case (random.range(0, 2))
+        0: send_invalidate_range(c.list_address, 128);
+        1: send_invalidate_range(c.list_address + 40'd40, 1);
+        default: send_invalidate_all_lines();
+      endcase
+      send_context_write(new_key, c);
+      population.depth[new_key] = 1;
+      repeat (3) send_whole(new_key);
+      wait_idle();
+    end
+
+    // two misses on one key, then a context write and a host change
+    repeat (4) begin
+      bit [31:0] key;
+      context_t  c;
+      key = population.add_direct(domain, domain_rights);
+      send_key(key, 64);
+      send_key(key, 64);
+      send_key(key, 32);
+      wait_idle();
+      c = population.contexts[key];
+      c.base = c.base + 64'h1000;
+      send_context_write(key, c);
+      repeat (2) send_key(key, 64);
+      wait_idle();
+      c.pd = c.pd ^ 16'h00F0;
+      population.contexts[key] = c;
+      scoreboard.plan_word(population.address_of(key), pack_context(c));
+      send_invalidate_key(key);
+      send_range(population.range_in(key, 64), c.rights, c.pd);
+      send_range(population.range_in(key, 64), c.rights, domain);
+      wait_idle();
+    end
+
+    // a miss and an invalidate on one key, with the fetch held in the fabric
+    repeat (4) begin
+      bit [31:0] key;
+      context_t  c;
+      key = population.add_direct(domain, domain_rights);
+      fabric.slow_low  = population.address_of(key);
+      fabric.slow_high = population.address_of(key) + 40'd32;
+      fabric.slow_latency_min = 100;
+      fabric.slow_latency_max = 200;
+      send_key(key, 64);
+      c = population.contexts[key];
+      c.rights = 4'h3;
+      c.length = c.length / 2;
+      population.contexts[key] = c;
+      scoreboard.plan_word(population.address_of(key), pack_context(c));
+      send_invalidate_key(key);
+      send_range(population.range_in(key, 64), 4'h3, domain);
+      send_range(population.range_in(key, 64), 4'hF, domain);
+      wait_idle();
+    end
+    fabric.slow_low  = '0;
+    fabric.slow_high = '0;
+
+    // a line fill over a line that a walk has just hit
+    for (int delay = 0; delay < 12; delay++) begin
+      bit [31:0] first;
+      bit [31:0] second;
+      int        index;
+      index  = random.range(0, 63);
+      first  = population.add_flat(domain, domain_rights, 8, 64, 256, 0, index);
+      second = population.add_flat(domain, domain_rights, 8, 64, 256, 0, index);
+      send_whole(first);
+      wait_idle();
+      send_whole(first);
+      wait_cycles(delay);
+      send_whole(second);
+      send_whole(first);
+      wait_idle();
+    end
+
+    // fences between requests in flight
+    stall_percent = 5;
+    stall_max     = 8;
+    repeat (400) mixed_request(10);
+    wait_idle();
+
+    // a new context table
+    begin
+      bit [39:0] next_base;
+      next_base = population.table_base + 40'h40_0000_0000;
+      foreach (population.contexts[key]) begin
+        memory.write_word(next_base + {3'b0, key, 5'b0}, memory.read_word(population.address_of(key)));
+        memory.write_word(population.address_of(key), '0);
+      end
+      population.table_base = next_base;
+      send_enable(next_base | 40'h1F, 1);
+      send_invalidate_all_keys();
+      repeat (200) mixed_request(0);
+      wait_idle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every status code
+  // ---------------------------------------------------------------------------
+
+  task automatic test_status();
+    bit [31:0] key;
+    bit [31:0] child;
+    bit [31:0] chain;
+    context_t  c;
+    entry_t    list [$];
+    range_t    r;
+    populate(16, 6, 3);
+    start(0);
+
+    // disabled, reserved kind, reserved ops, orphan continuation
+    send_key(pick(hot_keys));
+    push({resolve_beat(new_tag(), 4'h1, domain, pick(hot_keys), 64'h10, 32'h10)} | 160'h3);
+    for (int op = 6; op < 16; op += 3) push(config_beat(new_tag(), 4'(op), random.next32(), {random.next64(), random.next32()}));
+    push(continuation_beat({random.next64(), random.next64(), random.next64(), random.next64()}));
+    send_enable(population.table_base, 1);
+    wait_idle();
+
+    // context write broken by another beat
+    key = population.add_direct(domain, domain_rights);
+    c = population.contexts[key];
+    push(context_first_beat(new_tag(), key, pack_context(c)));
+    send_key(pick(hot_keys));
+    push(context_first_beat(new_tag(), key, pack_context(c)));
+    send_invalidate_key(key);
+    push(context_first_beat(new_tag(), key, pack_context(c)));
+    push({resolve_beat(new_tag(), 4'h1, domain, key, 64'h10, 32'h10)} | 160'h3);
+    send_key(key);
+    wait_idle();
+
+    // checks at the first level
+    key = pick(hot_keys);
+    c   = population.contexts[key];
+    send_key(population.new_key());
+    send_range(population.range_in(key), 4'hF, domain ^ 16'h8000);
+    r = population.range_in(key);
+    r.length = 0;
+    send_range(r, c.rights, c.pd);
+    r = population.range_in(key);
+    r.offset = c.base - 1;
+    send_range(r, c.rights, c.pd);
+    r.offset = c.base + c.length - 8;
+    r.length = 9;
+    send_range(r, c.rights, c.pd);
+    r.offset = 64'hFFFF_FFFF_FFFF_FFF0;
+    r.length = 32'h20;
+    send_range(r, c.rights, c.pd);
+    r.offset = c.base + c.length - 8;
+    r.length = 8;
+    send_range(r, c.rights, c.pd);
+    key = population.add_direct(domain, 4'h5);
+    send_range(population.range_in(key), 4'h2, domain);
+    send_range(population.range_in(key), 4'h5, domain);
+    c = population.contexts[key];
+    c.valid = 0;
+    population.write_context(key, c);
+    send_range(population.range_in(key), 4'h5, domain);
+    wait_idle();
+
+    // checks at deeper levels
+    child = population.add_direct(domain, 4'h1);
+    list.delete();
+    list.push_back(population.entry_for(pick(hot_keys), 100));
+    list.push_back(population.entry_for(child, 100));
+    list.push_back(population.entry_for(pick(hot_keys), 100));
+    key = population.add_indirect(domain, 4'hF, list);
+    send_whole(key);
+    send_range(population.whole(key), 4'h1, domain);
+    child = population.add_direct(domain ^ 16'h0100, 4'hF);
+    list[1] = population.entry_for(child, 100);
+    key = population.add_indirect(domain, 4'hF, list);
+    send_whole(key);
+    child = population.new_key();
+    list[1].key = child;
+    key = population.add_indirect(domain, 4'hF, list);
+    send_whole(key);
+    child = population.add_direct(domain, 4'hF, -1, 64'h80);
+    list[1] = population.entry_for(child, 100);
+    list[1].length = 32'h100;
+    key = population.add_indirect(domain, 4'hF, list);
+    send_whole(key);
+    key = population.add_flat(domain, domain_rights, 10, 16, 100);
+    r = population.whole(key);
+    r.length += 32'h300;
+    population.contexts[key].length += 64'h300;
+    population.write_context(key, population.contexts[key]);
+    send_range(r, domain_rights, domain);
+    r.offset += 64'(r.length) - 64'h400;
+    r.length = 32'h380;
+    send_range(r, domain_rights, domain);
+    wait_idle();
+
+    // depth: four nested levels resolve, five do not
+    foreach (chain_keys[i]) send_whole(chain_keys[i]);
+    chain = population.add_chain(domain, domain_rights, 4, 1);
+    send_whole(chain);
+    list.delete();
+    list.push_back(population.entry_for(chain, 64));
+    key = population.add_indirect(domain, domain_rights, list);
+    send_whole(key);
+    wait_idle();
+
+    // offsets past 2^32 inside one list
+    list.delete();
+    for (int i = 0; i < 3; i++) begin
+      child = population.add_direct(domain, domain_rights, -1, 64'h1_0000_0000);
+      list.push_back(population.entry_for(child, 32'hFFFF_FF00));
+      list[i].offset = population.contexts[child].base;
+    end
+    key = population.add_indirect(domain, domain_rights, list);
+    r = population.whole(key);
+    r.offset = r.offset + 64'h1_FFFF_FE00 - 64'h100;
+    r.length = 32'h400;
+    send_range(r, domain_rights, domain);
+    r.offset = population.contexts[key].base + 64'hFFFF_FE00;
+    send_range(r, domain_rights, domain);
+    wait_idle();
+
+    // every configuration op while requests are in flight
+    repeat (30) begin
+      send_key(pick(flat_keys), 800);
+      case (random.range(0, 5))
+        0: send_invalidate_key(pick(hot_keys));
+        1: send_invalidate_all_keys();
+        2: send_invalidate_range(population.contexts[pick(flat_keys)].list_address, random.range(0, 300));
+        3: send_invalidate_all_lines();
+        4: send_enable(population.table_base, 1);
+        default: send_context_write(pick(hot_keys), population.contexts[pick(hot_keys)]);
+      endcase
+      send_key(pick(hot_keys));
+    end
+    wait_idle();
+    send_enable(population.table_base, 0);
+    send_key(pick(hot_keys));
+    send_key(pick(flat_keys));
+    send_enable(population.table_base, 1);
+    send_key(pick(hot_keys));
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SLVERR and DECERR from the fabric
+  // ---------------------------------------------------------------------------
+
+  task automatic test_fabric_error();
+    bit [31:0] bad_direct;
+    bit [31:0] bad_list;
+    bit [31:0] bad_nested;
+    bit [31:0] child;
+    entry_t    list [$];
+    populate(16, 8, 2);
+
+    bad_direct = population.add_direct(domain, domain_rights);
+    memory.set_error(population.address_of(bad_direct), 2'b11);
+    bad_list = population.add_flat(domain, domain_rights, 20, 32, 200);
+    memory.set_error(population.contexts[bad_list].list_address + 40'd128 + 40'd64, 2'b10);
+    child = population.add_flat(domain, domain_rights, 4, 32, 200);
+    for (int beat = 0; beat < 4; beat++)
+      memory.set_error(population.contexts[child].list_address + 40'(32 * beat), 2'b11);
+    list.push_back(population.entry_for(pick(hot_keys), 64));
+    list.push_back(population.entry_for(child, 64));
+    bad_nested = population.add_indirect(domain, domain_rights, list);
+    child = population.add_direct(domain, domain_rights);
+    memory.set_error(population.address_of(child), 2'b10);
+    list[1] = population.entry_for(child, 64);
+    list.push_back(population.entry_for(pick(hot_keys), 64));
+    start();
+
+    repeat (6) begin
+      send_key(bad_direct, 16);
+      send_whole(bad_list);
+      send_key(bad_list, 64);
+      send_whole(bad_nested);
+      send_whole(population.add_indirect(domain, domain_rights, list));
+      repeat (20) mixed_request(0);
+    end
+    wait_idle();
+    fabric.interleave = 1;
+    repeat (300) mixed_request(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset alone
+  // ---------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    bit [31:0] key;
+    context_t  c;
+    populate(32, 12, 4);
+    fabric.latency_min = 60;
+    fabric.latency_max = 250;
+    start();
+
+    // mid-cycle with req_valid, req_ready and seg_valid high, reads outstanding
+    repeat (3) begin
+      repeat (60) mixed_request(0);
+      while (!(fabric.outstanding() >= 2 && req_valid && req_ready === 1'b1)) @(posedge clk);
+      core_reset(random.range(20, 30));
+      send_enable(population.table_base, 1);
+      repeat (80) mixed_request(0);
+      wait_idle();
+    end
+
+    repeat (3) begin
+      foreach (hot_keys[i]) send_key(hot_keys[i], 16);
+      while (!(seg_valid === 1'b1 && seg_ready && req_valid)) @(posedge clk);
+      core_reset(random.range(20, 30));
+      send_enable(population.table_base, 1);
+      repeat (40) mixed_request(0);
+      wait_idle();
+    end
+
+    // held until every read has drained
+    repeat (60) mixed_request(0);
+    while (fabric.outstanding() < 3) @(posedge clk);
+    core_reset(400);
+    if (fabric.outstanding() != 0) fail("reads still outstanding after a long core reset");
+    send_enable(population.table_base, 1);
+    repeat (100) mixed_request(0);
+    wait_idle();
+
+    // between the two beats of a context write
+    key = population.add_direct(domain, domain_rights);
+    c = population.contexts[key];
+    c.pd = c.pd ^ 16'h0033;
+    push(context_first_beat(new_tag(), key, pack_context(c)));
+    while (beats.size() != 0) @(posedge clk);
+    after_reset.push_back(continuation_beat(pack_context(c)));
+    core_reset(20);
+    send_enable(population.table_base, 1);
+    send_key(key, 64);
+    send_range(population.range_in(key, 64), domain_rights, c.pd);
+    repeat (50) mixed_request(0);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset alone
+  // ---------------------------------------------------------------------------
+
+  task automatic test_fabric_reset();
+    populate(32, 12, 4);
+    fabric.latency_min = 20;
+    fabric.latency_max = 120;
+    start();
+
+    // mid-cycle with fab_rvalid high
+    repeat (3) begin
+      repeat (80) mixed_request(0);
+      while (!(fab_rvalid && fab_rready === 1'b1)) @(posedge clk_fab);
+      fork
+        fabric_reset(random.range(18, 30));
+        repeat (80) mixed_request(0);
+      join
+      wait_idle();
+    end
+
+    // mid-cycle with fab_arvalid high, traffic across the release
+    repeat (3) begin
+      repeat (40) send_key(population.add_direct(domain, domain_rights), 32);
+      while (!(fab_arvalid === 1'b1)) @(posedge clk_fab);
+      fork
+        fabric_reset(random.range(18, 30));
+        repeat (60) mixed_request(0);
+      join
+      repeat (60) mixed_request(0);
+      wait_idle();
+    end
+
+    // both domains in reset together
+    for (int order = 0; order < 4; order++) begin
+      repeat (60) mixed_request(0);
+      wait_cycles(random.range(20, 200));
+      overlapping_resets(order[0], order[1]);
+      send_enable(population.table_base, 1);
+      repeat (80) mixed_request(0);
+      wait_idle();
+    end
+
+    repeat (200) mixed_request(0);
+  endtask
+
+  // ===========================================================================
+  // End of run
+  // ===========================================================================
+
+  task automatic report_and_finish();
+    scoreboard.measure_walk_steps(16);
+    if (fabric.errors != 0) scoreboard.errors += fabric.errors;
+
+    if (scoreboard.latency_samples != 0) begin
+      $display("FIGURE direct_latency_cycles %0d", scoreboard.latency_max);
+      if (scoreboard.latency_max > LATENCY_BOUND)
+        fail($sformatf("direct latency %0d above %0d", scoreboard.latency_max, LATENCY_BOUND));
+    end
+    if (throughput_result >= 0) begin
+      $display("FIGURE segments_per_kcycle %0d", throughput_result);
+      if (throughput_result < 1000) fail($sformatf("segments_per_kcycle %0d below 1000", throughput_result));
+    end
+    if (scoreboard.walk_step_samples != 0) begin
+      $display("FIGURE walk_step_cycles %0d", scoreboard.walk_step_max);
+    end
+    if (indirect_result >= 0) begin
+      $display("FIGURE walk_segments_per_kcycle %0d", indirect_result);
+      $display("FIGURE walk_segments_bound_per_kcycle %0d", indirect_bound);
+    end
+    if (test_name == "workload") begin
+      if (scoreboard.latency_samples == 0) fail("workload measured no direct-hit latency");
+      if (scoreboard.walk_step_samples == 0) fail("workload measured no walk step");
+      if (throughput_result < 0 || indirect_result < 0) fail("workload measured no throughput window");
+    end
+
+    $display("[%s] seed %0d: %0d accepted, %0d answered, %0d dropped by reset, %0d segments, %0d reads (%0d lines), %0d latency samples, %0d step samples, %0d cycles",
+             test_name, seed, scoreboard.accepted, scoreboard.answered, scoreboard.dropped,
+             scoreboard.segments_seen, fabric.reads_accepted, fabric.line_reads,
+             scoreboard.latency_samples, scoreboard.walk_step_samples, cycle);
+    begin
+      string text;
+      text = "";
+      for (int status = 0; status < 16; status++)
+        if (scoreboard.status_count[status] != 0)
+          text = {text, $sformatf(" %s %0d", status_name(4'(status)), scoreboard.status_count[status])};
+      $display("[%s] segments by status:%s", test_name, text);
+    end
+    if (scoreboard.walk_step_samples != 0)
+      $display("[%s] %0d of %0d walk steps were shorter than %0d cycles", test_name, scoreboard.walk_step_other,
+               scoreboard.walk_step_samples, WALK_STEP_BOUND);
+    if (scoreboard.errors == 0) $display("BENCH PASS");
+    else                        $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    wait_idle();
+    wait_cycles(40);
+    scoreboard.check_complete(cycle);
+    if (fabric.outstanding() != 0) fail($sformatf("%0d fabric reads never completed", fabric.outstanding()));
+    report_and_finish();
+  endtask
+
+  initial begin
+    #0.001;
+    max_cycles = 400000;
+    run_test();
+    finish_run();
+  end
+
+endmodule
