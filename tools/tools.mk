@@ -7,6 +7,8 @@ SYNTHESIS_RUN  := $(SYNTHESIS) tools/synth.tcl
 LAYOUT         := laypnr
 LAYOUT_RUN     := $(LAYOUT) -exit
 SIMULATOR      := poppy
+# Steps that only the router's own commands can do
+LAYOUT_HOOKS   := tools/hooks
 EQUIVALENCE    := eqcheck
 
 # Synthesis log lines that summarize a run
