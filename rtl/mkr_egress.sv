@@ -166,12 +166,25 @@ module mkr_egress
     end
   end
 
+  // The index never passes DEPTH - 1, and the select names only real entries,
+  // so that no read falls outside the array
+  segment_t head;
+
+  always_comb begin
+    head = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_index == INDEX_W'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_free) begin
       if (middle_valid) begin
         seg_data <= middle;
       end else if (!queue_empty) begin
-        seg_data <= entry[read_index];
+        seg_data <= head;
       end
     end
   end
