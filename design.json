@@ -70,7 +70,9 @@
    "+test=status",
    "+test=fabric_error",
    "+test=core_reset",
-   "+test=fabric_reset"
+   "+test=fabric_reset",
+   "+test=line_misses",
+   "+test=fabric_flush"
   ],
   "timescale": "1ns/1ps"
  },

@@ -22,8 +22,11 @@ latency and walk step figures.
 A run is selected with ``test=NAME`` and ``seed=N``. Every run fails on a
 segment that the reference model does not expect, on a request left without
 its last segment, on a read that never completes, and when no segment leaves
-for 20,000 cycles while requests are open. The behaviour checked is that of
-the MKR Key Resolver Interface Datasheet.
+for 20,000 cycles while requests are open. Every run also fails when
+``req_ready`` is high at the edge that follows a refused edge (``seg_valid``
+high and ``seg_ready`` low), and when a direct hit whose ``seg_ready`` is high
+from its transfer to its departure leaves after other than 7 cycles. The
+behaviour checked is that of the MKR Key Resolver Interface Datasheet.
 
 2 Directed cases
 ================
@@ -126,7 +129,7 @@ run.
 |      | random seg_ready under mixed     |                              | seg_ready high transferred after 7     |                |
 |      | traffic                          |                              | cycles                                 |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
-| T17  | test=backpressure, hits offered  | Recovery after a refused     | req_ready falls within 3 cycles of a   | S2             |
+| T17  | test=backpressure, hits offered  | Recovery after a refused     | req_ready is low at the edge after a   | S2             |
 |      | back to back across stalls of up | edge                         | refused edge and stays low until the   |                |
 |      | to 24 cycles                     |                              | egress queue and the lookup pipeline   |                |
 |      |                                  |                              | are empty. Hits accepted after that    |                |
@@ -152,6 +155,37 @@ run.
 |      | across the release. The fabric   |                              | cycles after the release succeed       |                |
 |      | model discards outstanding reads |                              |                                        |                |
 |      | on its reset                     |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T21  | test=line_misses, sixteen walks  | Walks that miss release      | Every request completes, at least 8    | S1, Models 5.3 |
+|      | over lists of four lines whose   | their slots, so fill beats   | line reads are outstanding at once in  |                |
+|      | first line alone is warm, with   | are written while more than  | the slow rounds, and the invalidate    |                |
+|      | fetches of 40 to 400 cycles, and | five walks wait              | that follows is answered               |                |
+|      | a line invalidate after them     |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T22  | test=backpressure, seg_ready low | A short stall does not       | Every hit whose seg_ready is high from | S2             |
+|      | for one or two cycles while hits | lengthen the latency of the  | its transfer to its departure leaves   |                |
+|      | are offered every cycle, beside  | hits that follow it          | after exactly 7 cycles, also when it   |                |
+|      | a walk in half of the rounds     |                              | is accepted right after the recovery   |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T23  | test=fabric_flush, rst_fab_n     | No AXI ID stays busy after a | Each of ARID 0 to 15 carries a read    | S3             |
+|      | alone while a context read is    | fabric reset, and no old     | after the reset, and every miss        |                |
+|      | held in the fabric or has just   | beat is taken for a new read | resolves with the host context         |                |
+|      | been answered, at eight offsets, |                              |                                        |                |
+|      | then 40 context misses. The      |                              |                                        |                |
+|      | fabric model discards the        |                              |                                        |                |
+|      | outstanding reads on its reset   |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T24  | test=fabric_flush, rst_fab_n     | The flush leaves neither     | Every context miss after each reset    | S4             |
+|      | alone and rst_n alone, at ten    | side reading an old entry    | resolves with the host context, and    |                |
+|      | offsets into the clock period,   |                              | each of ARID 0 to 15 carries a read    |                |
+|      | while the response FIFO is empty |                              |                                        |                |
+|      | with its pointers at 5 or 13 and |                              |                                        |                |
+|      | older beats in every entry       |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T25  | test=walk_step, eight walks over | Held lookup cycles keep the  | walk_step_cycles at most 5. The run    | S5             |
+|      | whole lists of 40 entries, every | walk step when each read     | fails when the window measures no      |                |
+|      | key and line warm, with hits on  | covers an entry              | walk step                              |                |
+|      | warm keys offered every cycle    |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the

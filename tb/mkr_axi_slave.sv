@@ -60,7 +60,11 @@ module mkr_axi_slave (
   int         reads_accepted;
   int         line_reads;
   int         context_reads;
+  int         id_reads [16];
+  int         line_reads_peak;
   int         beats_returned;
+  int         reads_discarded;
+  bit         id_discarded [16];
   int         core_reset_cycles;
   int         ar_first_reset_cycles;
   bit         reset_seen;
@@ -84,8 +88,22 @@ module mkr_axi_slave (
     return -1;
   endfunction
 
+  function automatic int id_holding(bit [39:0] address);
+    foreach (reads[i]) if (reads[i].address == address) return reads[i].id;
+    return -1;
+  endfunction
+
+  function automatic void count_line_reads();
+    int open_lines;
+    open_lines = 0;
+    foreach (reads[i]) if (reads[i].beats == 4) open_lines++;
+    if (open_lines > line_reads_peak) line_reads_peak = open_lines;
+  endfunction
+
   // Reads of this master are discarded by the fabric while rst_fab_n is low.
   function automatic void discard_all();
+    reads_discarded += reads.size();
+    foreach (reads[i]) id_discarded[reads[i].id] = 1;
     reads.delete();
     foreach (id_busy[i]) id_busy[i] = 0;
     current = -1;
@@ -112,6 +130,7 @@ module mkr_axi_slave (
     end
     if (length == 8'd3) line_reads++;
     else                context_reads++;
+    id_reads[id]++;
 
     latency = random.range(latency_min, latency_max);
     if (address >= slow_low && address < slow_high) latency = random.range(slow_latency_min, slow_latency_max);
@@ -130,6 +149,7 @@ module mkr_axi_slave (
     end
     id_busy[id] = 1;
     reads.push_back(read);
+    count_line_reads();
   endfunction
 
   function automatic int pick_read();

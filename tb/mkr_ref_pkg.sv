@@ -317,6 +317,7 @@ package mkr_ref_pkg;
     bit                 keys_hit;
     bit                 lines_hit;
     bit                 measure;
+    string              phase;
     int                 key_epochs[$];
     int                 line_epochs[$];
     int                 segment_cycles[$];

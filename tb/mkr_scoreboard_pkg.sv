@@ -139,8 +139,13 @@ package mkr_scoreboard_pkg;
     int            fabric_quiet_cycle;
     bit            fabric_in_reset;
     bit            measuring;
+    string         phase;
+    int            phase_pairs [string];
+    int            phase_steps [string];
+    int            phase_unmeasured [string];
     int            latency_max;
     int            latency_samples;
+    int            recovery_samples;
     int            walk_step_max;
     int            walk_step_samples;
     int            walk_step_other;
@@ -186,6 +191,7 @@ package mkr_scoreboard_pkg;
         item.accept_cycle = cycle;
         item.relaxed      = fabric_in_reset || cycle <= fabric_quiet_cycle;
         item.measure      = measuring;
+        item.phase        = phase;
         if (by_tag.exists(item.tag)) begin
           fail($sformatf("bench reused tag %0d while it was outstanding", item.tag), cycle);
         end
@@ -362,16 +368,17 @@ package mkr_scoreboard_pkg;
       transfer.id    = item.id;
       transfers.push_back(transfer);
 
-      // fixed latency of the direct path
-      // A stall at most 3 cycles before the transfer releases the promise.
+      // fixed latency of the direct path, seg_ready high from the transfer on,
+      // also for hits accepted right after a recovery
       if (item.position == 1 && item.direct_path && (item.level1_hit || item.path_keys.size() == 0)
-          && last_ready_low < item.accept_cycle - STALL_RECOVERY && !item.relaxed) begin
+          && last_ready_low < item.accept_cycle && !item.relaxed) begin
         latency = cycle - item.accept_cycle;
         latency_samples++;
         if (latency > latency_max) latency_max = latency;
+        if (item.accept_cycle - last_ready_low <= STALL_RECOVERY) recovery_samples++;
         if (latency != DIRECT_LATENCY) begin
-          fail($sformatf("%s left after %0d cycles, expected %0d", item.describe(), latency,
-                         DIRECT_LATENCY), cycle);
+          fail($sformatf("%s accepted %0d cycles after seg_ready was low left after %0d cycles, expected %0d",
+                         item.describe(), item.accept_cycle - last_ready_low, latency, DIRECT_LATENCY), cycle);
         end
       end
 
@@ -524,6 +531,10 @@ package mkr_scoreboard_pkg;
           if (item.segments[j + 1].segment.status != STATUS_OK) continue;
           t1 = item.segment_cycles[j];
           t2 = item.segment_cycles[j + 1];
+          if (item.phase != "") begin
+            phase_pairs[item.phase]++;
+            if (!phase_unmeasured.exists(item.phase)) phase_unmeasured[item.phase] = 0;
+          end
           if (ready_low_between(t1 - guard, t2)) continue;
           clean = 1;
           for (int k = first_transfer(t1 - guard); k < transfers.size(); k++) begin
@@ -533,7 +544,11 @@ package mkr_scoreboard_pkg;
               break;
             end
           end
-          if (!clean) continue;
+          if (!clean) begin
+            if (item.phase != "" && t2 - t1 > phase_unmeasured[item.phase]) phase_unmeasured[item.phase] = t2 - t1;
+            continue;
+          end
+          if (item.phase != "") phase_steps[item.phase]++;
           walk_step_samples++;
           if (t2 - t1 != WALK_STEP_BOUND) walk_step_other++;
           if (t2 - t1 > walk_step_max) walk_step_max = t2 - t1;

@@ -120,12 +120,15 @@ module mkr_tb;
   int             stall_left;
   bit             seg_waiting;
   logic [159:0]   seg_held;
+  int             refused_edge = -100;
 
   bit             window_open;
   int             window_start;
   int             window_length;
   int             window_count;
   int             window_result;
+
+  string          required_phases [$];
 
   int             throughput_result  = -1;
   int             indirect_result    = -1;
@@ -183,7 +186,8 @@ module mkr_tb;
       if (!rst_n) begin
         core_reset_seen = 1;
         if (req_ready !== 1'b0 || seg_valid !== 1'b0) fail("req_ready or seg_valid high while rst_n is low");
-        seg_waiting = 0;
+        seg_waiting  = 0;
+        refused_edge = -100;
       end else if (core_reset_seen) begin
         sample_core();
       end
@@ -243,6 +247,11 @@ module mkr_tb;
     seg_waiting = seg_valid === 1'b1 && !seg_ready;
     seg_held    = seg_data;
     if (!seg_ready) scoreboard.ready_low(cycle);
+
+    // no request accepted at the edge after a refused edge
+    if (cycle == refused_edge + 1 && req_ready !== 1'b0)
+      fail($sformatf("req_ready high at the edge after the refused edge at cycle %0d", refused_edge));
+    if (seg_waiting) refused_edge = cycle;
   endtask
 
   task automatic drive_core();
@@ -662,6 +671,8 @@ module mkr_tb;
       "fabric_error": test_fabric_error();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "line_misses":  test_line_misses();
+      "fabric_flush": test_fabric_flush();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -727,6 +738,54 @@ module mkr_tb;
     gap_percent   = 10;
     repeat (700) mixed_request();
     wait_idle();
+
+    // stalls of one and two cycles, hits offered every cycle before and after
+    begin
+      int checked;
+      int first_low;
+      int wait_min;
+      int wait_max;
+      int latency_min;
+      int latency_max;
+      checked       = scoreboard.latency_samples;
+      first_low     = scoreboard.ready_low_cycles.size();
+      stall_percent = 0;
+      gap_percent   = 0;
+      for (int round = 0; round < 32; round++) begin
+        if (round % 4 >= 2) send_whole(pick(flat_keys));
+        repeat (20 + round % 7) send_key(pick(hot_keys), 32);
+        while (beats.size() > 12) @(posedge clk);
+        stall_left = 1 + round % 2;
+        repeat (70) send_key(pick(hot_keys), 32);
+        wait_idle();
+      end
+
+      // the first hit accepted after each stall
+      wait_min    = 1 << 30;
+      wait_max    = 0;
+      latency_min = 1 << 30;
+      latency_max = 0;
+      for (int k = first_low; k < scoreboard.ready_low_cycles.size(); k++) begin
+        int last_low;
+        last_low = scoreboard.ready_low_cycles[k];
+        if (k + 1 < scoreboard.ready_low_cycles.size() && scoreboard.ready_low_cycles[k + 1] == last_low + 1) continue;
+        foreach (scoreboard.requests[i]) begin
+          mkr_expected item;
+          item = scoreboard.requests[i];
+          if (item.accept_cycle <= last_low || !item.direct_path || item.is_config) continue;
+          wait_min    = (item.accept_cycle - last_low < wait_min) ? item.accept_cycle - last_low : wait_min;
+          wait_max    = (item.accept_cycle - last_low > wait_max) ? item.accept_cycle - last_low : wait_max;
+          latency_min = (item.segment_cycles[0] - item.accept_cycle < latency_min) ?
+                        item.segment_cycles[0] - item.accept_cycle : latency_min;
+          latency_max = (item.segment_cycles[0] - item.accept_cycle > latency_max) ?
+                        item.segment_cycles[0] - item.accept_cycle : latency_max;
+          break;
+        end
+      end
+      $display("[%s] short stalls: %0d hits checked at %0d cycles, the first after each stall accepted %0d to %0d cycles after seg_ready was low and left after %0d to %0d cycles",
+               test_name, scoreboard.latency_samples - checked, DIRECT_LATENCY, wait_min, wait_max, latency_min,
+               latency_max);
+    end
 
     // one stall of 20 cycles with about 9 hits in flight
     stall_percent = 0;
@@ -804,6 +863,7 @@ module mkr_tb;
     build_walk_set(5, 40, 20);
     warm_heads();
     scoreboard.measuring = 1;
+    scoreboard.phase     = "five walks";
     repeat (4) begin
       gap_percent = 0;
       foreach (heads[h]) send_whole(heads[h]);
@@ -811,6 +871,25 @@ module mkr_tb;
       wait_idle();
     end
     scoreboard.measuring = 0;
+    scoreboard.phase     = "";
+
+    // Eight walks over whole lists, every key and line warm, with hits on
+    // warm keys waiting at the request port for the whole window.
+    build_walk_set(8, 40, 40);
+    foreach (pool[i]) send_key(pool[i], 16);
+    wait_idle();
+    warm_heads();
+    scoreboard.measuring = 1;
+    scoreboard.phase     = "eight walks";
+    required_phases.push_back(scoreboard.phase);
+    repeat (3) begin
+      gap_percent = 0;
+      foreach (heads[h]) send_whole(heads[h]);
+      repeat (500) send_key(pool[random.range(0, pool.size() - 1)], 16);
+      wait_idle();
+    end
+    scoreboard.measuring = 0;
+    scoreboard.phase     = "";
 
     // five walks whose next lines all miss
     fabric.latency_min = 40;
@@ -1235,6 +1314,145 @@ module mkr_tb;
     repeat (200) mixed_request(0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Sixteen walks whose next lines all miss, then a fence
+  // ---------------------------------------------------------------------------
+
+  task automatic send_first_entry(bit [31:0] key);
+    range_t r;
+    r = population.whole(key);
+    r.length = 1;
+    send_range(r, population.contexts[key].rights, population.contexts[key].pd);
+  endtask
+
+  task automatic test_line_misses();
+    populate(8, 0, 0);
+    start();
+
+    // sixteen lists of four lines over warm keys, on all 64 line indices
+    build_walk_set(16, 32, 0);
+    foreach (pool[i]) send_key(pool[i], 16);
+    wait_idle();
+
+    for (int round = 0; round < 6; round++) begin
+      fabric.latency_min = (round % 2 == 0) ? 40 : 200;
+      fabric.latency_max = (round % 2 == 0) ? 120 : 400;
+      // first line of each list only
+      foreach (heads[h]) send_first_entry(heads[h]);
+      wait_idle();
+
+      // every walk at once
+      fabric.line_reads_peak = 0;
+      foreach (heads[h]) send_whole(heads[h]);
+      wait_idle(20000);
+      $display("[%s] round %0d: %0d line reads outstanding at most", test_name, round, fabric.line_reads_peak);
+      if (round % 2 == 1 && fabric.line_reads_peak < 8)
+        fail($sformatf("only %0d line reads outstanding at once", fabric.line_reads_peak));
+
+      // fences after the misses
+      if (round % 2 == 0) send_invalidate_all_lines();
+      else                send_invalidate_range(population.contexts[heads[0]].list_address, 32'h1_0000);
+      send_whole(heads[round]);
+      wait_idle(20000);
+      send_invalidate_all_lines();
+      wait_idle(20000);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset over a held context read, and resets over used FIFO pointers
+  // ---------------------------------------------------------------------------
+
+  int beats_base;
+
+  // context misses on new keys, enough to use every AXI ID
+  task automatic misses_on_every_id(int count);
+    int reads_before [16];
+    foreach (reads_before[id]) reads_before[id] = fabric.id_reads[id];
+    repeat (count) send_key(population.add_direct(domain, domain_rights), 64);
+    wait_idle();
+    foreach (reads_before[id])
+      if (fabric.id_reads[id] == reads_before[id]) fail($sformatf("no read on ARID %0d since the reset", id));
+  endtask
+
+  // One beat a context miss, so the response FIFO pointers move to `target`
+  // modulo 8 over older beats, and the FIFO is left empty.
+  task automatic response_pointers_to(int target);
+    int extra;
+    extra = (target - (fabric.beats_returned - beats_base)) % 8;
+    if (extra < 0) extra += 8;
+    repeat (extra) send_key(population.add_direct(domain, domain_rights), 64);
+    wait_idle();
+  endtask
+
+  task automatic test_fabric_flush();
+    populate(8, 0, 0);
+    fabric.latency_min = 10;
+    fabric.latency_max = 60;
+    start();
+
+    // context read held in the fabric, or just answered, when rst_fab_n falls
+    for (int phase = 0; phase < 8; phase++) begin
+      bit [31:0] held_key;
+      int        held_id;
+      int        discarded;
+      held_key = population.add_direct(domain, domain_rights);
+      fabric.slow_low         = population.address_of(held_key);
+      fabric.slow_high        = population.address_of(held_key) + 40'd32;
+      fabric.slow_latency_min = (phase % 2 == 0) ? 300 : 2;
+      fabric.slow_latency_max = (phase % 2 == 0) ? 400 : 6;
+      repeat (6) send_key(population.add_direct(domain, domain_rights), 64);
+      send_key(held_key, 64);
+      held_id = -1;
+      while (held_id < 0) begin
+        @(posedge clk_fab);
+        held_id = fabric.id_holding(population.address_of(held_key));
+      end
+      repeat (phase) @(posedge clk_fab);
+      discarded = fabric.reads_discarded;
+      foreach (fabric.id_discarded[id]) fabric.id_discarded[id] = 0;
+      reset_offset_ns = 0.05 + 0.15 * phase;
+      fabric_reset(20);
+      reset_offset_ns = 0.30;
+      $display("[%s] reset %0d: held read on ARID %0d %0s, %0d reads discarded", test_name, phase, held_id,
+               fabric.id_discarded[held_id] ? "discarded" : "answered before the reset",
+               fabric.reads_discarded - discarded);
+      fabric.slow_low  = '0;
+      fabric.slow_high = '0;
+      wait_cycles(FABRIC_SETTLE + 4);
+      wait_idle();
+
+      // the held key and new misses on every ID
+      beats_base = fabric.beats_returned;
+      send_key(held_key, 64);
+      misses_on_every_id(40);
+    end
+
+    // Each reset alone over an empty response FIFO whose pointers stand at
+    // 5 or 13, with older beats in every entry, asserted at ten offsets
+    // into the clock period.
+    for (int phase = 0; phase < 10; phase++) begin
+      reset_offset_ns = 0.05 + 0.11 * phase;
+
+      // fabric reset alone
+      response_pointers_to(5);
+      fabric_reset(20);
+      wait_cycles(FABRIC_SETTLE + 4);
+      beats_base = fabric.beats_returned;
+      misses_on_every_id((phase % 2 == 0) ? 20 : 24);
+
+      // core reset alone
+      response_pointers_to(5);
+      core_reset(20);
+      send_enable(population.table_base, 1);
+      wait_idle();
+      while (fabric.outstanding() != 0) @(posedge clk_fab);
+      beats_base = fabric.beats_returned;
+      misses_on_every_id((phase % 2 == 0) ? 24 : 20);
+    end
+    reset_offset_ns = 0.30;
+  endtask
+
   // ===========================================================================
   // End of run
   // ===========================================================================
@@ -1280,6 +1498,16 @@ module mkr_tb;
     if (scoreboard.walk_step_samples != 0)
       $display("[%s] %0d of %0d walk steps were shorter than %0d cycles", test_name, scoreboard.walk_step_other,
                scoreboard.walk_step_samples, WALK_STEP_BOUND);
+    foreach (scoreboard.phase_pairs[name])
+      $display("[%s] %s: %0d of %0d step pairs measured, the others up to %0d cycles apart", test_name, name,
+               scoreboard.phase_steps.exists(name) ? scoreboard.phase_steps[name] : 0, scoreboard.phase_pairs[name],
+               scoreboard.phase_unmeasured[name]);
+    foreach (required_phases[i])
+      if (!scoreboard.phase_steps.exists(required_phases[i]))
+        fail($sformatf("%s measured no walk step", required_phases[i]));
+    if (scoreboard.recovery_samples != 0)
+      $display("[%s] %0d of the latency samples accepted within %0d cycles after seg_ready was low", test_name,
+               scoreboard.recovery_samples, STALL_RECOVERY);
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else                        $display("BENCH FAIL");
     $finish;
