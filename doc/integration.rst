@@ -42,13 +42,19 @@ Pin            Supply                                      Notes
 Each reset must be held for at least 16 cycles of both clocks. Both clocks
 must run while either reset is asserted and for 16 cycles of each clock after
 its release, because the two domains clear their shared FIFOs through a
-handshake. The two resets may be asserted separately. A reset of one domain
-leaves the other running.
+handshake (Interface Datasheet, section 12.4). The two resets may be asserted
+separately. A reset of one domain leaves the other running.
+
+Across a core reset alone the block keeps ``fab_rready`` high, drops the beats
+of the reads that it had sent, and sends no new read until the last of them has
+returned. The fabric must therefore complete every read of this master while
+the core is reset.
 
 The release of ``rst_fab_n`` is a system rule. It may be released only after
 the host fabric has discarded every read that this master had outstanding. The
-block reuses its AXI IDs after a fabric reset, so a beat of an old read
-arriving after the release would be taken as data for a new read.
+block forgets those reads in the reset and reuses their AXI IDs once its fetch
+path has reopened, about 12 core cycles after the release, so a beat of an old
+read arriving after that would be taken as data for a new read.
 
 The scan chains are ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz
 with both clocks at 10 ns. Each chain stays inside one clock domain. The number
@@ -74,10 +80,11 @@ Ports                                  Clock      Budget
 =====================================  =========  ===============================================
 
 ``req_ready`` is driven from a register. ``seg_ready`` is used inside the
-block in the same cycle, which is why its output register stands at the east
-edge. No port has a combinational path from an input to an output, apart from
-the raw resets, which reach the valid and ready outputs of their domain
-through one gate each so that these fall as soon as a reset is asserted.
+block in the same cycle, by the output register at the east edge and by the
+logic that closes the request port. No port has a combinational path from an
+input to an output, apart from the raw resets, which reach the valid and ready
+outputs of their domain through one gate each so that these fall as soon as a
+reset is asserted.
 
 4 Pins and abstract
 ===================

@@ -179,9 +179,11 @@ Malformed packets are handled as follows:
   followed is then handled as a new request in the usual way.
 * Reserved operation codes are answered BAD_CONFIG and have no effect.
 
-The block accepts the beat that follows a context write's first beat without
-waiting for the fence of section 7, because it must see that beat to know
-whether the packet is complete. There is no time limit between the two beats.
+The first beat of a context write is fenced like any configuration packet
+(section 7). Once the fence has been reached, the block accepts one more beat,
+and the packet is applied only when that beat is its continuation. While the
+block waits for that beat, ``req_ready`` is high in every second cycle. There
+is no time limit between the two beats.
 
 4 Segments
 ==========
@@ -223,8 +225,8 @@ Code  Status        Cause
                     above base + range length (compared in 65 bits), or a list
                     that ends before the range is covered
 6     DEPTH         An indirect key found at level 5
-7     FETCH_ERROR   An AXI read answered SLVERR or DECERR, or the fabric side
-                    was in reset or flushing (section 12.3)
+7     FETCH_ERROR   An AXI read answered with a response other than OKAY, or
+                    the fabric side was in reset or flushing (section 12.3)
 8     BAD_KIND      Request kind 3
 9     DISABLED      Resolve request while the enable bit is 0
 10    BAD_CONFIG    Reserved operation code, or a context write without its
@@ -417,8 +419,9 @@ low, until all earlier requests have left the block (all of their segments
 transferred) and all fetches have settled. It then applies the packet, sends the
 answer, and only then accepts the next beat. So an invalidate never meets a
 fill in flight, and from its answer on no segment uses the dropped context or
-line. The invalidate packets that sweep a tag array (ops 2, 3 and 4) do the
-sweep inside the fence.
+line. The invalidate packets that sweep a tag array do the sweep inside the
+fence, which takes 128 cycles for op 2, 192 cycles for op 3 and 64 cycles for
+op 4.
 
 A configuration answer leaves after all segments of earlier requests, and
 before any segment of a later request.
@@ -448,18 +451,23 @@ segment is transferred at edge n + 7. This covers:
 * DISABLED and BAD_KIND answers.
 
 Walker segments never delay such a request. The lookup port is shared with the
-walker and with context fills (section 11.8), but both claim it one cycle
-ahead, so a request that would be delayed is not accepted in that cycle.
+walker and with context fills (section 11.8), but the owner of each lookup
+cycle is chosen two cycles ahead and ``req_ready`` is that choice, so a request
+that would be delayed is not accepted in that cycle. At the egress a direct
+answer goes to the output register ahead of any queued segment.
 
 9.2 Recovery after a stall
 --------------------------
 
-After an edge at which ``seg_valid`` is high and ``seg_ready`` is low,
-``req_ready`` falls no later than 3 cycles after that edge. It then stays low
-until the egress queue and the lookup pipeline are empty, and the walker sends
-no new lookups in that time, so the queue empties while ``seg_ready`` is high.
-Requests accepted in the 3 cycles after such an edge are not promised the
-fixed latency. Requests accepted after the recovery have it again.
+After an edge at which ``seg_valid`` is high and ``seg_ready`` is low (a
+refused edge), ``req_ready`` is low in the next cycle. It stays low until the
+egress queue is empty and no request accepted before the refused edge is left
+in the lookup pipeline or the mid-die stage. Walker segments and configuration
+answers do not enter the egress queue in that time, so the queue empties while
+``seg_ready`` is high. Because a direct answer goes to the output register
+ahead of the queue, the fixed latency of section 9.1 holds for every direct hit
+whose ``seg_ready`` is high from its transfer to its departure, including the
+hits accepted right after a recovery.
 
 9.3 Walk step
 -------------
@@ -550,14 +558,20 @@ The read ID is the number of the walk context (0 to 15) that needs the data. A
 walk context waits for at most one read at a time, so at most 16 reads are
 outstanding and no two of them share an ID. An ID is not used again until its
 read has completed or, after a core reset, been drained. Beats of different IDs
-may arrive interleaved. ``fab_rready`` is low only while the response FIFO
-(8 beats) is full or the fabric side is in reset.
+may arrive interleaved. The fabric side sends no read whose ID still has a
+read outstanding. ``fab_rready`` is registered. It is low while the fabric side
+is in reset, and otherwise only while the response FIFO (8 beats) and the beat
+register in front of it have no room for another beat. While the fabric side
+flushes (section 12.4) it stays high and the beats are dropped.
 
-A response of SLVERR or DECERR on any beat ends all walks waiting for that read
-with FETCH_ERROR. The block still accepts all beats of the burst. A context
-with an error is not cached, and a line with an error stays invalid. EXOKAY is
-taken as OKAY. The outcome of a beat with an unknown ID, of an extra or missing
-beat, or of ``fab_rlast`` in the wrong place is not specified.
+Any response other than OKAY on a beat marks its read as failed. A normal
+access never receives EXOKAY, and the block treats it as an error like SLVERR
+and DECERR. The block still accepts all beats of the burst. A failed context
+read ends its walk with FETCH_ERROR, and the context is not cached. A failed
+line read ends the walk that sent it with FETCH_ERROR and leaves the line
+invalid. Walks that joined that fill read the line again, which sends a new
+read. The outcome of a beat with an unknown ID, of an extra or missing beat,
+or of ``fab_rlast`` in the wrong place is not specified.
 
 Misses on a list line that is already being fetched join that fetch, so no
 line is read twice at once. Misses on one key are not merged. Each walk context
@@ -629,24 +643,27 @@ fenced one after the other.
 A walk whose line misses releases its slot on the list port, waits for its
 fill, and then asks for a slot again. Walks missing on one line share one read.
 Walks missing on different lines send one read each. The order in which the
-reads complete, and so the order in which the walks resume, is free. A walk that holds a slot keeps reading every 5 cycles meanwhile. Fill
-beats are written in free slots, with priority for the next free one, so a fill
-waits only while all five slots are held by walks that are hitting, and those
-walks end or miss in a bounded time.
+reads complete, and so the order in which the walks resume, is free. A walk
+that holds a slot keeps reading every 5 cycles meanwhile. Fill beats are
+written in free slots, with priority for the next free one, so a fill waits
+only while all five slots are held by walks that are hitting, and those walks
+end or miss in a bounded time.
 
 11.8 The lookup port
 --------------------
 
-The context cache starts one lookup a cycle. Each walk that holds a list slot
-owns one lookup cycle in each rotation of 5 cycles, ahead of all others. A
-reserved cycle that its walk does not claim one cycle ahead is shared like the
-others. The shared cycles go first to context fills, each of which takes two
-cycles in a row, and then round robin to the ingress and the walker's other
-lookups (retries after a context fill). The timing of a fill on the port is
-given in the Block Specification (section 4.3). ``req_ready`` can therefore
-fall for single cycles while walks are active and for two cycles at each
-context fill, and stays low while five walks claim every cycle. The walk stacks
-are addressed by walk context and level, so walks do not meet in them.
+The context cache starts one lookup a cycle, and the owner of each lookup
+cycle is chosen two cycles ahead. Every read of a list slot whose line tag
+matches holds one lookup cycle, ahead of all others, for the lookup of its
+covered entry. When the read covers no entry, that cycle stays unused. The
+other cycles go first to context fills, each of which takes two cycles in a
+row, and then in turn to the ingress and the walker's retries (lookups after a
+context fill, and lookups of a segment that found the walker's output register
+full). The timing of a fill on the port is given in the Block Specification
+(section 4.3). ``req_ready`` can therefore fall for single cycles while walks
+are active and for two cycles at each context fill, and stays low while five
+walks whose lines hit hold every cycle. The walk stacks are addressed by walk
+context and word, so walks do not meet in them.
 
 11.9 One walk context and one AXI ID
 ------------------------------------
@@ -673,7 +690,8 @@ During a core reset the block ignores ``req_valid``, ``req_data`` and
 
 Each reset must be held asserted for at least 16 cycles of both clocks, and
 both clocks must run while either reset is asserted and for 16 cycles of each
-clock after its release, so that the FIFO flush of section 12.4 can complete.
+clock after its release, so that the flush handshake of section 12.4 can
+complete.
 The reset of one domain leaves the other running.
 
 12.2 Core reset alone
@@ -687,17 +705,20 @@ While ``rst_n`` is asserted and the fabric runs:
 * The enable bit and the context table base return to 0, and all walk
   contexts are freed.
 * The fabric side finishes the reads already sent, holds ``fab_rready`` high
-  and drops the data, sends no new read,
-  and then reports that the drain is done. A read whose address is on the port
-  (``fab_arvalid`` high) when the reset is asserted stays there until accepted,
-  and is then drained.
+  and drops the data, sends no new read, and then reports that the drain is
+  done. Until it sees the reset, a few ``clk_fab`` cycles after the assertion,
+  it may still send reads that were waiting in the request FIFO, and it drains
+  these as well. A read whose address is on the port (``fab_arvalid`` high)
+  when the reset is asserted stays there until accepted, and is then drained.
 
-After ``rst_n`` is released, the block sweeps both tag arrays to clear their
-valid bits, which takes 128 cycles. ``req_ready`` stays low during the sweep
-and rises within 136 cycles of the release. A request that needs a fetch before
-the drain is done waits for it, and is then fetched as usual. After the reset
-each context and line misses once, and resolve requests are answered DISABLED
-until an enable packet sets the enable bit.
+The fetch path opens again only when every read sent has returned its last
+beat, so the fabric must complete every read of this master across a core
+reset. After ``rst_n`` is released, the block sweeps both tag arrays to clear
+their valid bits, which takes 128 cycles. ``req_ready`` stays low during the
+sweep and rises within 136 cycles of the release. A request that needs a fetch
+before the drain is done waits for it, and is then fetched as usual. After the
+reset each context and line misses once, and resolve requests are answered
+DISABLED until an enable packet sets the enable bit.
 
 12.3 Fabric reset alone
 -----------------------
@@ -705,7 +726,7 @@ until an enable packet sets the enable bit.
 While ``rst_fab_n`` is asserted and the core runs:
 
 * ``fab_arvalid`` and ``fab_rready`` are low, and reads in flight are lost.
-* Within 4 core cycles of the assertion, the core sees that the fabric side is
+* Within 6 core cycles of the assertion, the core sees that the fabric side is
   in reset. From then on each walk waiting for a read ends with FETCH_ERROR,
   including walks that joined a line fill and walks whose data was already in
   the response FIFO. A line that was partly written stays invalid.
@@ -716,36 +737,164 @@ While ``rst_fab_n`` is asserted and the core runs:
 
 System rule: ``rst_fab_n`` may be released only after the host fabric has
 discarded all reads that this master had outstanding, so that no beat of an
-old read arrives after the release and all AXI IDs are free.
+old read arrives after the release and all AXI IDs are free. The block does not
+wait for those reads. It clears the busy bits of their IDs in the reset and
+uses the IDs again once the fetch path has reopened. A beat offered after the
+release and before that is accepted and dropped, but a later one would be taken
+as data of a new read with the same ID.
 
 A fetch that is needed within the first 16 core cycles after ``rst_fab_n`` is
 released may either end with FETCH_ERROR or succeed. Fetches needed later
 are sent to the fabric.
 
-12.4 FIFO flush
----------------
+12.4 Reset and flush handshake
+------------------------------
 
-The two domains share two asynchronous FIFOs, one for read addresses (core to
-fabric, 8 entries) and one for read beats (fabric to core, 8 entries). Their
-pointers are cleared on a reset of either domain in the following sequence, so
-that neither side ever sees an old entry as new.
+The two domains share two asynchronous FIFOs of 8 entries. The request FIFO
+carries read addresses from the core side to the fabric side, and the response
+FIFO carries read beats back. No domain reset clears their pointers. Each side
+clears its own two pointers in a handshake that either reset starts. The core
+side owns the request write and response read pointers, and the fabric side
+the request read and response write pointers. Each side runs a small state
+machine. The core side has the following states.
 
-1. The side whose reset is asserted freezes its pointers of both FIFOs and
-   stops using them. Its reset status crosses to the other side through a
-   synchronizer.
-2. The other side, on seeing that status, stops using both FIFOs, clears its
-   own pointers of both FIFOs, and sends an acknowledge back through a
-   synchronizer.
-3. The side in reset, on seeing the acknowledge, clears its frozen pointers.
-   The completion crosses back to the other side.
-4. Until it has seen the completion, and for as long as the pointers it samples
-   may still be changing, the other side treats the read-address FIFO as full
-   and the read-beat FIFO as empty.
+=========  ================  ==================================================
+State      Flops set         Core side
+=========  ================  ==================================================
+RUN        ``core_run``      Pushes read addresses and pops read beats.
+STOP       none              Moves nothing. Raises the flush request as soon as
+                             the fabric's done flag is low.
+REQUEST    ``core_request``  Holds the flush request. Waits until the fabric
+                             side is done and its own pointers are cleared.
+ACK        ``core_ack``      Has dropped the request. Waits until the fabric
+                             side is open again and both fabric pointers read
+                             zero.
+=========  ================  ==================================================
 
-When both domains are in reset, each side clears its own pointers when it sees
-the other side in reset, and the flush completes when both have acknowledged.
-The fetch path opens again once the fabric side is out of reset, the flush has
-completed and, after a core reset, the drain is done.
+The core side leaves RUN for STOP when it sees the fabric side out of OPEN or
+in HOLD. From ACK it goes back to STOP when it sees the fabric side in HOLD,
+and otherwise on to RUN. A core reset forces it out of RUN and ACK. During the
+reset the flush request is raised unless the fabric's done flag is up, and a
+request that is up stays up, so that the done flag of an abandoned round
+cannot answer a new one. The fabric side has the following states.
+
+=========  ================  ==================================================
+State      Flops set         Fabric side
+=========  ================  ==================================================
+OPEN       ``fabric_open``   Takes read addresses to the AR port and writes
+                             accepted beats into the response FIFO.
+HOLD       ``fabric_hold``   Entered by a fabric reset. Keeps its pointers as
+                             they were. Once out of reset, keeps
+                             ``fab_rready`` high and drops every beat.
+FLUSH      none              Clears its pointers, sends no new read, keeps
+                             ``fab_rready`` high and drops every beat.
+DONE       ``fabric_done``   Keeps its pointers at zero, sends no read, keeps
+                             ``fab_rready`` high and drops every beat.
+=========  ================  ==================================================
+
+The fabric side leaves OPEN for FLUSH when it sees the core's flush request or
+the core in reset. It leaves HOLD for FLUSH, once ``rst_fab_n`` has been
+released, when it sees the flush request. It leaves FLUSH for DONE when no read
+is outstanding, that is when the busy bit of every ID is clear. It leaves DONE
+for OPEN when it sees the flush request low, the core out of reset, and both
+core pointers at zero. The two sides exchange the following status bits, each
+through a two-flop synchronizer, besides the Gray pointers of the two FIFOs.
+
+=====================  ==============  ===========================================
+Bit                    Direction       Meaning
+=====================  ==============  ===========================================
+``core_reset_flag``    core to fabric  Core domain in reset
+``core_request``       core to fabric  Flush requested (core side in REQUEST)
+``fabric_open``        fabric to core  Fabric side in OPEN
+``fabric_hold``        fabric to core  Fabric side in HOLD, in or just out of its
+                                       reset
+``fabric_done``        fabric to core  Fabric side in DONE, flush complete
+=====================  ==============  ===========================================
+
+A fabric reset alone runs as follows:
+
+1. ``rst_fab_n`` falls, and ``fab_arvalid`` and ``fab_rready`` fall with it.
+   At the next ``clk_fab`` edge the fabric side enters HOLD, and its address
+   and beat registers and the busy bits are reset. Its pointers stay as they
+   were.
+2. The core side sees ``fabric_hold`` and leaves RUN. It sets the lost flag,
+   which ends every walk waiting for a read with FETCH_ERROR, clears its
+   pointers, and raises ``core_request``.
+3. After ``rst_fab_n`` is released and its synchronizer has released the
+   fabric logic, the fabric side sees the request and enters FLUSH, clearing
+   its pointers. No read is outstanding after the reset, so it enters DONE at
+   the next edge.
+4. The core side sees ``fabric_done`` and enters ACK.
+5. The fabric side sees ``core_request`` low and both core pointers at zero,
+   and enters OPEN.
+6. The core side sees ``fabric_open``, ``fabric_done`` low and both fabric
+   pointers at zero, enters RUN and clears the lost flag. This happens about
+   12 core cycles after the release.
+
+A core reset alone runs as follows:
+
+1. ``rst_n`` falls, and ``req_ready`` and ``seg_valid`` fall with it. At the
+   next ``clk`` edge the core side leaves RUN, raises ``core_request`` and
+   ``core_reset_flag``, and stops moving its pointers.
+2. The fabric side sees either bit and enters FLUSH, clearing its pointers.
+3. The core side sees ``fabric_open`` low and clears its pointers, also while
+   its reset is still asserted.
+4. The fabric side drains the reads that it has sent. When the last beat of
+   the last of them has arrived, it enters DONE.
+5. Once ``rst_n`` has been released, the core side sees ``fabric_done`` and
+   enters ACK. Steps 5 and 6 of the fabric reset follow, and the fabric side
+   also waits for ``core_reset_flag`` to fall before it enters OPEN.
+
+When both domains are reset, the fabric side stays in HOLD until its own reset
+is released and then flushes as above, and it stays in DONE while the core is
+in reset. The fetch path therefore opens only when both domains are out of
+reset. A further reset of either domain during the handshake starts it again.
+A fabric reset sends the core side from ACK back to STOP, and the core side
+raises a new request only once the done flag of the last round has fallen.
+
+Each side clears its pointers only after the other side has stopped moving its
+own. The core side clears them whenever it is out of RUN and sees the fabric
+side out of OPEN, and they do not move again until it is back in RUN. The
+fabric side clears them at the edge at which it enters FLUSH and keeps them at
+zero through FLUSH and DONE. It never clears them while its own reset is
+asserted. Each side opens again only after it has seen the other side's
+pointers at zero. The FIFO storage is not cleared, because the pointers never
+expose an entry that was not written after the clear. What happens to the
+traffic in flight is given in the following table.
+
+==========================  ==============================  ==============================
+Traffic                     Core reset alone                Fabric reset alone
+==========================  ==============================  ==============================
+Address in the request      Sent only if the fabric side    Discarded by the clear, and
+FIFO                        takes it before it sees the     its walk ends with
+                            reset, else discarded by the    FETCH_ERROR
+                            clear
+Address on the AR port      Stays until accepted, then      Withdrawn, ``fab_arvalid``
+                            drained                         falls at the assertion
+Read accepted by the        Drained, its beats accepted     Lost. The block does not wait
+fabric                      and dropped                     for it (section 12.3)
+Beat in the response FIFO   Discarded by the clear          Discarded by the clear, unless
+                                                            the core took it before it
+                                                            saw the reset
+Beat on the R port          Accepted and dropped            Not accepted during the reset.
+                                                            After the release, accepted
+                                                            and dropped until OPEN
+==========================  ==============================  ==============================
+
+The ready and valid outputs rise again as the following table gives.
+
+=================  ==================================  ==================================
+Output             After ``rst_n``                     After ``rst_fab_n``
+=================  ==================================  ==================================
+``req_ready``      After the tag sweep, within 136     Not affected
+                   cycles of the release
+``seg_valid``      When a segment is ready             Not affected
+``fab_arvalid``    For a read needed after the drain   For a read needed after the
+                   and the return to OPEN              return to OPEN
+``fab_rready``     Not affected, high during the       From the third ``clk_fab`` edge
+                   drain                               after the release, high until
+                                                       OPEN
+=================  ==================================  ==================================
 
 12.5 First cycle after a reset
 ------------------------------
@@ -756,10 +905,11 @@ so a request offered in the first cycle after the release is accepted when
 segment is ready.
 
 After ``rst_fab_n`` is released, ``fab_rready`` stays low until the fabric
-side's reset synchronizer has released its logic, and ``fab_arvalid`` rises
-only for a read that is needed after the flush. Under the system rule of
-section 12.3 no beat is due then. A miss offered in the first cycle after the
-release ends as section 12.3 states.
+side's reset synchronizer has released its logic, and is then high until the
+flush of section 12.4 has completed. ``fab_arvalid`` rises only for a read that
+is needed after the flush. Under the system rule of section 12.3 no beat is due
+then. A miss offered in the first cycle after the release ends as section 12.3
+states.
 
 12.6 Reset inside a context write
 ---------------------------------

@@ -90,15 +90,19 @@ SRAMs are instantiated only through wrappers, and the clock gate wrapper takes
 Each domain has its own reset, ``rst_n`` and ``rst_fab_n``, asserted
 asynchronously and released through a two-flop reset synchronizer.
 ``scan_mode`` selects the raw reset input, so that scan controls both resets.
-ASAP7 has no scan flop with an asynchronous reset, so all flops other than
-those of the synchronizers take a synchronous reset. Each ready and valid
-output is gated at its port by the raw reset of its domain, so it falls in the
-cycle in which the reset is asserted.
+ASAP7 has no scan flop with an asynchronous reset, so the synchronizer flops
+are the only ones that are reset asynchronously. Control flops take a
+synchronous reset from the synchronized reset of their domain. Data registers,
+the status synchronizers, and the storage and pointers of the two asynchronous
+FIFOs take no reset. The FIFO pointers are cleared only by the flush handshake
+of the interface datasheet (section 12.4). Each ready and valid output is gated
+at its port by the raw reset of its domain, so it falls in the cycle in which
+the reset is asserted.
 
 After the core reset, the two tag macros are swept to clear their valid bits
 (128 cycles, the line tags in the first 64), and ``req_ready`` stays low until
 the sweep ends. A reset of one domain leaves the other running. The behaviour
-of each reset alone, the FIFO flush handshake and the rule for releasing
+of each reset alone, the flush handshake and the rule for releasing
 ``rst_fab_n`` are given in the interface datasheet (section 12).
 
 3.3 Clock domain crossings
@@ -112,18 +116,22 @@ sampled by a two-flop synchronizer.
 ========================  ==============  ==============================================
 Crossing                  Direction       Structure
 ========================  ==============  ==============================================
-Request FIFO              core to fabric  AR requests, 8 entries, Gray pointers
+Request FIFO              core to fabric  AR requests of 45 bits (address 40, ID 4,
+                                          line flag 1), 8 entries, 4-bit Gray pointers
 Response FIFO             fabric to core  R beats of 263 bits (data 256, ID 4, response
-                                          2, last 1), 8 entries, Gray pointers
+                                          2, last 1), 8 entries, 4-bit Gray pointers
 Core in reset             core to fabric  Two-flop synchronizer
-Fabric in reset           fabric to core  Two-flop synchronizer
-Drain done                fabric to core  Two-flop synchronizer
-Flush acknowledge         both            Two-flop synchronizer in each direction
-Flush complete            both            Two-flop synchronizer in each direction
+Flush request             core to fabric  Two-flop synchronizer
+Fabric open               fabric to core  Two-flop synchronizer
+Fabric hold               fabric to core  Two-flop synchronizer
+Fabric done               fabric to core  Two-flop synchronizer
 ========================  ==============  ==============================================
 
-The FIFO storage is written in the source domain and read through the
-synchronized pointers, so its data paths fall under the same bound.
+Each FIFO pointer crosses through a synchronizer of four two-flop stages. The
+FIFO storage is written in the source domain and read through the synchronized
+pointers, so its data paths fall under the same bound. The five status bits
+and the handshake that they carry are given in the interface datasheet
+(section 12.4).
 
 4 Units and pipeline
 ====================
@@ -138,7 +146,8 @@ Unit                 Module                  Function
 ===================  ======================  =====================================================
 Ingress              ``mkr_ingress``         Port register, kind decode, configuration packets and
                                              their fences, walk admission queue
-Lookup arbiter       ``mkr_lookup_arbiter``  Shares the lookup port between ingress and walker
+Lookup arbiter       ``mkr_lookup_arbiter``  Owner of each lookup cycle: slot reads, context
+                                             fills, ingress and walker retries
 Key context cache    ``mkr_ctx_cache``       256 contexts, two ways by 128 sets, one lookup a
                                              cycle, checks, fills
 List-segment cache   ``mkr_list_cache``      64 direct-mapped lines of 1,024 bits, miss merge,
@@ -154,7 +163,8 @@ Egress               ``mkr_egress``          Merges the fixed-latency path with 
 ===================  ======================  =====================================================
 
 ``ENTRIES_PER_STEP`` is 8 by default and may be set to 4. It is the main lever
-on the cell count.
+on the cell count. The queues, the round-robin pickers and the asynchronous
+FIFOs are modules of their own.
 
 4.2 Direct path
 ---------------
@@ -189,158 +199,196 @@ need a walk leave this path at the checks stage for the walk admission queue
 The key context cache has one lookup port, because each of its macros has one
 port. A lookup reads the tag macro at one edge and the selected way from the
 four data macros at the next, so one lookup starts each cycle. The ingress,
-the walker and the context fills share the port. Each walk that holds a list
-read slot (section 4.5) owns one lookup cycle in each rotation of 5 cycles,
-ahead of all others, and claims it one cycle ahead. The claim reaches the
-registered ``req_ready`` before a request is accepted that would need that
-cycle, so an accepted direct hit keeps its fixed latency. A reserved cycle that
-is not claimed, and all other cycles, go first to a context fill and then round
-robin to the ingress and the walker's other lookups (retries after a context
-fill). A segment that the walker forms without a lookup (a list that ends
-early, a fetch error) also claims a port cycle, so that it has an output cycle
-at the egress.
+the walker and the context fills share the port. The lookup arbiter names the
+owner of each lookup cycle two cycles ahead, in the following order:
 
-A context fill, from the fetch engine or from a context write, asks for the
-port one cycle ahead, as a walk does, and then holds it for two consecutive
-edges. At the first edge it reads the tag set again and chooses its way
-(section 4.8). At the second it writes the tag word and the four data words of
-that way. A fill is granted only where two cycles in a row are free of
-reserved cycles. The tag and the data must be written at the same edge,
-because a lookup whose tag read fell between a data write and a later tag write
-would match the old tag and take the new key's context. No lookup reads the
-tags between the re-read and the write, and no lookup reads the data macros at
-the write edge. A lookup whose tag read falls at the edge after the write sees
-the new tag with no bypass, because the tag macro is written at one edge and
-read at a later one.
+1. A cycle held by a list read slot. Every slot read whose line tag matches
+   holds the lookup cycle whose tag read falls at edge 5 of that read (section
+   4.4), and the hold is decided at its prefix stage. The walk uses that cycle for the lookup of
+   the covered entry. When the read covers no entry, the cycle stays unused.
+2. A context fill, which takes two consecutive cycles and is granted only
+   where neither of them is held by a slot.
+3. The ingress and the walker's retries, in turn when both ask. A retry is the
+   lookup of a walk after its context fill, or the lookup again of a segment
+   that found the walker's output register full.
+
+No lookup starts during a tag sweep. The ingress's grant is the register that
+drives ``req_ready``, so a request is accepted only into a lookup cycle that it
+owns, and an accepted direct hit keeps its fixed latency. A segment that the
+walker forms without a lookup (a list that ends early, a fetch error) leaves
+through the walker's output register in a cycle in which no lookup result of
+the walker arrives.
+
+A context fill, from the fetch engine or from a context write, holds the port
+for two consecutive edges. At the first edge it reads the tag set again and
+chooses its way (section 4.8). At the second it writes the tag word and the
+four data words of that way. An invalidate of one key takes the same two edges
+and writes the tag word alone. The tag and the data must be written at the
+same edge, because a lookup whose tag read fell between a data write and a
+later tag write would match the old tag and take the new key's context. No
+lookup reads the tags between the re-read and the write, and no lookup reads
+the data macros at the write edge. A lookup whose tag read falls at the edge
+after the write sees the new tag with no bypass, because the tag macro is
+written at one edge and read at a later one.
 
 4.4 Walk loop
 -------------
 
 A walk that searches a list reads its next line 5 cycles after the previous
-read. The loop stages, counted in edges from the read, are as follows.
+read. The loop stages, counted in edges from the edge at which the macros
+take the line index, are as follows.
 
 =====  ======================  ==================================================  ====================
 Edge   Stage                   Work in the cycle before the edge                   Placed
 =====  ======================  ==================================================  ====================
-0      Read                    Line index to the four list macros and the line     List channel
-                               tag macro
-1      Capture                 1,024-bit line and tag into registers beside the    Beside the list
-                               macro pins                                          macro pins
-2      Prefix                  Tag compare, running prefix sums of the 8 entry     List channel
-                               lengths
-3      Compare                 Covering-entry compare and priority encode, sub-    List channel
-                               request formed
-4      Next address            Next line index (same line, next line, or hold)     List channel
+0      Read                    Line index from the macro input register to the     List channel
+                               four list macros and the line tag macro
+1      Capture                 Line tag compare, 1,024-bit line into registers     Beside the list
+                               beside the macro pins                               macro pins
+2      Prefix                  Running prefix sums of the 8 entry lengths, with    List channel
+                               entries outside the list taken as 0
+3      Compare                 Covering-entry compare and priority encode, the     List channel
+                               selected entry registered
+4      Next address            Next position, covered length and in-entry          List channel
+                               offset. Next line index into the macro input
+                               register, covered entry into the lookup register
 5      Next read               As edge 0                                           List channel
 =====  ======================  ==================================================  ====================
 
 Each read handles at most one covered entry. A range that covers several
 entries of one line reads that line again for each of them. The lookup of the
-covered entry's key uses the slot's reserved lookup cycle, with its tag read at
-edge 4, and its segment follows the direct path's stages from there. The next
-read does not wait for that lookup. When the lookup shows an indirect key, the
-reads already made for the parent are dropped and the walk descends (section
-4.6).
+covered entry's key takes the cycle held for the slot (section 4.3). Its tag
+read falls at edge 5 and its result at edge 8, and its segment goes to the
+walker's output register at edge 9. The next read does not wait for that
+lookup. When the lookup ends in an indirect key, a check error, a miss, or a
+segment that finds the walker's output register full, the read made at edge 5
+for the same walk is dropped at its compare stage and the walk leaves its
+slot.
 
-With ``ENTRIES_PER_STEP`` = 4, the prefix sums and compare of entries 0 to 3
-share the prefix stage, those of entries 4 to 7 share the compare stage, and
-the first half's total is carried into the second. The priority encode then
-moves into the next-address stage. The loop stays at 5 cycles.
+With ``ENTRIES_PER_STEP`` = 4, the prefix sums, compares and first covering
+entry of entries 0 to 3 are formed in the prefix stage. Those of entries 4 to
+7 are formed in the compare stage, with the first half's total carried in, and
+the first half's choice stands when it found an entry. The loop stays at 5
+cycles.
 
 4.5 List read slots
 -------------------
 
 The list read port (the line tag macro and the four list data macros, read
-together) runs five fixed slots in rotation, one per cycle. A walk that
-searches a list holds one slot until it leaves that list, so it reads every 5
-cycles however many walks are active, and other walks wait for a free slot. A
-walk whose line misses releases its slot, waits for the fill, and then asks for
-a slot again. A walk whose lookup misses in the key context cache also releases
-its slot while the context is fetched. Fill beats are written in free slots,
-one beat and one macro a slot, with priority for the next free slot. The first
-beat also clears the line's valid bit, and the last sets it with the new tag.
+together) is shared by five slots, because the loop of section 4.4 is five
+stages deep. In each cycle the decision stage either continues the walk whose
+step leaves the compare stage, or, when that step ended its list, missed or
+was dropped, leaves the cycle to a fill beat or to another walk. A walk that
+searches a list therefore reads every 5 cycles however many walks are active,
+and other walks wait for a free slot. Waiting walks take free slots round
+robin. A slot whose step was dropped stays empty for one turn, and no walk
+takes a slot in a cycle in which a parent is pushed into the walk stack.
+
+A walk whose line misses releases its slot, waits for the fill, and then asks
+for a slot again. A walk whose entry lookup misses in the key context cache
+also releases its slot while the context is fetched. The list cache holds one
+fill beat at a time and writes it in the next cycle in which no line is read.
+While a beat waits, no walk takes a free slot, so fill beats take free slots
+first. Each beat writes one macro. The first beat of a fill also clears the
+line's valid bit, and the last sets it with the new tag unless a beat of the
+fill carried an error response.
 
 4.6 Descent and return
 ----------------------
 
 Descending into a nested key and returning to the parent are separate
-latencies, not steps of one list. Both are counted from read to read, with
-all lookups and lines hitting, and the walk keeps its slot throughout.
+latencies, not steps of one list. Both are counted from read to read, with all
+lookups and lines hitting and a read slot free when the walk asks for one.
 
-============  ==========  ==================================================================
-Move          Latency     From and to
-============  ==========  ==================================================================
-Walk step     5 cycles    One read of a list to the next read of the same list
-Descent       10 cycles   The parent's read that finds the covering entry to the child's
-                          first read
-Return        10 cycles   The child's read that finds its last covered entry to the
-                          parent's next read
-============  ==========  ==================================================================
+============  ==========================  ===================================================
+Move          Latency                     From and to
+============  ==========================  ===================================================
+Walk step     5 cycles                    One read of a list to the next read of the same
+                                          list
+Descent       13 cycles                   The parent's read that finds the covering entry to
+                                          the child's first read
+Return        19 cycles, 23 to level 1    The child's read that finds its last covered entry
+                                          to the parent's next read
+============  ==========================  ===================================================
 
-The descent waits for the checks of the child key at edge 7 of the parent's
-read, pushes the parent's state into the walk stack at edge 8, and takes the
-slot's next read at edge 10. It has one cycle to spare. The return pops the
-parent's state at edge 4 and takes the read at edge 10. The parent's state is
-small: line address, position in the line, entries left and remaining length.
-The parent resumes at an entry boundary, so no prefix sum is stored.
+A walk leaves its slot when it descends or returns and takes a free slot for
+the next list, so both figures grow by any wait for a free slot. The descent
+takes the result of the entry's lookup at edge 8 of the parent's read, writes
+the child's list position and pushes the parent's state into the walk stack at
+edge 9, and makes the child's first read at edge 13. When the covering entry
+is the last one that the parent's range needs, the parent is not pushed, and
+the walk does not return to it. The return waits for the result of the child's
+last entry lookup, pops the parent's state at edge 13, and reads the parent's
+list at edge 19. A return to level 1 also reads the request's first range back
+from the stack, which adds 4 cycles.
+
+The parent's state is small: the list's key and level, line address, position
+in the line, entries left and remaining length. The parent resumes at an entry
+boundary, so no prefix sum is stored. Each walk has four stack words. Three
+hold the parents at levels 1 to 3, and the fourth keeps the range that the
+request presented at level 1, for the fields of a later fetch error.
 
 4.7 Queues
 ----------
 
 The walk admission queue holds requests that need a walk context (a context
 miss or an indirect key). Whether a request needs one is known only at its
-capture stage, so the queue must take all requests that can be between the
-input register and that stage. Its depth of 8 is derived as follows.
+result stage, so the ingress counts a credit for every request between the
+port and that stage. It opens the port only while the entries in the queue
+and those requests together number fewer than 8. The depth of 8 is derived as
+follows.
 
 +----------------------------------------------------------+---------+
 | Contribution                                             | Entries |
 +==========================================================+=========+
-| Requests in the input, tag read, data read and capture   | 4       |
-| stages                                                   |         |
+| Requests in the input register and the tag read, data    | 5       |
+| read, capture and result stages                          |         |
 +----------------------------------------------------------+---------+
-| One more request accepted while the registered req_ready | 1       |
-| falls                                                    |         |
+| Request in transfer in the cycle in which the credit is  | 1       |
+| counted                                                  |         |
 +----------------------------------------------------------+---------+
-| One cycle from a walk taking an entry to the credit      | 1       |
-| reaching req_ready                                       |         |
+| Request accepted in the next cycle, because req_ready is | 1       |
+| registered                                               |         |
 +----------------------------------------------------------+---------+
-| Needed to keep one admission a cycle                     | 6       |
+| Request waiting for a walk context with the port still   | 1       |
+| open                                                     |         |
 +----------------------------------------------------------+---------+
-| Depth, rounded up to a power of two                      | 8       |
+| Depth                                                    | 8       |
 +----------------------------------------------------------+---------+
 
-``req_ready`` follows the credits of the admission queue and of the egress
-queue, so a direct hit stalls only when one of them is full, never for want of
-a free walk context.
+In a stream of direct hits, requests in flight hold six credits, so the port
+stays open while one request waits for a walk context and closes while two or
+more wait. Of the two queues, only a shortage of admission credits and the
+egress's recovery from a stall close the port.
 
 The egress queue holds the segments that are still on their way when the
-output register is refused by ``seg_ready``. The stop reaches ``req_ready``
-through a register at the east edge and the mid-die register. Its depth of 10
-is derived as follows.
+output register is refused by ``seg_ready``. A refused output register closes
+the request port in the same cycle, through the register that drives
+``req_ready``, so no request is accepted after the refused edge. Walker
+segments and configuration answers enter the queue only while it holds fewer
+than 3 entries and no direct answer is in the mid-die stage, so that at most
+one segment is written a cycle. The depth of 10 is derived as follows.
 
 +----------------------------------------------------------+---------+
 | Contribution                                             | Entries |
 +==========================================================+=========+
-| Lookups in the tag read, data read, capture, checks and  | 5       |
-| mid-die stages at the refused edge                       |         |
+| Direct answers in the mid-die, result, capture, data     | 6       |
+| read and tag read stages and the input register at the   |         |
+| refused edge                                             |         |
 +----------------------------------------------------------+---------+
-| Request in the input register                            | 1       |
+| Request transferred at the refused edge                  | 1       |
 +----------------------------------------------------------+---------+
-| Requests accepted in the 2 cycles before req_ready falls | 2       |
-+----------------------------------------------------------+---------+
-| Needed                                                   | 8       |
-+----------------------------------------------------------+---------+
-| One more register on the stop path, if placement needs   | 1       |
-| it                                                       |         |
-+----------------------------------------------------------+---------+
-| Spare                                                    | 1       |
+| Walker segments and configuration answers                | 3       |
 +----------------------------------------------------------+---------+
 | Depth                                                    | 10      |
 +----------------------------------------------------------+---------+
 
-After a refused edge, ``req_ready`` stays low, and the walker starts no
-lookup, until the egress queue and the direct pipeline are empty. The queue
-therefore does not delay a later direct hit.
+A direct answer in the mid-die stage goes to the output register ahead of the
+queue, so a direct hit whose ``seg_ready`` is high from its transfer on keeps
+its fixed latency whatever the queue holds. After a refused edge,
+``req_ready`` stays low, and walker segments and configuration answers stay
+out of the queue, until the queue, the mid-die stage and the ingress lookup
+pipeline are empty.
 
 4.8 Caches
 ----------
@@ -357,6 +405,8 @@ way it did not write. Hits leave the bit unchanged, because the single-ported
 tag macro cannot be written on each hit. Context misses are not merged
 (Interface Datasheet, section 10), so when two fills of one key land, the later
 one finds the key and rewrites its way, and one key never sits in both ways.
+An invalidate of one key clears the valid bit of the way that holds it and
+leaves the replacement bit unchanged.
 
 The list-segment cache has 64 direct-mapped lines of 128 bytes. The line address
 is the host address shifted right by 7, the index is line address bits [5:0],
@@ -367,17 +417,29 @@ At most one fill is in flight for each index. A miss on the line that is being
 fetched joins that fetch. A miss on another line of an index that is being
 filled sends no read. Its walk waits for that fill to end and then reads its
 line again, and that read starts the line's own fill if it still misses. Beats
-of two lines therefore never mix in one index.
+of two lines therefore never mix in one index. When a fill ends with an error,
+only the walk that sent the read ends with a fetch error. The walks that
+joined it read the line again, which misses and sends a new read.
 
 4.9 Fetch engine
 ----------------
 
-The fetch engine sends context reads of one beat and line reads of four beats,
-with the walk context number as the AXI ID, and holds both asynchronous FIFOs.
-A walk waits for at most one read at a time. An ID is not used again until its
-read has completed or been drained. During a core reset the fabric side drains
-the reads already sent, and new reads wait for the drain to end. During a
-fabric reset each waiting walk ends with a fetch error.
+The fetch engine sends context reads of one beat and line reads of four beats
+and holds both asynchronous FIFOs of section 3.3. The AXI ID of a read is the
+number of the walk context that needs it, and a walk waits for at most one
+read at a time. The fabric side also keeps a busy bit for each ID, set when the
+address leaves the request FIFO and cleared at the last beat, and sends no
+read whose ID is busy. An ID is therefore not used again until its read has
+completed or been drained. The AR and R channels have their own port
+registers, and ``fab_rready`` is registered from the room left in the response
+FIFO. Beats are steered to the list cache or to the key context cache by
+whether the walk of their ID fetches a line. Any response other than OKAY marks
+the beat as an error.
+
+During a core reset the fabric side drains the reads already sent, and new
+reads wait for the drain to end. During a fabric reset each waiting walk ends
+with a fetch error. The handshake between the two sides is given in the
+interface datasheet (section 12.4).
 
 4.10 Protocol models
 --------------------
@@ -406,8 +468,8 @@ Walk that holds its slot over a line miss   Slot released on a line miss, fill b
                                             first to a free slot
 Fill that uses the victim chosen at its     Way chosen at the fill's re-read of the tag  Section 4.8
 miss                                        set
-Fill that takes the port without notice     Fill asks one cycle ahead and holds two      Section 4.3
-                                            consecutive edges
+Fill that takes the port without notice     Fill granted ahead by the arbiter, holding   Section 4.3
+                                            two consecutive edges
 Fill that writes data ahead of its tag      Tag and data written at one edge             Section 4.3
 ==========================================  ===========================================  ===================
 
@@ -434,16 +496,17 @@ Context tags        ``fakeram7_128x64``    1      16.72 x 21.6  361.15        Tw
 List lines          ``fakeram7_64x256``    4      33.25 x 46.8  6,224.40      Entries 2k and 2k + 1 of each line in macro
                                                                               k
 Line tags           ``fakeram7_64x28``     1      14.63 x 6.0   87.78         27 address bits and a valid bit
-Walk stacks         ``fakeregfile_64x64``  2      8.36 x 28.0   468.16        One 128-bit level a word over both macros,
-                                                                              address {context, level}
+Walk stacks         ``fakeregfile_64x64``  2      8.36 x 28.0   468.16        One 128-bit word over both macros, address
+                                                                              {context, word}, four words a walk
 Total                                      12                   9,950.45
 ==================  =====================  =====  ============  ============  ==============================================
 
 Each macro has its signal pins on one vertical edge on M4, which is its west
-edge in R0, and its supply pins as M4 stripes across its width. A macro therefore faces its logic with R0 (pins west)
-or MY (pins east), and no other orientation is used. The obstructions cover M1
-to M4, so signals may cross a macro on M5 to M7. The macros have 3,259 signal
-pins, of which 1,745 are inputs other than clocks.
+edge in R0, and its supply pins as M4 stripes across its width. A macro
+therefore faces its logic with R0 (pins west) or MY (pins east), and no other
+orientation is used. The obstructions cover M1 to M4, so signals may cross a
+macro on M5 to M7. The macros have 3,259 signal pins, of which 1,745 are
+inputs other than clocks.
 
 The macros' Liberty is a single typical view. Sign-off derates it by 10%, so
 the read time of 218 ps becomes 240 ps, and each input needs 50 ps of hold.
@@ -487,8 +550,10 @@ entries gives 1000 x 4 / 5 = 800. A chain of four nested indirect keys ending
 in one direct entry gives 1000 x 1 / 5 = 200. One walk yields at most one
 segment per 5 cycles (200 per 1,000 cycles), so the bound is reached only when
 five or more walks search at once. The workload run measures the rate against
-the bound computed from the keys it uses, and the README names the lookup port as
-what limits indirect throughput. The measured rate is to be measured.
+the bound computed from the keys it uses, which it prints as
+``walk_segments_bound_per_kcycle``, and the README names the lookup port as
+what limits indirect throughput. The measured rate is to be entered with
+the run that gave it.
 
 The workload run is one sustained, mixed workload of direct, indirect and
 nested keys, with misses and fills. The first three figures come from windows
@@ -519,7 +584,8 @@ Core                                        262 x 131 um
 
 These cells fill 35% of the 24,372 um2 of rows left beside the macros (a core
 of 34,322 um2 less 9,950 um2 of macros), which leaves room for the dense list
-channel and for the ECO's free sites. The outline is recomputed at RTL freeze (section 11).
+channel and for the ECO's free sites. The outline is recomputed at RTL freeze
+(section 11).
 
 7.2 Regions
 -----------
