@@ -150,12 +150,12 @@ five more cases were found. The following table enters each with its fix.
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | No.  | Severity | Failing case                     | Fix, or reason for none            | Covered by                       |
 +======+==========+==================================+====================================+==================================+
-| S1   | High     | A walk whose next line misses    | A walk whose line misses releases  | test=walk_step (five walks whose |
-|      |          | keeps its read slot during the   | its slot, waits for the fill, and  | next lines all miss). make       |
-|      |          | fetch. With five walks waiting   | then asks for a slot again. A      | model, and the RELEASE_ON_MISS   |
-|      |          | this way, no slot is free for    | waiting fill beat takes the next   | variant of make model-hazards.   |
-|      |          | the fill beats, and all five     | free slot before any walk.         |                                  |
-|      |          | wait forever.                    |                                    |                                  |
+| S1   | High     | A walk whose next line misses    | A walk whose line misses releases  | test=line_misses (sixteen walks  |
+|      |          | keeps its read slot during the   | its slot, waits for the fill, and  | whose next lines all miss, six   |
+|      |          | fetch. With five walks waiting   | then asks for a slot again. A      | rounds, a fence after each).     |
+|      |          | this way, no slot is free for    | waiting fill beat takes the next   | make model, and the              |
+|      |          | the fill beats, and all five     | free slot before any walk.         | RELEASE_ON_MISS variant of make  |
+|      |          | wait forever.                    |                                    | model-hazards.                   |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | S2   | High     | After seg_ready has been low,    | A direct answer in the mid-die     | test=backpressure (hits offered  |
 |      |          | the egress queue still holds     | stage goes to the output register  | back to back across stalls, and  |
@@ -166,30 +166,37 @@ five more cases were found. The following table enters each with its fix.
 |      |          | seg_ready stays high from its    | queue and the direct pipeline are  |                                  |
 |      |          | transfer on.                     | empty.                             |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| S3   | High     | The fabric is reset alone with   | rst_fab_n may be released only     | test=fabric_reset, whose fabric  |
-|      |          | reads outstanding. The host      | after the fabric has discarded the | model discards the outstanding   |
-|      |          | fabric still returns their beats | reads of this master that were     | reads on its reset.              |
-|      |          | after rst_fab_n is released, and | outstanding. This is a system rule |                                  |
+| S3   | High     | The fabric is reset alone with   | rst_fab_n may be released only     | test=fabric_flush (a held read   |
+|      |          | reads outstanding. The host      | after the fabric has discarded the | discarded by the fabric model at |
+|      |          | fabric still returns their beats | reads of this master that were     | eight reset offsets, then every  |
+|      |          | after rst_fab_n is released, and | outstanding. This is a system rule | ID used again with exact data).  |
 |      |          | a new walk that has taken the    | in the Interface Datasheet and the |                                  |
 |      |          | same ID takes them as its data.  | Integration Notes.                 |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| S4   | High     | On a reset of one domain, that   | The side in reset freezes its      | test=core_reset and              |
-|      |          | side clears its FIFO pointers at | pointers. The other side stops,    | test=fabric_reset. The crossing  |
-|      |          | once while the other side still  | clears its own and raises or       | check of sign-off has not run    |
-|      |          | uses them. The running side sees | answers the flush, and the frozen  | yet.                             |
-|      |          | a pointer jump and reads or      | pointers are cleared only then.    |                                  |
-|      |          | overwrites an old entry as a new | Neither side moves its pointers    |                                  |
-|      |          | one.                             | again until it has seen the        |                                  |
-|      |          |                                  | other's at zero.                   |                                  |
+| S4   | High     | On a reset of one domain, that   | The side in reset freezes its      | test=fabric_flush (each reset    |
+|      |          | side clears its FIFO pointers at | pointers. The other side stops,    | alone at ten offsets, FIFO empty |
+|      |          | once while the other side still  | clears its own and raises or       | at pointer 5 or 13 with old      |
+|      |          | uses them. The running side sees | answers the flush, and the frozen  | beats in every entry). RTL       |
+|      |          | a pointer jump and reads or      | pointers are cleared only then.    | simulation cannot skew two       |
+|      |          | overwrites an old entry as a new | Neither side moves its pointers    | synchronizers. The crossing      |
+|      |          | one.                             | again until it has seen the        | check of sign-off has not run    |
+|      |          |                                  | other's at zero.                   | yet.                             |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| S5   | High     | A read that covers several       | One covered entry for each list    | test=walk_step (five long walks  |
-|      |          | entries of a line needs several  | read. Each slot read whose line    | with direct hits offered every   |
-|      |          | lookups. With five walks         | hits holds one lookup cycle for    | cycle).                          |
-|      |          | searching, round robin with the  | that entry, ahead of the ingress.  |                                  |
-|      |          | ingress gives them too few       |                                    |                                  |
+| S5   | High     | A read that covers several       | One covered entry for each list    | test=walk_step (eight walks over |
+|      |          | entries of a line needs several  | read. Each slot read whose line    | whole lists with direct hits     |
+|      |          | lookups. With five walks         | hits holds one lookup cycle for    | offered every cycle; the run     |
+|      |          | searching, round robin with the  | that entry, ahead of the ingress.  | fails where that window measures |
+|      |          | ingress gives them too few       |                                    | no step).                        |
 |      |          | lookup cycles, and the 5-cycle   |                                    |                                  |
 |      |          | step is lost.                    |                                    |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
+
+A weakness was found while S5 was tested, and is left open. A walker segment
+that waits in the egress queue leaves only in a cycle without a direct answer
+in the mid-die stage, so while the transport offers a direct hit every cycle
+and no walk holds a read slot, it can wait without bound. In test=walk_step
+one waited 419 cycles. The Interface Datasheet gives the priority but no bound
+on the wait, and no test fails on it.
 
 3 Protocol models
 =================
