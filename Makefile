@@ -40,4 +40,4 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: bench flow-ci floorplan-check-bad equivalence-ci early
+ci: mutants flow-ci floorplan-check-bad equivalence-ci early

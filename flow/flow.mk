@@ -11,7 +11,7 @@ SIGNOFF_SDC  := /opt/signoff/sdc.tcl
 SETTINGS    := flow/settings.tcl
 FLOW_LOGS   := $(FLOW_OUT)/logs
 
-LAYOUT_ENV  := FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_OUT)/1_synth.v
+LAYOUT_ENV  := FLOW_OUT=$(FLOW_OUT) NETLIST=$(FLOW_OUT)/1_synth.v LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # ------------------------------------------------------------------------------
 # Content sums
@@ -75,6 +75,66 @@ $(eval $(call layout_stage,scan_swap,pdn,flow/netlist.tcl))
 $(eval $(call layout_stage,place,scan_swap,$(FUNC_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,scan_stitch,place,flow/netlist.tcl))
 $(eval $(call layout_stage,detail_place,scan_stitch,$(FUNC_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,cts,detail_place,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,global_route,cts,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,route,global_route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/routed_repair.tcl))
+$(eval $(call layout_stage,finish,route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
+
+# The finish stage writes the hand-off views beside its database
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/finish.odb ;
+
+# ------------------------------------------------------------------------------
+# GDS and pictures
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_MASTERS := fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The SRAMs have no layout in the PDK, so they stay empty cells
+GDS_EMPTY    := fake.*
+GDS_RUN      := klayout -zz -r flow/gds.py
+PICTURE_RUN  := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+$(eval $(call stage_sum,gds,$(FLOW_OUT)/finish.sum flow/gds.py))
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.sum $(FLOW_OUT)/finish.odb
+	@echo "layout: gds"
+	@set -o pipefail; $(GDS_RUN) -rd design=mkr -rd def=$(FLOW_OUT)/6_final.def -rd out=$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd empty='$(GDS_EMPTY)' 2>&1 | tee $(FLOW_LOGS)/gds.log > /dev/null \
+	    || { tail -20 $(FLOW_LOGS)/gds.log; rm -f $@; exit 1; }
+
+$(eval $(call stage_sum,picture,$(FLOW_OUT)/finish.sum $(SETTINGS) flow/picture.tcl))
+
+$(FLOW_OUT)/pictures/layout.png: $(FLOW_OUT)/picture.sum $(FLOW_OUT)/finish.odb
+	@echo "picture: layout"
+	@rm -f $@
+	@$(LAYOUT_ENV) PICTURE=layout $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_layout.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/picture_layout.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+$(eval $(call stage_sum,picture_placement,$(FLOW_OUT)/detail_place.sum $(SETTINGS) flow/picture.tcl))
+
+$(FLOW_OUT)/pictures/placement.png: $(FLOW_OUT)/picture_placement.sum $(FLOW_OUT)/detail_place.odb
+	@echo "picture: placement"
+	@rm -f $@
+	@$(LAYOUT_ENV) PICTURE=placement $(PICTURE_RUN) flow/picture.tcl > $(FLOW_LOGS)/picture_placement.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/picture_placement.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
+
+# The overflow of the global route stage, over the macros of the placement
+$(FLOW_OUT)/pictures/congestion.png: $(FLOW_OUT)/global_route.odb flow/congestion_map.py
+	@mkdir -p $(@D)
+	@python3 flow/congestion_map.py $(FLOW_OUT)/reports/global_route_congestion.rpt $(FLOW_OUT)/3_place.def $@
+
+.PHONY: gds layout picture picture-placement picture-congestion
+gds layout: $(FLOW_OUT)/6_final.gds
+picture: $(FLOW_OUT)/pictures/layout.png
+picture-placement: $(FLOW_OUT)/pictures/placement.png
+picture-congestion: $(FLOW_OUT)/pictures/congestion.png
 
 # ------------------------------------------------------------------------------
 # Checks

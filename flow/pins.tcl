@@ -50,12 +50,13 @@ proc place_edge {edge from to} {
         set along [expr {$from + ($index + 0.5) * $pitch}]
         set layer [lindex $pin_layers($edge) [expr {$index % 2}]]
         switch $edge {
-            west  { set location [list 0 $along];      set size {0.24 0.048} }
-            east  { set location [list $die_w $along]; set size {0.24 0.048} }
-            south { set location [list $along 0];      set size {0.048 0.24} }
-            north { set location [list $along $die_h]; set size {0.048 0.24} }
+            west  { set location [list 0 $along] }
+            east  { set location [list $die_w $along] }
+            south { set location [list $along 0] }
+            north { set location [list $along $die_h] }
         }
-        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        # The router's width table and least area set the pin's shape
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
         incr index
     }
     puts [format "pins: %-5s %4d ports, pitch %.3f um" $edge [llength $ports] $pitch]
@@ -69,14 +70,20 @@ proc place_edge {edge from to} {
 place_edge west $core_y [expr {$core_y + $core_h}]
 place_edge east $core_y [expr {$core_y + $core_h}]
 
-# Fabric over the centre, where the fetch engine sits, up to the list macros
+# Fabric over the centre, where the fetch engine sits, between the context
+# macros and the list macros. Pins further west drew the response FIFO over
+# the context column, whose tag macro leaves the fewest horizontal tracks.
 set list_x $die_w
+set context_x 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-        set list_x [expr {min($list_x, [um [[$inst getBBox] xMin]])}]
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256 { set list_x [expr {min($list_x, [um [$box xMin]])}] }
+        fakeram_256x64 -
+        fakeram7_128x64 { set context_x [expr {max($context_x, [um [$box xMax]])}] }
     }
 }
-place_edge north [expr {$core_x + 0.12 * $core_w}] $list_x
+place_edge north [expr {$context_x + $macro_halo}] [expr {$list_x - $macro_halo}]
 
 # Clocks, resets and scan in the middle of the south edge
 place_edge south [expr {$core_x + 0.35 * $core_w}] [expr {$core_x + 0.65 * $core_w}]

@@ -6,7 +6,7 @@ set design    mkr
 set flow_dir  [file dirname [file normalize [info script]]]
 set repo_dir  [file dirname $flow_dir]
 set out_dir   [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/mkr"}]
-set threads   8
+set threads   6
 
 # ------------------------------------------------------------------------------
 # Platform
@@ -107,9 +107,61 @@ set scan_enable_fanout 48
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density     0.62
+# Spread over the whole core: at 0.62 the cells left the west and east
+# strips empty and overflowed the band above the context macros
+set place_density     0.45
 set place_pad         1
 set area_per_period   20
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Hold is repaired at the fast corner from the tree on
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+    }
+}
+foreach master $sram_masters {
+    lappend fast_libs $lib_dir/$master.lib
+}
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      30
+# Slow-corner aim that keeps the typical clock-pin slew under 60 ps
+set clock_max_slew      60
+# SRAM clock pins run this far ahead of the mean register arrival (slow corner)
+set macro_clock_early   30
+set macro_clock_buffer  BUFx12f_ASAP7_75t_L
+set macro_clock_reach   60
+set hold_margin         5
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_area_limit     8.0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's capacity that global routing keeps back. Run 03
+# routed in detail with no violation off the pins at 1,171 gcell edges over
+# capacities adjusted by 0.5, 0.3 and 0.2, so the upper layers keep back less.
+set route_adjustments {
+    M2     0.40
+    M3     0.30
+    M4-M7  0.10
+}
+set routed_repair_rounds 2
+# Gcell edges over capacity that detailed routing accepts
+set route_overflow_allowed 0
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
 # Common steps
@@ -138,4 +190,57 @@ proc load_stage {stage} {
 proc save_stage {stage} {
     global out_dir
     write_db $out_dir/$stage.odb
+}
+
+# A step that only the router's own commands can do, from the tool layer
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        error "no hook folder for $name: LAYOUT_HOOKS is not set"
+    }
+    uplevel #0 [list source [file join $::env(LAYOUT_HOOKS) $name.tcl]]
+}
+
+# Both modes at the slow and the fast corner, from the clock tree on. The
+# modes and scenes are made before the constraints are read, so that the port
+# budgets can measure the tree at every corner.
+proc read_scene_views {} {
+    global slow_libs fast_libs dont_use_cells platform
+    set done {}
+    foreach lib [concat $slow_libs $fast_libs] {
+        if {[dict exists $done $lib]} continue
+        read_liberty $lib
+        dict set done $lib 1
+    }
+    set_dont_use $dont_use_cells
+    source $platform/setRC.tcl
+    foreach mode {func shift} {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+    read_modes
+}
+
+proc read_modes {} {
+    global repo_dir
+    foreach mode {func shift} {
+        read_sdc -mode $mode $repo_dir/constraints/mkr_$mode.sdc
+    }
+    set_scene func_slow
+}
+
+# Worst slack and total negative slack of each scene, in ps
+proc report_scenes {file} {
+    set table [open $file w]
+    puts $table [format "%-12s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
+    foreach scene [sta::scenes] {
+        set row [list [$scene name]]
+        foreach side {max min} {
+            lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend row [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts $table [format "%-12s %10.1f %12.1f %10.1f %12.1f" {*}$row]
+    }
+    close $table
+    puts [exec cat $file]
 }
