@@ -23,7 +23,7 @@ to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
 block is one level, hardened flat in ASAP7 with 12 SRAM macros and about 50,000
-cells, in a 2:1 outline of about 262 x 131 um. Direct-key hits leave after a
+cells, in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
 What is seen at the ports is specified in the MKR Key Resolver Interface
@@ -568,87 +568,94 @@ so the walk loop, the list channel and the fills are busy in it.
 
 The outline is a 2:1 rectangle, wide west to east, at 54% utilization, counted
 as standard cells, taps and macros over the core area on the final routed
-database before fill. The first estimate is derived as follows.
+database before fill. The plan's first estimate of 8,600 um2 of cells gave a
+core of 262 x 131 um. The first synthesis gave more cells than that estimate,
+so the flow derives the core from the synthesized netlist as follows, and the
+outline is fixed at RTL freeze (section 11).
 
 ==========================================  ================
 Item                                        Value
 ==========================================  ================
-Cells after scan, clock tree and repair     8,600 um2
+Cell area after the scan flop swap          11,484 um2
+Growth to the routed design                 1.20
+Cells, routed                               13,781 um2
 Macros (section 5)                          9,950 um2
-Sum                                         18,550 um2
-Core area at 54% (18,550 / 0.54)            34,352 um2
-Height, sqrt(34,352 / 2)                    131.1 um
-Width, twice the height                     262.1 um
-Core                                        262 x 131 um
+Core area at 54% ((13,781 + 9,950) / 0.54)  43,947 um2
+Height, sqrt(43,947 / 2), on the row grid   148.5 um
+Width, twice the height                     297.0 um
 ==========================================  ================
 
-These cells fill 35% of the 24,372 um2 of rows left beside the macros (a core
-of 34,322 um2 less 9,950 um2 of macros), which leaves room for the dense list
-channel and for the ECO's free sites. The outline is recomputed at RTL freeze
-(section 11).
+The growth of 1.20 covers taps, placement buffers, the clock tree and timing
+and hold repair. The first pass to GDS (run 03 of the run table) grew from
+11,484 to 13,511 um2 (1.18) and reached 53.8% utilization. The core edge lies
+1.35 um inside the die on every side.
 
 7.2 Regions
 -----------
 
 The regions follow the data flow from west to east, as the following table
-gives. The macro groups stand side by side, because the key context column
-(105.6 um) and a list macro (46.8 um) together exceed the core height. The x
-ranges are measured from the west core edge and are those of the first drawn
-placement.
+gives. The x ranges are measured from the west core edge.
 
 =================  ==============  =============================================================
 Region             x (um)          Contents
 =================  ==============  =============================================================
-West               0 to 38         Ingress port registers, parser and admission queue, along the
+West               0 to 54         Ingress port registers, parser and admission queue, along the
                                    ``req_`` pins
-West of centre     38 to 93        Key context cache from the south edge (about 51 x 106 um):
-                                   two columns of two data macros facing an 18 um channel, the
-                                   tag macro at the north end of the east column, capture
-                                   beside the pins
-Centre             93 to 144       Checks stage, walk stacks against the south edge, walker,
-                                   lookup arbiter, and at the north end the fetch engine and both FIFOs under
-                                   the ``fab_`` pins
-North-east         144 to 245      List macros against the north edge as two columns of two
-                                   facing a 30 um channel (about 97 x 94 um), holding line
-                                   capture, prefix sums, compare and fill data drivers, and the
-                                   line tag macro below the channel's south end
-South-east band    144 to 262      Below the list macros (y from 0 to 35): the direct path's
-                                   mid-die register and the egress queue
-East               245 to 262      Output registers along the ``seg_`` pins
+West of centre     56 to 125       Key context cache from the south edge (68 x 84 um): two
+                                   columns of two data macros facing an 18 um channel, the tag
+                                   macro against the back of the east column on the south edge
+Centre             125 to 180      Walk stacks back to back in the middle, walker, lookup
+                                   arbiter, and at the north end the fetch engine and both FIFOs
+                                   under the ``fab_`` pins
+North-east         180 to 279      List macros against the north edge as two columns of two
+                                   facing a 30 um channel (97 x 94 um), holding line capture,
+                                   prefix sums, compare and fill data drivers, and the line tag
+                                   macro below the channel's south end
+South-east         180 to 279      Below the list macros (y from 0 to 52): the direct path's
+                                   mid-die register, walker and search logic
+East               246 to 297      Egress queue and output registers, under the east list column
+                                   and in the 18 um strip along the ``seg_`` pins
 South              middle          Clock entry, reset synchronizers and scan ports, near the
                                    south pins
 =================  ==============  =============================================================
+
+The context tag macro stood first at the head of the west column, as the plan
+drew it. That left a band of 40 um over the context macros for all traffic
+between the west and east halves, and global routing overflowed there (run 03
+and the congestion record of the run table). On the south edge it leaves
+64 um. The walk stacks stood first one above the other, a wall of 56 um across
+the centre, and stand back to back since.
 
 7.3 Macro placement
 -------------------
 
 The macros are placed by a script that finds them by query and applies the
-rules below. The first placement is given in the following table, with x and y
-of the lower left corner.
+rules below. The placement is given in the following table, with x and y of
+the lower left corner from the core's lower left corner.
 
 =====================  =============  =================  ===========  =============
 Macro                  Group          x, y (um)          Orientation  Pins face
 =====================  =============  =================  ===========  =============
-Context data 0         West column    40.00, 0.00        MY           East
-Context data 1         West column    40.00, 42.00       MY           East
-Context data 2         East column    74.72, 0.00        R0           West
-Context data 3         East column    74.72, 42.00       R0           West
-Context tags           East column    74.72, 84.00       R0           West
-Walk stack 0           Centre         95.44, 0.00        MY           East
-Walk stack 1           Centre         95.44, 28.00       MY           East
-List lines 0           West column    146.00, 84.20      MY           East
-List lines 1           West column    146.00, 37.40      MY           East
-List lines 2           East column    209.25, 84.20      R0           West
-List lines 3           East column    209.25, 37.40      R0           West
-Line tags              Below channel  186.94, 29.40      R0           West
+Context data 0         West column    56.43, 0.04        MY           East
+Context data 1         West column    56.43, 42.14       MY           East
+Context data 2         East column    91.53, 0.04        R0           West
+Context data 3         East column    91.53, 42.14       R0           West
+Context tags           South edge     108.27, 0.04       MY           East
+Walk stack 0           Centre         145.31, 60.23      R0           West
+Walk stack 1           Centre         153.67, 60.23      MY           East
+List lines 0           West column    182.41, 101.56     MY           East
+List lines 1           West column    182.41, 54.57      MY           East
+List lines 2           East column    245.70, 101.56     R0           West
+List lines 3           East column    245.70, 54.57      R0           West
+Line tags              Below channel  223.34, 48.33      R0           West
 =====================  =============  =================  ===========  =============
 
 Each group's macros face a shared channel. The key context columns face an
 18 um channel, and the list columns a 30 um channel. Entries 0 to 3 of a line
 are in the west list column and entries 4 to 7 in the east, so the prefix sum
 runs across the channel once. The list macros are flush with the north core
-edge and the key context columns and walk stacks with the south core edge. All
-positions lie on the placement grid.
+edge and the key context macros with the south core edge. All positions lie
+on the placement grid.
 
 The list channel carries about 2,100 macro pins: 1,024 read data, 1,024 write
 data, and the addresses and enables, with the line tag macro's 65 pins below
@@ -662,8 +669,7 @@ and leaving the rest to pin access, the M5 straps and local wiring, gives
 
    768 / (0.4 x 64.2 tracks per um) = 30 um.
 
-The channel's registers (about 1,500 scan flops, 550 um2) take about 22% of its
-row area. The width is judged on the global-route congestion map. If the
+The channel's width is judged on the global-route congestion map. If the
 channel does not route, the fallback is to turn the columns back to back, each
 facing its own channel, with the first half's prefix total carried over the
 macros on M5 to M7.
@@ -679,10 +685,8 @@ Each macro has a placement keep-out of 2 um on each side. Each row segment
 left between two macros, or between a macro and the core edge, is either
 absent (the keep-outs meet, or the macro is flush with the edge) or at least
 14 um wide, so that each row holds its end caps and tap cells and no sliver
-rows remain. The placement above meets this rule. The narrowest rows are the
-14 um of the key context channel and the 17.5 um strip east of the list
-macros. The walk stacks leave no row on their west side, because their
-keep-out meets that of the key context column.
+rows remain. The narrowest rows are the 14 um of the key context channel and
+the 18 um strip east of the list macros.
 
 7.5 Routing layers and power grid
 ---------------------------------
