@@ -82,7 +82,7 @@ lassign [macro_size fakeram7_64x256]   line_w line_h
 lassign [macro_size fakeregfile_64x64] stack_w stack_h
 set least_gap [expr {$tap_row_min + 2 * $macro_halo}]
 set list_west [expr {$core_w - $east_band - 2 * $line_w - $list_channel}]
-set centre_x  [expr {$list_west - 2 * $least_gap - 2 * $stack_w - 2 * $data_w - $tag_w - $context_channel - 1.0}]
+set centre_x  [expr {$list_west - 2 * $least_gap - $stack_w - 2 * $data_w - $tag_w - $context_channel - 1.0}]
 set west_x    [grid_x [expr {min($context_west * $core_w, $centre_x)}]]
 set east_x   [grid_x [expr {$west_x + $data_w + $context_channel}] 1]
 set second_y [grid_y $data_h 1]
@@ -126,12 +126,13 @@ put [lindex $list_tag 0] $ltag_x [grid_y [expr {$lower_y - $ltag_h}]] R0
 
 set stacks [macros_of fakeregfile_64x64]
 expect 2 $stacks "walk stack macros"
-# Back to back, pins west and east. Stacked one above the other they made a
-# wall 56 um high across the centre, which horizontal routes overflowed.
-set stack_x [grid_x [expr {($context_east + $list_west_x) / 2 - $stack_w}]]
-set stack_y [grid_y [expr {($core_h - $stack_h) / 2}]]
+# One above the other, pins west, with a gap between them. Abutted they made
+# a wall 56 um high across the centre, which horizontal routes overflowed.
+# Back to back, the east-facing one had its logic on its west side.
+set stack_x [grid_x [expr {($context_east + $list_west_x - $stack_w) / 2}]]
+set stack_y [grid_y [expr {($core_h - $stack_gap) / 2 - $stack_h}]]
 put [lindex $stacks 0] $stack_x $stack_y R0
-put [lindex $stacks 1] [expr {$stack_x + $stack_w}] $stack_y MY
+put [lindex $stacks 1] $stack_x [grid_y [expr {($core_h + $stack_gap) / 2}] 1] R0
 
 # ------------------------------------------------------------------------------
 # Gaps
@@ -141,7 +142,7 @@ put [lindex $stacks 1] [expr {$stack_x + $stack_w}] $stack_y MY
 foreach {what gap} [list \
         "context channel"      [expr {$east_x - $west_x - $data_w}] \
         "context to stacks"    [expr {$stack_x - $context_east}] \
-        "stacks to list"       [expr {$list_west_x - $stack_x - 2 * $stack_w}] \
+        "stacks to list"       [expr {$list_west_x - $stack_x - $stack_w}] \
         "list channel"         [expr {$list_east_x - $list_west_x - $line_w}] \
         "list to east edge"    [expr {$core_w - $list_east_x - $line_w + $macro_halo}] \
         "context to west edge" [expr {$west_x + $macro_halo}]] {

@@ -15,12 +15,13 @@ set_wire_rc -clock -layer M5
 # Egress region
 # ------------------------------------------------------------------------------
 
-# The egress queue and output register stay east of the list channel: in the
-# strip between the list macros and the east pins, and under the east list
-# column. Left free, they spread west as far as the context macros, and the
-# late seg_ready input could not reach their clock gates. Under the mouth of
-# the list channel they crowded its routes, and in the strip alone they were
-# packed too tightly to route.
+# The egress queue and output register stay in the strip between the list
+# macros and the east pins, and in a band along the south edge under the list
+# macros. Left free, they spread west as far as the context macros, and the
+# late seg_ready input could not reach their clock gates. The band stops short
+# of the list channel's mouth, which they crowded when it reached the macros,
+# and spans both columns, since under the east column alone they crowded the
+# region's edge.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set list_east  [$core xMin]
@@ -31,17 +32,17 @@ foreach inst [$block getInsts] {
     set list_east  [expr {max($list_east, [$box xMax])}]
     set list_south [expr {min($list_south, [$box yMin])}]
 }
-set east_column [$core xMax]
+set list_west [$core xMax]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-    if {[[$inst getBBox] xMax] == $list_east} {
-        set east_column [expr {min($east_column, [[$inst getBBox] xMin])}]
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set list_west [expr {min($list_west, [[$inst getBBox] xMin])}]
     }
 }
+set channel_mouth [expr {round($list_mouth * [$block getDefUnits])}]
 set halo   [expr {round($macro_halo * [$block getDefUnits])}]
 set region [odb::dbRegion_create $block egress_band]
 odb::dbBox_create $region [expr {$list_east + $halo}] [$core yMin] [$core xMax] [$core yMax]
-odb::dbBox_create $region $east_column [$core yMin] [expr {$list_east + $halo}] [expr {$list_south - $halo}]
+odb::dbBox_create $region $list_west [$core yMin] [expr {$list_east + $halo}] [expr {$list_south - $halo - $channel_mouth}]
 set group [odb::dbGroup_create $region egress_band]
 set members 0
 foreach inst [$block getInsts] {
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
-puts "place: $members egress cells east of the list channel"
+puts "place: $members egress cells beside and under the list macros"
 
 # ------------------------------------------------------------------------------
 # Global placement

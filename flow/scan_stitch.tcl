@@ -28,6 +28,36 @@ proc port_net {name} {
     return $net
 }
 
+# The tie that held a scan output low, and the buffers that placement put
+# between it and the port, are left without loads once the chain takes the
+# port. They are removed back to the tie.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads || $driver eq ""} {
+            return
+        }
+        set master [[$driver getMaster] getName]
+        set next "NULL"
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            return
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -87,17 +117,7 @@ dict for {clock chains} $scan_chains {
         set old [$out_port getNet]
         $out_port disconnect
         $out_port connect $previous
-        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-            foreach iterm [$old getITerms] {
-                set tie [$iterm getInst]
-                if {[string match TIE* [[$tie getMaster] getName]]} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-            if {[llength [$old getITerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
-        }
+        remove_dead_drivers $old
 
         puts $report "chain $chain clock $clock length [llength $order]"
         foreach inst $order {

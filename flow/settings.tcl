@@ -63,6 +63,10 @@ set context_channel   18.36
 set list_channel      30.0
 set context_west      0.19
 set east_band         18.0
+# Height kept free of the egress region under the list channel's mouth
+set list_mouth        15.0
+# Height left between the two walk stacks for horizontal routes
+set stack_gap         20.0
 
 # ------------------------------------------------------------------------------
 # Pins
