@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
 
@@ -41,3 +42,23 @@ early: $(FLOW_OUT)/detail_place.odb
 
 .PHONY: ci
 ci: mutants flow-ci floorplan-check-bad equivalence-ci early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off run on the final layout, then the project's own checks of
+# what sign-off does not measure. Every part runs, and any failure fails.
+.PHONY: signoff own-checks
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/pictures/layout.png $(FLOW_OUT)/pictures/congestion.png
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/mkr || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FLOW_OUT)/6_final.gds
+	@status=0; \
+	for check in targets scan-shift xprop; do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

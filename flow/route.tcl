@@ -38,7 +38,6 @@ puts "route: $antennas antenna violations after detailed routing"
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
 
-set_extraction_rules_file $platform/rcx_patterns.rules
 run_hook routed_repair
 
 detailed_route -check_only -output_drc $report_dir/route_drc.rpt
