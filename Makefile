@@ -7,6 +7,7 @@ CONFIG  := signoff/mkr.toml
 SIGNOFF := signoff
 
 include tools/tools.mk
+include tools/simulation.mk
 include tools/equivalence.mk
 include flow/flow.mk
 include model/model.mk
@@ -41,7 +42,7 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: mutants flow-ci floorplan-check-bad equivalence-ci early
+ci: mutants xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # Sign-off
