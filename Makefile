@@ -19,7 +19,7 @@ include scripts/checks.mk
 # Function
 # ------------------------------------------------------------------------------
 
-.PHONY: bench mutants coverage
+.PHONY: bench mutants coverage function
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -28,6 +28,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# Bench, coverage and mutants in one run, as CI takes them
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Early constraint check on the placed layout
@@ -42,7 +46,7 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: mutants xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
+ci: function xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -44,8 +44,11 @@ write_verilog -remove_cells [get_lib_cells $filler_cells] $out_dir/6_final.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
+# The extracted parasitics reach every scene only when read back from SPEF
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+read_spef  $out_dir/6_final.spef
 report_scenes $report_dir/final_slack.rpt
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \

@@ -25,6 +25,7 @@ foreach {layers adjustment} $route_adjustments {
 # The router goes on past gcell edges that are over their adjusted capacity
 # but still have free tracks, so the overflow is counted from its report.
 global_route -verbose \
+    -congestion_iterations $route_congestion_passes \
     -congestion_report_file $report_dir/route_congestion.rpt \
     -guide_file $out_dir/route_guides.txt
 
@@ -73,7 +74,8 @@ report_scenes $report_dir/route_repaired_slack.rpt
 
 # The incremental route has no report of its own, so the repaired design is
 # routed again in full. Detailed routing refuses a design with overflow.
-global_route -allow_congestion -congestion_report_file $report_dir/global_route_congestion.rpt
+global_route -allow_congestion -congestion_iterations $route_congestion_passes \
+    -congestion_report_file $report_dir/global_route_congestion.rpt
 set channel [open $report_dir/global_route_congestion.rpt]
 set overflow [regexp -all {violation type} [read $channel]]
 close $channel

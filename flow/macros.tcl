@@ -93,7 +93,9 @@ put [lindex $context_data 3] $east_x $second_y R0
 # The tag macro stands against the back of the east column on the south
 # edge, pins east. On top of a column it left only 40 um of height for the
 # traffic between the west and east halves, which overflowed there.
-set tag_x [grid_x [expr {$east_x + $data_w}] 1]
+# The two macros' M4 blockages stand far enough apart for the wide-metal
+# spacing; rounded to the grid they were 0.02 um apart (run 15)
+set tag_x [grid_x [expr {$east_x + $data_w + $macro_spacing}] 1]
 put [lindex $context_tag 0] $tag_x 0 MY
 set context_east [expr {$tag_x + $tag_w}]
 

@@ -22,7 +22,7 @@ foreach control {Nets/Power Nets/Ground Layers/M5 Layers/M6 Layers/M7 Layers/M8 
 switch $kind {
     placement {
         read_def $out_dir/3_place.def
-        save_image -width 800 {*}$options $picture_dir/placement.png
+        save_image -width 1400 {*}$options $picture_dir/placement.png
     }
     layout {
         read_def $out_dir/6_final.def

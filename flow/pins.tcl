@@ -70,17 +70,18 @@ proc place_edge {edge from to} {
 place_edge west $core_y [expr {$core_y + $core_h}]
 place_edge east $core_y [expr {$core_y + $core_h}]
 
-# Fabric over the centre, where the fetch engine sits, between the context
-# macros and the list macros. Pins further west drew the response FIFO over
-# the context column, whose tag macro leaves the fewest horizontal tracks.
+# Fabric over the context macros and the centre, up to the list macros. The
+# fetch engine's request FIFO settles near the context cache, whose misses it
+# carries, and pins over the centre alone drew its address wires 60 um east
+# along the top edge (run 12). Over the list macros, pins could only be
+# reached on the upper layers.
 set list_x $die_w
-set context_x 0.0
+set context_x $die_w
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
     switch [[$inst getMaster] getName] {
         fakeram7_64x256 { set list_x [expr {min($list_x, [um [$box xMin]])}] }
-        fakeram_256x64 -
-        fakeram7_128x64 { set context_x [expr {max($context_x, [um [$box xMax]])}] }
+        fakeram_256x64  { set context_x [expr {min($context_x, [um [$box xMin]])}] }
     }
 }
 place_edge north [expr {$context_x + $macro_halo}] [expr {$list_x - $macro_halo}]

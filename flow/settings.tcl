@@ -58,6 +58,9 @@ set core_height_fixed 0
 # ------------------------------------------------------------------------------
 
 set macro_halo        2.0
+# Least gap between two macros side by side, above the wide-metal spacing of
+# their M4 blockages
+set macro_spacing     0.2
 set tap_row_min       14.0
 set context_channel   18.36
 set list_channel      30.0
@@ -158,6 +161,9 @@ set route_adjustments {
     M4-M7  0.10
 }
 set routed_repair_rounds 2
+# Rerouting passes over congested edges; the default ended at 14 edges over
+# capacity that were still falling by one or two a pass (run 14)
+set route_congestion_passes 100
 # Gcell edges over capacity that detailed routing accepts
 set route_overflow_allowed 0
 
