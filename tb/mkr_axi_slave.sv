@@ -61,6 +61,8 @@ module mkr_axi_slave (
   int         line_reads;
   int         context_reads;
   int         id_reads [16];
+  int         id_line_errors [16];
+  int         address_reads [bit [39:0]];
   int         line_reads_peak;
   int         beats_returned;
   int         reads_discarded;
@@ -86,6 +88,10 @@ module mkr_axi_slave (
   function automatic int find_read(bit [3:0] id);
     foreach (reads[i]) if (reads[i].id == id) return i;
     return -1;
+  endfunction
+
+  function automatic int reads_of(bit [39:0] address);
+    return address_reads.exists(address) ? address_reads[address] : 0;
   endfunction
 
   function automatic int id_holding(bit [39:0] address);
@@ -147,6 +153,9 @@ module mkr_axi_slave (
       read.response[k] = memory.response_of(word_address);
       if (read.response[k] != 2'b00) read.data[k] = {random.next64(), random.next64(), random.next64(), random.next64()};
     end
+    if (read.beats == 4 && memory.line_fails(address)) id_line_errors[id]++;
+    if (address_reads.exists(address)) address_reads[address]++;
+    else                               address_reads[address] = 1;
     id_busy[id] = 1;
     reads.push_back(read);
     count_line_reads();

@@ -41,6 +41,9 @@ package mkr_ref_pkg;
   localparam int MAX_LEVEL        = 5;
   localparam int CONTEXT_SETS     = 128;
   localparam int LINE_INDICES     = 64;
+  localparam int SWEEP_ALL_KEYS   = 128;
+  localparam int SWEEP_RANGE      = 192;
+  localparam int SWEEP_ALL_LINES  = 64;
 
   // ---------------------------------------------------------------------------
   // Segment and context records

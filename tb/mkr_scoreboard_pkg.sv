@@ -15,10 +15,15 @@ package mkr_scoreboard_pkg;
   // tracker never claims a hit that the replacement policy could break.
   // A fill can also land after a later request on the same set has ended,
   // so nothing is installed while another miss on that set is pending.
+  // Nor does a request install a key or line whose set or index had a miss
+  // of another key or line pending when it was accepted, since that fill can
+  // land after its own lookup has hit and evict it.
   class mkr_residency;
     int        key_epoch  [CONTEXT_SETS];
     int        key_pending  [CONTEXT_SETS];
     int        line_pending [LINE_INDICES];
+    bit [31:0] pending_keys  [CONTEXT_SETS][$];
+    bit [32:0] pending_lines [LINE_INDICES][$];
     bit [31:0] set_keys   [CONTEXT_SETS][$];
     int        line_epoch [LINE_INDICES];
     bit        line_valid [LINE_INDICES];
@@ -27,6 +32,18 @@ package mkr_scoreboard_pkg;
     function void clear_pending();
       foreach (key_pending[s]) key_pending[s] = 0;
       foreach (line_pending[i]) line_pending[i] = 0;
+      foreach (pending_keys[s]) pending_keys[s].delete();
+      foreach (pending_lines[i]) pending_lines[i].delete();
+    endfunction
+
+    function bit key_contended(bit [31:0] key);
+      foreach (pending_keys[key[6:0]][i]) if (pending_keys[key[6:0]][i] != key) return 1;
+      return 0;
+    endfunction
+
+    function bit line_contended(bit [32:0] line);
+      foreach (pending_lines[line[5:0]][i]) if (pending_lines[line[5:0]][i] != line) return 1;
+      return 0;
     endfunction
 
     function void clear_keys();
@@ -52,26 +69,48 @@ package mkr_scoreboard_pkg;
       return line_valid[line[5:0]] && line_held[line[5:0]] == line;
     endfunction
 
-    function int touch_key(bit [31:0] key);
+    // A contended miss returns an epoch that is already stale, so that it
+    // installs nothing.
+    function int touch_key(bit [31:0] key, bit contended = 0);
+      int epoch;
       key_epoch[key[6:0]]++;
+      epoch = key_epoch[key[6:0]];
+      if (contended) key_epoch[key[6:0]]++;
       key_pending[key[6:0]]++;
+      pending_keys[key[6:0]].push_back(key);
       set_keys[key[6:0]].delete();
-      return key_epoch[key[6:0]];
+      return epoch;
     endfunction
 
-    function int touch_line(bit [32:0] line);
+    function int touch_line(bit [32:0] line, bit contended = 0);
+      int epoch;
       line_epoch[line[5:0]]++;
+      epoch = line_epoch[line[5:0]];
+      if (contended) line_epoch[line[5:0]]++;
       line_pending[line[5:0]]++;
+      pending_lines[line[5:0]].push_back(line);
       line_valid[line[5:0]] = 0;
-      return line_epoch[line[5:0]];
+      return epoch;
     endfunction
 
     function void release_key(bit [31:0] key);
       if (key_pending[key[6:0]] > 0) key_pending[key[6:0]]--;
+      foreach (pending_keys[key[6:0]][i]) begin
+        if (pending_keys[key[6:0]][i] == key) begin
+          pending_keys[key[6:0]].delete(i);
+          break;
+        end
+      end
     endfunction
 
     function void release_line(bit [32:0] line);
       if (line_pending[line[5:0]] > 0) line_pending[line[5:0]]--;
+      foreach (pending_lines[line[5:0]][i]) begin
+        if (pending_lines[line[5:0]][i] == line) begin
+          pending_lines[line[5:0]].delete(i);
+          break;
+        end
+      end
     endfunction
 
     function void install_key(bit [31:0] key, int epoch);
@@ -149,6 +188,7 @@ package mkr_scoreboard_pkg;
     int            walk_step_max;
     int            walk_step_samples;
     int            walk_step_other;
+    int            sweep_answers;
     int            status_count [16];
     mkr_expected   staging[$];
     bit [39:0]     planned_addresses[$];
@@ -256,6 +296,10 @@ package mkr_scoreboard_pkg;
     endfunction
 
     function void track_path(mkr_expected item);
+      bit keys_contended [$];
+      bit lines_contended [$];
+      foreach (item.path_keys[i]) keys_contended.push_back(residency.key_contended(item.path_keys[i]));
+      foreach (item.path_lines[i]) lines_contended.push_back(residency.line_contended(item.path_lines[i]));
       foreach (item.path_keys[i]) begin
         trace(item, "accept", item.path_keys[i]);
         if (residency.key_resident(item.path_keys[i])) begin
@@ -263,7 +307,7 @@ package mkr_scoreboard_pkg;
           if (i == 0) item.level1_hit = 1;
         end else begin
           item.keys_hit = 0;
-          item.key_epochs.push_back(residency.touch_key(item.path_keys[i]));
+          item.key_epochs.push_back(residency.touch_key(item.path_keys[i], keys_contended[i]));
         end
       end
       foreach (item.path_lines[i]) begin
@@ -271,7 +315,7 @@ package mkr_scoreboard_pkg;
           item.line_epochs.push_back(-residency.line_epoch[item.path_lines[i][5:0]] - 1);
         end else begin
           item.lines_hit = 0;
-          item.line_epochs.push_back(residency.touch_line(item.path_lines[i]));
+          item.line_epochs.push_back(residency.touch_line(item.path_lines[i], lines_contended[i]));
         end
       end
     endfunction
@@ -386,10 +430,31 @@ package mkr_scoreboard_pkg;
         item.done = 1;
         answered++;
         by_tag.delete(item.tag);
-        if (item.is_config) complete_config(item);
-        else                complete_path(item);
+        if (item.is_config) begin
+          check_sweep(item, cycle);
+          complete_config(item);
+        end else begin
+          complete_path(item);
+        end
         commit_staged();
       end
+    endfunction
+
+    // An invalidate that sweeps a tag array is answered only after the
+    // sweep, which runs inside its fence.
+    function void check_sweep(mkr_expected item, int cycle);
+      int sweep;
+      case (item.op)
+        OP_INVALIDATE_ALL_KEYS:  sweep = SWEEP_ALL_KEYS;
+        OP_INVALIDATE_RANGE:     sweep = SWEEP_RANGE;
+        OP_INVALIDATE_ALL_LINES: sweep = SWEEP_ALL_LINES;
+        default:                 sweep = 0;
+      endcase
+      if (sweep == 0) return;
+      sweep_answers++;
+      if (cycle - item.accept_cycle < sweep)
+        fail($sformatf("answer of %s left %0d cycles after its transfer, inside its sweep of %0d cycles",
+                       item.describe(), cycle - item.accept_cycle, sweep), cycle);
     endfunction
 
     function void release_path(mkr_expected item);

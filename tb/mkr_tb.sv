@@ -655,6 +655,43 @@ module mkr_tb;
              last_cycle - first_cycle + 1);
   endtask
 
+  // Sixteen parents, each over a direct key and one indirect child. The
+  // children are alone in sets 64 to 79 among the keys of the group, so once
+  // cached they stay cached while the group's other keys are filled.
+  bit [31:0] nest_parents [$];
+  bit [31:0] nest_children [$];
+
+  function automatic int set_outside_nests();
+    int set;
+    set = random.range(0, CONTEXT_SETS - 17);
+    return (set < 64) ? set : set + 16;
+  endfunction
+
+  function automatic void build_nests();
+    nest_parents.delete();
+    nest_children.delete();
+    for (int i = 0; i < 16; i++) begin
+      entry_t list [$];
+      for (int k = 0; k < 3; k++)
+        list.push_back(population.entry_for(population.add_direct(domain, domain_rights, set_outside_nests()),
+                                            random.range(32, 200)));
+      nest_children.push_back(population.add_indirect(domain, domain_rights, list, -1, 64 + i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      entry_t list [$];
+      list.push_back(population.entry_for(population.add_direct(domain, domain_rights, set_outside_nests()), 64));
+      list.push_back(population.entry_for(nest_children[i], 64));
+      nest_parents.push_back(population.add_indirect(domain, domain_rights, list, -1, set_outside_nests()));
+    end
+  endfunction
+
+  // no context read of a child since the counts were taken
+  function automatic void check_nests_cached(int reads_before [16]);
+    foreach (nest_children[i])
+      if (fabric.reads_of(population.address_of(nest_children[i])) != reads_before[i])
+        fail($sformatf("context of key %08h read again although no other key of the group was filled in its set", nest_children[i]));
+  endfunction
+
   // ===========================================================================
   // Tests
   // ===========================================================================
@@ -1209,6 +1246,31 @@ module mkr_tb;
       repeat (20) mixed_request(0);
     end
     wait_idle();
+
+    // A child line that fails below a parent list, with the child's context
+    // cached, on every walk context. Its fetch error names the child and the
+    // range presented to it, not the request.
+    begin
+      int errors_before [16];
+      int child_reads [16];
+      build_nests();
+      foreach (nest_children[i])
+        memory.set_error(population.contexts[nest_children[i]].list_address + 40'(32 * (i % 4)),
+                         (i % 2 == 0) ? 2'b10 : 2'b11);
+      foreach (nest_children[i]) send_whole(nest_children[i]);
+      wait_idle();
+      foreach (errors_before[id]) errors_before[id] = fabric.id_line_errors[id];
+      foreach (child_reads[i]) child_reads[i] = fabric.reads_of(population.address_of(nest_children[i]));
+      repeat (2) begin
+        foreach (nest_parents[i]) send_whole(nest_parents[i]);
+        wait_idle();
+      end
+      check_nests_cached(child_reads);
+      foreach (errors_before[id])
+        if (fabric.id_line_errors[id] == errors_before[id])
+          fail($sformatf("no failing child line read on ARID %0d", id));
+    end
+
     fabric.interleave = 1;
     repeat (300) mixed_request(0);
   endtask
@@ -1299,6 +1361,51 @@ module mkr_tb;
       join
       repeat (60) mixed_request(0);
       wait_idle();
+    end
+
+    // Sixteen walks, one on every walk context, waiting for child lines held
+    // in the fabric when it resets. The child contexts are cached and the
+    // first entry of each parent misses, so every fetch error must name the
+    // child and the range presented to it.
+    begin
+      int first_id;
+      int waited;
+      int held;
+      int child_reads [16];
+      build_nests();
+      foreach (nest_children[i]) send_whole(nest_children[i]);
+      wait_idle();
+      send_invalidate_all_lines();
+      wait_idle();
+
+      fabric.slow_low         = population.contexts[nest_children[0]].list_address;
+      fabric.slow_high        = population.contexts[nest_children[15]].list_address + 40'd128;
+      fabric.slow_latency_min = 2000;
+      fabric.slow_latency_max = 2100;
+      foreach (child_reads[i]) child_reads[i] = fabric.reads_of(population.address_of(nest_children[i]));
+      first_id = reference.next_id;
+      foreach (nest_parents[i]) send_whole(nest_parents[i]);
+      waited = 0;
+      do begin
+        @(posedge clk_fab);
+        waited++;
+        held = 0;
+        foreach (nest_children[i])
+          if (fabric.id_holding(population.contexts[nest_children[i]].list_address) >= 0) held++;
+      end while (held < 16 && waited < 1500);
+      if (held < 16) fail($sformatf("only %0d of 16 child line reads held in the fabric", held));
+      check_nests_cached(child_reads);
+
+      fabric_reset(20);
+      fabric.slow_low  = '0;
+      fabric.slow_high = '0;
+      wait_idle();
+      foreach (scoreboard.requests[i]) begin
+        mkr_expected item;
+        item = scoreboard.requests[i];
+        if (item.id < first_id || item.is_config || item.dropped) continue;
+        if (!item.truncated) fail($sformatf("%s did not end with a fetch error", item.describe()));
+      end
     end
 
     // both domains in reset together
@@ -1505,6 +1612,8 @@ module mkr_tb;
     foreach (required_phases[i])
       if (!scoreboard.phase_steps.exists(required_phases[i]))
         fail($sformatf("%s measured no walk step", required_phases[i]));
+    if (scoreboard.sweep_answers != 0)
+      $display("[%s] %0d sweeping invalidates answered after their sweeps", test_name, scoreboard.sweep_answers);
     if (scoreboard.recovery_samples != 0)
       $display("[%s] %0d of the latency samples accepted within %0d cycles after seg_ready was low", test_name,
                scoreboard.recovery_samples, STALL_RECOVERY);
