@@ -107,24 +107,26 @@ flow step that covers it.
 |      |          |                                  | most 400). A project script checks |                                  |
 |      |          |                                  | the ECO constraints.               |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Not yet covered. No record of a  |
-|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | routed base run counts the       |
-|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | exposure yet.                    |
-|      |          | repair. If a third of the        | first routed run counts the        |                                  |
-|      |          | repaired paths end under 5 ps of | exposure in both modes at both     |                                  |
-|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   |                                  |
-|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    |                                  |
+| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Run 16 of the run table: no      |
+|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | endpoint with hold slack under 5 |
+|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | ps in either mode at SS or FF, 3 |
+|      |          | repair. If a third of the        | first routed run counts the        | nets over 120 ps of transition,  |
+|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 3 ECO cells predicted (make      |
+|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | targets). No base margin was     |
+|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | needed.                          |
 |      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       |                                  |
 |      |          | against 5 ps fails whole macros  | margin.                            |                                  |
 |      |          | at 10 ps.                        |                                    |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |
 |      |          | (105.6 um) and a list macro      | to east, with the list macros as   | (utilization, macro orientation, |
-|      |          | (46.8 um) together exceed the    | two facing columns against the     | keep-outs and pin sides on the   |
-|      |          | 131 um core height, so the macro | north edge. The outline comes from | placed layout). The channel's    |
-|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | congestion map is not yet        |
-|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | recorded.                        |
-|      |          |                                  | back columns are the fallback.     |                                  |
+|      |          | (46.8 um) together exceed the    | two facing columns against the     | keep-outs and pin sides).        |
+|      |          | 131 um core height, so the macro | north edge. The outline comes from | Congestion records of runs 03 to |
+|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | 16; the tag macro moved to the   |
+|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | south edge, and run 16 ends      |
+|      |          |                                  | back columns are the fallback.     | global routing with 10 edges one |
+|      |          |                                  |                                    | track over their adjusted        |
+|      |          |                                  |                                    | capacity.                        |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R11  | Medium   | The size limit of 100,000 cells  | Rejected. The limit is a ceiling,  | make synth (synthesized cell     |
 |      |          | is twice the estimate of 50,000, | because synthesis settings alone   | count). The placed count against |
@@ -133,12 +135,12 @@ flow step that covers it.
 |      |          |                                  | ENTRIES_PER_STEP and reported as   |                                  |
 |      |          |                                  | the placed count against 50,000.   |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R12  | Medium   | IR drop was taken at the typical | Accepted. Power is taken at SS,    | Not yet covered. The sign-off    |
-|      |          | corner with a workload of direct | and the workload run is mixed, so  | power and IR drop checks, which  |
-|      |          | hits only, while the targets are | the walk loop, the list channel    | take the activity of             |
-|      |          | stated at SS and the list        | and the fills are busy in it.      | test=workload, have not run yet. |
-|      |          | channel holds most of the        |                                    |                                  |
-|      |          | activity.                        |                                    |                                  |
+| R12  | Medium   | IR drop was taken at the typical | Accepted. Power is taken at SS,    | Sign-off power and IR drop at SS |
+|      |          | corner with a workload of direct | and the workload run is mixed, so  | on test=workload (run 16): 6.16% |
+|      |          | hits only, while the targets are | the walk loop, the list channel    | on VDD and 6.25% on VSS, over    |
+|      |          | stated at SS and the list        | and the fills are busy in it.      | the 3% limit, worst at the line  |
+|      |          | channel holds most of the        |                                    | tag macro. Open, in              |
+|      |          | activity.                        |                                    | signoff/pending.                 |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 
 2 Second review

@@ -818,23 +818,46 @@ The known risks and the planned answers are as follows.
 11 Status
 =========
 
-The RTL is not yet frozen, and no part of the flow has run. The outline of
-section 7 is the first estimate. At RTL freeze it is recomputed from the first
-placed cell area and from a drawn macro placement that fits it with its
-channels and keep-outs, and it then joins the sign-off limits. The figures
-below are to be measured and will be entered here with the run that gave them.
+11.1 RTL freeze
+---------------
 
-=========================================  ======================
-Figure                                     Value
-=========================================  ======================
-Synthesized cell count                     to be measured
-Placed cell area and count                 to be measured
-Core outline at RTL freeze                 to be measured
-Utilization on the routed database         to be measured
-Useful skew at the macro clock pins        to be measured
-Hold buffer share, base and ECO            to be measured
-SLVT share                                 to be measured
-Static IR drop per rail                    to be measured
-``walk_segments_per_kcycle`` and bound     to be measured
-ECO cells added, resized and moved         to be measured
-=========================================  ======================
+The RTL is frozen at commit 1487740: the files of ``rtl/`` and ``macros/`` as
+that commit holds them. A later change to them needs a reason from a report,
+a review or a failing test, and is recorded with it. One such reason is open:
+the wait of a walker segment behind direct answers has no bound (Design
+Review, section 2).
+
+The outline at freeze is derived in section 7.1 from the cell area of the
+frozen RTL after the scan flop swap (11,484 um2 from 54,975 synthesized
+cells) and from the drawn macro placement of section 7.3. It is a core of
+297.0 x 148.5 um, a 2:1 rectangle, which the flow's settings hold fixed from
+here on. On the routed database of run 16 (run table) the standard cells,
+taps and macros fill 54.35% of it before fill.
+
+11.2 Measured figures
+---------------------
+
+The following figures were measured on the frozen RTL, with the run that
+gave each (run table).
+
+=========================================  ==========================  =========
+Figure                                     Value                       Run
+=========================================  ==========================  =========
+Synthesized cell count                     54,975 (21,694 registers)   12
+Placed cell count, taps left out           73,834                      12
+Routed cell count and area                 84,660, 13,838 um2          16
+Core outline at RTL freeze                 297.0 x 148.5 um            16
+Utilization on the routed database         54.35%                      16
+SRAM clock pins ahead of the register      14.7 to 43.1 ps (SS),       16
+mean                                       3.1 to 22.8 ps (FF)
+Hold buffer share of cell area             3.54%                       16
+SLVT share of cells                        6.70%                       16
+``walk_segments_per_kcycle`` and bound     721 against 798             bench
+Static IR drop per rail                    6.16% VDD, 6.25% VSS        16
+ECO cells added, resized and moved         not yet run                 --
+=========================================  ==========================  =========
+
+The planned early arrival of the SRAM clock pins was 30 ps at SS. The tree
+reached 14.7 to 43.1 ps, because each SRAM's clock tap is fed from the tree
+net whose arrival comes nearest the plan, and the nets lie apart in steps of
+one buffer.

@@ -247,3 +247,33 @@ following table gives.
 |                                  | at the listed crossings      | Specification (section 3.3)                  |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 
+
+5 Mutants
+=========
+
+The mutants check of sign-off draws 30 mutants over all modules and 20 more in
+control logic. Three tests were added for survivors of the first draw: failing
+child line reads on every walk context in test=fabric_error, a fabric reset
+that holds one child line read on every ID in test=fabric_reset, and a check
+in every run that the answer to a configuration packet leaves no sooner than
+its sweep (128, 192 or 64 cycles for operations 2, 3 and 4). The following
+survivors remain, and no test from this specification catches them.
+
+========  ===============================================  ==================================================
+Mutant    Change                                           Reason no test catches it
+========  ===============================================  ==================================================
+15        Read clock of one walk stack macro inverted      The read moves half a cycle earlier, but its inputs
+                                                           are register outputs and no read happens in a
+                                                           cycle that uses the previous result; every output
+                                                           transfer of the 12 runs kept its cycle
+31        Bit 138 of the egress mid-die register stuck     The bit is the segment's first flag, which the RTL
+          at 1                                             sets at every edge; it differs only before the
+                                                           first segment after reset
+90        The walker's segment take stuck at 1             Only the timing and order of error segments of
+                                                           different requests change, which the Interface
+                                                           Datasheet leaves free (sections 8 and 9.1)
+========  ===============================================  ==================================================
+
+These are the reasons read from the RTL and the runs, not proofs. Mutant 31
+stays a weakness of the bench: the first flag after reset is not checked on
+the first segment.

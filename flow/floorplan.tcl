@@ -76,9 +76,9 @@ if {$core_height < $least_height} {
 if {$core_height_fixed > 0} {
     set core_height $core_height_fixed
 }
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set core_width  [expr {$core_width_fixed > 0 ? $core_width_fixed : $aspect * $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -49,9 +49,10 @@ set core_margin       1.35
 # placement buffers, clock tree, timing and hold repair); placement alone
 # added 12% on the first netlist
 set area_growth       1.20
-# Set both to freeze the outline; zero derives it from the netlist
-set core_width_fixed  0
-set core_height_fixed 0
+# The outline fixed at RTL freeze (commit 1487740), as derived from that
+# netlist's cell area in the specification (section 7.1); zero derives it
+set core_width_fixed  297.0
+set core_height_fixed 148.5
 
 # ------------------------------------------------------------------------------
 # Macros
