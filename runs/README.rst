@@ -1,0 +1,76 @@
+.. ==============================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ==============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, failed ones too, with the
+commit of the RTL and scripts that it used. A run marked "+ edits" ran on the
+commit named with the script edits that its record describes, which were
+committed after it. Slack is in ps, at SS (0.63 V, 100 C) for setup and FF
+(0.77 V, 0 C) for hold, in ``func``. Before the route stage it comes from the
+layout's own estimate of wires; after it, from extracted wires. Overflow
+counts the global-route gcell edges over their adjusted capacity, and DRC the
+detailed router's violations. Area is the standard-cell area without taps and
+macros.
+
+1. Table
+========
+
+The following table gives each run, the stage that it reached and its figures.
+
+===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
+Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC    Area um2  Cells
+===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
+00   first synthesis      (none)    synthesis       --       --       --      --        --     --        53,748
+01   entries per step 8   8cea709   detail place    0.0      0.0      --      --        --     12,629    70,800
+02   entries per step 4   8cea709   detail place    0.0      0.0      --      --        --     12,531    70,834
+03   first full pass      8a1b99f   GDS             +28.3    0.0      +5.5    1,171     998    13,511    80,759
+04   pins                 8a1b99f   global route    +32.9    0.0      +9.3    258       --     --        --
+05   density              8a1b99f   global route    -2.7     -4.3     +9.0    102       --     --        --
+06   fetch band           8a1b99f   global route    +13.0    0.0      +5.0    881       --     --        --
+07   request FIFO band    8a1b99f   global route    -26.1    -234.7   +4.1    168       --     --        --
+08   tag on south edge    8a1b99f   global route    -49.5    -293.8   +8.5    74        --     --        --
+09   stacks, egress       8a1b99f   global route    +38.4    0.0      +4.7    379       --     --        --
+10   egress strip         8a1b99f   global route    -115.4   -1249.5  -36.1   135       --     --        --
+11   egress east column   8a1b99f   global route    +27.8    0.0      +5.1    99        --     --        --
+12   stack gap, south     6c1aab3   global route    +27.9    0.0      +8.3    38        --     --        --
+13   context band cap     6c1aab3   detail place    --       --       --      --        --     --        --
+14   fabric pins west     341def5   global route    +38.6    0.0      +9.2    14        --     --        --
+15   first route          d1d59ac   GDS             +60.0    0.0      +6.4    14        1      13,778    84,098
+16   tag spacing          dcd5465   GDS             +56.5    0.0      +8.0    10        0      13,838    84,660
+17   port buffers         dcd5465   global route    +31.6    0.0      +8.7    17        --     --        --
+===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
+
+Run 00 was made on an earlier draft of the RTL that was not committed, and is
+kept for its cell count alone. Runs 01 and 02 give the placed slack after
+repair; before repair it was -36.7 ps and -77.0 ps. Runs 04 to 14 give the
+slack after repair on the global routes, and the overflow after that repair,
+except run 06, whose count after repair was overwritten by the next run
+before it was read; its overflow is that of its first global route. Run 13
+failed in detailed placement. Runs 15 and 16 give the slack after repair on
+extracted wires, and run 16 the same figures again after finish.
+
+2. Records
+==========
+
+The following records give the cause and the fix of each decision.
+
+========================  ==============================================
+Record                    Runs
+========================  ==============================================
+01_entries_per_step.rst   00 to 02, size at 8 and 4 entries a step
+03_first_full_pass.rst    03, first pass from RTL to GDS
+04_congestion.rst         04 to 14, global-route overflow
+05_first_route.rst        15 to 17, detailed route
+signoff.rst               the whole sign-off run on run 16
+========================  ==============================================
+
+The pictures of run 16 are ``placement.png`` (placed cells and macros, the
+grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
+M9 left out) and ``congestion.png`` (gcell edges over capacity after global
+routing, in orange, over the macros in green). ``flow/picture.tcl`` and
+``flow/congestion_map.py`` made them, through ``make picture
+picture-placement picture-congestion``.
