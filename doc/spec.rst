@@ -49,10 +49,11 @@ South  Clocks, resets and scan      ``scan_``    22     M5, M7
 The 665 pins are placed by script, sorted by bus and bit, alternating between
 the two layers of their edge. The ``req_`` and ``seg_`` pins are spread over
 the full height of their edges. The ``fab_`` pins are spread over the north
-edge from about x = 40 um to x = 146 um (x counted from the west core edge), so
-that they land above the fetch engine and the key context cache rather than
-above the list macros. The south pins are grouped near the middle of the south
-edge, where the clock enters.
+edge from the west context column to the list macros, from about x = 58 um
+to x = 179 um (x counted from the west core edge), above the fetch engine and
+the key context cache. Over the list macros a pin could be reached only on the
+upper layers. The south pins are grouped near the middle of the south edge,
+where the clock enters.
 
 Each port is driven by, or drives, a register placed at its edge. The AXI
 fields that never change are fixed values inside the block and have no pins.
