@@ -2,9 +2,9 @@
 .. 05_first_route.rst  Detailed route of the floorplan and first sign-off
 .. ======================================================
 
-====================================================
+=============================
 Runs 15 to 17: detailed route
-====================================================
+=============================
 
 Run 14 ended global routing with 14 gcell edges over their adjusted
 capacity, and a hundred rerouting passes did not remove them. Each was one

@@ -2,9 +2,9 @@
 .. signoff.rst  Whole sign-off run on the layout of run 16
 .. ==============================================================================
 
-========================================
+===========================================
 Sign-off: whole run on the layout of run 16
-========================================
+===========================================
 
 The sign-off command ran whole (``signoff run signoff/mkr.toml -j 4``) on a
 clean checkout of commit dcd5465, with the layout of run 16 in its build
@@ -38,7 +38,25 @@ output.
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 6.1576 % (at most 3), 38.8 mV at u_list_cache.u_tag.u_macro (232.009, 52.8)
            fail drop/VSS: 6.2546 % (at most 3), 39.4 mV at u_list_cache.u_tag.u_macro (232.009, 52.416)
-@REST@
+   PASS  macros       23 of 23 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for mkr: run once with --record, and commit it
+   figures: synth_cells=54963 die_area_um2=45315 core_area_um2=44104 cell_area_um2=13838
+            wire_length_um=9.7161e+05 power_mw=65.615 period_ns=1.111 setup_slack_ns=0.058186
+            hold_slack_ns=0.007796 timed_endpoints=90554 exceptions=14 excepted_endpoints=3880
+   SIGNOFF FAIL mkr (not signed off): 25 passed; failed: ir, electrical, record;
+            not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The run took 111 minutes on 4 cores.
 
 1. Diagnosis
 ============
@@ -64,4 +82,6 @@ macro nor the sources that sign-off assumed were read.
 2. Pending
 ==========
 
-Every miss stands in ``signoff/pending`` with its figure.
+Every miss stands in ``signoff/pending`` with its figure. The record check
+failed because ``runs/signoff.csv`` does not exist yet; writing it takes
+another whole run with ``--record``, which was not made.
