@@ -78,7 +78,8 @@ $(eval $(call layout_stage,detail_place,scan_stitch,$(FUNC_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,cts,detail_place,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,global_route,cts,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,route,global_route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/routed_repair.tcl))
-$(eval $(call layout_stage,finish,route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
+$(eval $(call layout_stage,eco,route,$(FUNC_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,finish,eco,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
 
 # The finish stage writes the hand-off views beside its database
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/finish.odb ;
