@@ -54,10 +54,13 @@ ci: function xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # The whole sign-off run on the final layout, then the project's own checks of
 # what sign-off does not measure. Every part runs, and any failure fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff own-checks
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/pictures/layout.png $(FLOW_OUT)/pictures/congestion.png
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 4 --out build/signoff/mkr || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mkr || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
