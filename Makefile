@@ -58,7 +58,7 @@ ci: function xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/pictures/layout.png $(FLOW_OUT)/pictures/congestion.png
+signoff: $(FLOW_OUT)/6_final.gds $(VIEW_FILES) $(FLOW_OUT)/pictures/layout.png $(FLOW_OUT)/pictures/congestion.png
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mkr || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

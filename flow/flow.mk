@@ -85,6 +85,30 @@ $(eval $(call layout_stage,finish,eco,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/finish.odb ;
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One run a corner, since a model written with several corners loaded takes
+# delays from the wrong one
+VIEW_CORNERS := slow typ fast
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/mkr_$(corner).lib) $(FLOW_OUT)/views/mkr.lef
+
+$(eval $(call stage_sum,views,$(FLOW_OUT)/finish.sum $(SETTINGS) flow/views.tcl $(FUNC_SDC) $(SIGNOFF_SDC)))
+
+$(FLOW_OUT)/views/mkr_%.lib: $(FLOW_OUT)/views.sum $(FLOW_OUT)/finish.odb
+	@mkdir -p $(FLOW_LOGS)
+	@echo "views: $*"
+	@set -o pipefail; $(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log > /dev/null \
+	    || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+$(FLOW_OUT)/views/mkr.lef: $(FLOW_OUT)/views/mkr_typ.lib
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# ------------------------------------------------------------------------------
 # GDS and pictures
 # ------------------------------------------------------------------------------
 
