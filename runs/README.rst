@@ -42,6 +42,7 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 15   first route          d1d59ac   GDS             +60.0    0.0      +6.4    14        1      13,778    84,098
 16   tag spacing          dcd5465   GDS             +56.5    0.0      +8.0    10        0      13,838    84,660
 17   port buffers         dcd5465   global route    +31.6    0.0      +8.7    17        --     --        --
+18   tag grid, ECO        c8bb3f5   sign-off        +56.0    0.0      +5.4    6         0      13,787    84,049
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -51,7 +52,9 @@ slack after repair on the global routes, and the overflow after that repair,
 except run 06, whose count after repair was overwritten by the next run
 before it was read; its overflow is that of its first global route. Run 13
 failed in detailed placement. Runs 15 and 16 give the slack after repair on
-extracted wires, and run 16 the same figures again after finish.
+extracted wires, and run 16 the same figures again after finish. Run 18
+gives the figures after its ECO stage and finish, and passed the whole
+sign-off run at +67.1 ps of setup and +5.2 ps of hold (``signoff.rst``).
 
 2. Records
 ==========
@@ -65,10 +68,11 @@ Record                    Runs
 03_first_full_pass.rst    03, first pass from RTL to GDS
 04_congestion.rst         04 to 14, global-route overflow
 05_first_route.rst        15 to 17, detailed route
-signoff.rst               the whole sign-off run on run 16
+06_grid_and_eco.rst       18, tag macro grid and electrical ECO
+signoff.rst               the whole sign-off run on run 18
 ========================  ==============================================
 
-The pictures of run 16 are ``placement.png`` (placed cells and macros, the
+The pictures of run 18 are ``placement.png`` (placed cells and macros, the
 grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
 M9 left out) and ``congestion.png`` (gcell edges over capacity after global
 routing, in orange, over the macros in green). ``flow/picture.tcl`` and

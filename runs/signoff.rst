@@ -1,87 +1,103 @@
 .. ==============================================================================
-.. signoff.rst  Whole sign-off run on the layout of run 16
+.. signoff.rst  Whole sign-off run on the layout of run 18
 .. ==============================================================================
 
 ===========================================
-Sign-off: whole run on the layout of run 16
+Sign-off: whole run on the layout of run 18
 ===========================================
 
-The sign-off command ran whole (``signoff run signoff/mkr.toml -j 4``) on a
-clean checkout of commit dcd5465, with the layout of run 16 in its build
-folder, in both modes at SS, TT and FF. The clean checkout has no copy of the
-locked limits beside it, so its lock check was not applicable; the lock check
-passes in the project's own folder. The following lines are quoted from its
-output.
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+c8bb3f5 with an empty build folder. It rebuilt synthesis and every layout
+stage to GDS and the pictures, whose final DEF equals that of run 18 byte for
+byte, then ran the sign-off command whole (``signoff run signoff/mkr.toml -j 4
+--record``) in both modes at SS, TT and FF, and then the project's own checks.
+The following lines are quoted from its output.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed
-   PASS  size         2 of 2 items passed
-   PASS  structure    7 of 7 items passed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 94 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    8 of 8 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  bench        16 of 16 items passed
-   PASS  placement    4 of 4 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  rtl          6 of 6 items passed
-   FAIL  electrical   10 of 13 items passed
-           fail slew/func/SS: 104 pins over; worst rebuffer21393/A 0.2372 ns (at most 0.16)
-           fail slew/shift/SS: 104 pins over; worst rebuffer21393/A 0.2372 ns (at most 0.16)
-           fail port_buffers: 2 ports meet logic with no buffer or pad between: fab_arready, fab_arvalid
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        45 of 45 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  grid         7 of 7 items passed
-   PASS  power        4 of 4 items passed
-   FAIL  ir           0 of 2 items passed
-           fail drop/VDD: 6.1576 % (at most 3), 38.8 mV at u_list_cache.u_tag.u_macro (232.009, 52.8)
-           fail drop/VSS: 6.2546 % (at most 3), 39.4 mV at u_list_cache.u_tag.u_macro (232.009, 52.416)
-   PASS  macros       23 of 23 items passed
-   PASS  clocks       16 of 16 items passed
-   PASS  sdc          23 of 23 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  mutants      2 of 2 items passed
+   PASS  design       14 of 14 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 269 s
+   PASS  placement    4 of 4 items passed, 288 s
+   PASS  grid         7 of 7 items passed, 431 s
+   PASS  lvs          7 of 7 items passed, 690 s
+   PASS  crossings    8 of 8 items passed, 899 s
+   PASS  rtl          6 of 6 items passed, 1539 s
+   PASS  parasitics   3 of 3 items passed, 2104 s
+   PASS  electrical   13 of 13 items passed, 2104 s
+   PASS  slack        45 of 45 items passed, 2110 s
+   PASS  corners      11 of 11 items passed, 2110 s
+   PASS  coverage     3 of 3 items passed, 2122 s
+   PASS  bench        16 of 16 items passed, 2417 s
+   PASS  power        4 of 4 items passed, 2804 s
+   PASS  ir           2 of 2 items passed, 3543 s
+   PASS  exceptions   3 of 3 items passed, 4858 s
+   PASS  constrained  19 of 19 items passed, 4860 s
+   PASS  clocks       16 of 16 items passed, 4861 s
+   PASS  sdc          23 of 23 items passed, 4862 s
+   PASS  gatesim      24 of 24 items passed, 4925 s
+   PASS  routing      6 of 6 items passed, 5091 s
+   PASS  macros       23 of 23 items passed, 5252 s
+   PASS  drc          3 of 3 items passed, 6053 s
+   PASS  mutants      2 of 2 items passed, 6110 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        3 of 3 items passed
-   N/A   faults       no [[fault]] is listed for this run
-   ERROR record       0 of 1 items passed
-           error run: runs/signoff.csv has no row for mkr: run once with --record, and commit it
-   figures: synth_cells=54963 die_area_um2=45315 core_area_um2=44104 cell_area_um2=13838
-            wire_length_um=9.7161e+05 power_mw=65.615 period_ns=1.111 setup_slack_ns=0.058186
-            hold_slack_ns=0.007796 timed_endpoints=90554 exceptions=14 excepted_endpoints=3880
-   SIGNOFF FAIL mkr (not signed off): 25 passed; failed: ir, electrical, record;
-            not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_direct_latency_cycles=7 bench_segments_per_kcycle=1000 bench_walk_step_cycles=5
+            bench_walk_segments_per_kcycle=721 bench_walk_segments_bound_per_kcycle=798
+            synth_cells=54963 die_area_um2=45315 core_area_um2=44104 cell_area_um2=13787
+            wire_length_um=9.6548e+05 power_mw=65.706 period_ns=1.111 setup_slack_ns=0.067128
+            hold_slack_ns=0.005214 timed_endpoints=90554 exceptions=14 excepted_endpoints=3880
+            max_delays_ns=11.111
+   SIGNOFF PASS mkr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run took 111 minutes on 4 cores.
+The whole target took 114 minutes, of which the sign-off command took about
+102 on 4 cores. The own checks that followed (targets, scan shift and the
+four-state reset run) passed. ``runs/signoff.csv`` holds the figures that
+this run recorded, and later whole runs are compared with them.
 
-1. Diagnosis
-============
+The IR drop solver's report gave the following worst drops at SS.
 
-Setup and hold pass in both modes at every corner, with extracted wires and
-5% derates. The crossings check passes with the listed schemes. The FIFO
-words are qualified by the synchronized pointers, and the fabric reset's
-path through its synchronizer's clear is listed as a scheme that sign-off
-takes on its reason alone.
+=====  ===========  ==========
+Rail   Worst drop   Share
+=====  ===========  ==========
+VDD    13.8 mV      2.19%
+VSS    12.0 mV      1.91%
+=====  ===========  ==========
 
-The slew misses lie on the scan enable tree: the scan enable pins of the
-admission queue, search and egress registers, and the buffers that timing
-repair put into that tree. Both modes hold the enable constant by case
-analysis, so the layout's repair never sees its slew. The two fabric ports
-have no buffer because the flow inserts none of its own; the other ports got
-one from repair by chance. Run 17 tried both fixes and moved global routing
-over its limit (``05_first_route.rst``).
-
-The IR drop is worst at the line tag macro below the list channel, on both
-rails. Its cause was not analysed in this run: neither the grid around that
-macro nor the sources that sign-off assumed were read.
-
-2. Pending
+1. Reading
 ==========
 
-Every miss stands in ``signoff/pending`` with its figure. The record check
-failed because ``runs/signoff.csv`` does not exist yet; writing it takes
-another whole run with ``--record``, which was not made.
+Sign-off passes at the base targets. Setup slack is +67.1 ps and hold slack
++5.2 ps, the worst of both modes at every corner, with extracted wires and 5%
+derates. The electrical check finds no slew, capacitance or port buffer miss
+after the ECO stage, and the IR drop at the line tag macro, 6.25% in the run
+on run 16, is now below that of the rest of the grid.
+
+The notes of the run state what it leaves out or estimates, and these stand:
+
+* the SRAM macros have typical timing views only, so paths that touch them
+  are estimates, and their power is only what Liberty gives, so power and IR
+  drop are estimates too,
+* one set of RC rules serves the slow and the fast corner,
+* ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells'
+  pins and no device was extracted, and the SRAMs are black boxes taken as
+  their LEF pins,
+* the crossing check is structural, and the fabric reset's path through its
+  synchronizer's clear is taken on its written reason,
+* the equivalence and RTL checks compare with ``scan_en`` and ``scan_mode``
+  at 0 and leave the ``scan_out`` ports out, since scan is inserted in layout.
+
+2. Open
+=======
+
+One project row stays in ``signoff/pending``: global routing ends with 6
+gcell edges one track over their adjusted capacity (record 06), and detailed
+routing goes ahead on them. Sign-off's routing and DRC checks pass on the
+result, and the row stays until the overflow is closed.
+
+The earlier whole run, on run 16 at commit dcd5465, failed on slew, port
+buffers and IR drop. Its lines are kept in the history of this file.
