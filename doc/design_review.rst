@@ -107,40 +107,43 @@ flow step that covers it.
 |      |          |                                  | most 400). A project script checks |                                  |
 |      |          |                                  | the ECO constraints.               |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Run 16 of the run table: no      |
-|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | endpoint with hold slack under 5 |
-|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | ps in either mode at SS or FF, 3 |
-|      |          | repair. If a third of the        | first routed run counts the        | nets over 120 ps of transition,  |
-|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 3 ECO cells predicted (make      |
-|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | targets). No base margin was     |
-|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | needed.                          |
-|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       |                                  |
-|      |          | against 5 ps fails whole macros  | margin.                            |                                  |
-|      |          | at 10 ps.                        |                                    |                                  |
+| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 16 and 18 of the run table: |
+|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | no endpoint with hold slack      |
+|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | under 5 ps in either mode at SS  |
+|      |          | repair. If a third of the        | first routed run counts the        | or FF (make targets). Run 18 has |
+|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 11 nets over 120 ps of           |
+|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | transition, so 11 ECO cells are  |
+|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | predicted, and the ECO stage of  |
+|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       | the base already repairs the     |
+|      |          | against 5 ps fails whole macros  | margin.                            | scan enable tree to 120 ps. No   |
+|      |          | at 10 ps.                        |                                    | base margin was needed.          |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |
 |      |          | (105.6 um) and a list macro      | to east, with the list macros as   | (utilization, macro orientation, |
 |      |          | (46.8 um) together exceed the    | two facing columns against the     | keep-outs and pin sides).        |
 |      |          | 131 um core height, so the macro | north edge. The outline comes from | Congestion records of runs 03 to |
-|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | 16; the tag macro moved to the   |
-|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | south edge, and run 16 ends      |
-|      |          |                                  | back columns are the fallback.     | global routing with 10 edges one |
+|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | 18; the tag macro moved to the   |
+|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | south edge, and run 18 ends      |
+|      |          |                                  | back columns are the fallback.     | global routing with 6 edges one  |
 |      |          |                                  |                                    | track over their adjusted        |
 |      |          |                                  |                                    | capacity.                        |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R11  | Medium   | The size limit of 100,000 cells  | Rejected. The limit is a ceiling,  | make synth (synthesized cell     |
-|      |          | is twice the estimate of 50,000, | because synthesis settings alone   | count). The placed count against |
-|      |          | so the size check passes a       | move the count by half. The        | 50,000 is not yet reported.      |
-|      |          | design far above the plan.       | planned size is reached with       |                                  |
-|      |          |                                  | ENTRIES_PER_STEP and reported as   |                                  |
+|      |          | is twice the estimate of 50,000, | because synthesis settings alone   | count). The placed count, 73,834 |
+|      |          | so the size check passes a       | move the count by half. The        | against 50,000 (run 12), is      |
+|      |          | design far above the plan.       | planned size is reached with       | given in the README as a miss of |
+|      |          |                                  | ENTRIES_PER_STEP and reported as   | the estimate.                    |
 |      |          |                                  | the placed count against 50,000.   |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R12  | Medium   | IR drop was taken at the typical | Accepted. Power is taken at SS,    | Sign-off power and IR drop at SS |
-|      |          | corner with a workload of direct | and the workload run is mixed, so  | on test=workload (run 16): 6.16% |
-|      |          | hits only, while the targets are | the walk loop, the list channel    | on VDD and 6.25% on VSS, over    |
-|      |          | stated at SS and the list        | and the fills are busy in it.      | the 3% limit, worst at the line  |
-|      |          | channel holds most of the        |                                    | tag macro. Open, in              |
-|      |          | activity.                        |                                    | signoff/pending.                 |
+|      |          | corner with a workload of direct | and the workload run is mixed, so  | on test=workload. Run 16: 6.16%  |
+|      |          | hits only, while the targets are | the walk loop, the list channel    | on VDD and 6.25% on VSS, worst   |
+|      |          | stated at SS and the list        | and the fills are busy in it.      | at the line tag macro, which     |
+|      |          | channel holds most of the        |                                    | crossed one M6 stripe and no M7  |
+|      |          | activity.                        |                                    | strap. Run 18, with straps of    |
+|      |          |                                  |                                    | its own over that macro: 2.19%   |
+|      |          |                                  |                                    | on VDD and 1.91% on VSS, within  |
+|      |          |                                  |                                    | the 3% limit.                    |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 
 2 Second review

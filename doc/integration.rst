@@ -114,14 +114,18 @@ grid connects to them from above. The block's static IR drop is held at 3% of
 the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
-within the remainder of the chip's budget. The block's power and IR drop are
-to be measured on the mixed workload run.
+within the remainder of the chip's budget. On the mixed workload run the base
+revision takes 65.7 mW at SS, and its worst drop is 2.19% on VDD and 1.91% on
+VSS (run 18). Both are estimates, because the SRAM power is only what their
+Liberty views and the 1.5 mW allowance give.
 
 6 Revisions
 ===========
 
 Both revisions are delivered, each with GDS, netlist, parasitics, timing
-reports, Liberty, LEF and constraints. The base revision tapes out first. The
+reports, Liberty, LEF and constraints. The Liberty models are written at SS,
+TT and FF, each from its own timing run, and leave out the block's own port
+drivers, so the top level's drivers and loads apply. The base revision tapes out first. The
 ECO revision, for the next stepping, is a script on the routed base database
 with no RTL change, so its pins, macros, flops and clock tree are those of the
 base, and its abstract has the same pins. Its netlist is equivalent to the

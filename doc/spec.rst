@@ -696,15 +696,20 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The grid is built
 as follows:
 
 * M1 and M2 rails along the standard cell rows,
-* M5 and M6 straps over the rows,
-* M5 straps over each macro that join its M4 supply pins,
-* an M8 and M9 mesh whose M9 straps are the block's supply pins (``VDD`` and
-  ``VSS``).
+* M5 and M6 straps over the rows at a pitch of 5.4 um, M7 straps at 21.6 um,
+* M5 straps at 2.4 um over each macro that join its M4 supply pins,
+* over the 6 um line tag macro, also M6 stripes at 2.4 um and M7 straps at
+  5.4 um, because only one core M6 stripe of each rail and no M7 strap
+  crosses it,
+* an M8 and M9 mesh at 21.6 um whose M9 straps are the block's supply pins
+  (``VDD`` and ``VSS``), with the M8 stripes placed so that one of each rail
+  crosses the line tag macro.
 
 Static IR drop must stay within 3% per rail at the SS corner (18.9 mV at
 0.63 V), with 1.5 mW added for each SRAM (18 mW in all) to the power of the
-workload run. The strap pitches are sized from that check. The drop is to be
-measured.
+workload run. Sign-off measured 2.19% on VDD and 1.91% on VSS on run 18.
+Before the line tag macro had straps of its own, the current of that macro
+ran along a single M6 stripe, and the drop there was 6.25% (run 16).
 
 8 Timing budgets
 ================
@@ -832,8 +837,8 @@ The outline at freeze is derived in section 7.1 from the cell area of the
 frozen RTL after the scan flop swap (11,484 um2 from 54,975 synthesized
 cells) and from the drawn macro placement of section 7.3. It is a core of
 297.0 x 148.5 um, a 2:1 rectangle, which the flow's settings hold fixed from
-here on. On the routed database of run 16 (run table) the standard cells,
-taps and macros fill 54.35% of it before fill.
+here on. On the routed database of run 18 (run table) the standard cells,
+taps and macros fill 54.23% of it before fill.
 
 11.2 Measured figures
 ---------------------
@@ -846,19 +851,19 @@ Figure                                     Value                       Run
 =========================================  ==========================  =========
 Synthesized cell count                     54,975 (21,694 registers)   12
 Placed cell count, taps left out           73,834                      12
-Routed cell count and area                 84,660, 13,838 um2          16
-Core outline at RTL freeze                 297.0 x 148.5 um            16
-Utilization on the routed database         54.35%                      16
-SRAM clock pins ahead of the register      14.7 to 43.1 ps (SS),       16
-mean                                       3.1 to 22.8 ps (FF)
-Hold buffer share of cell area             3.54%                       16
-SLVT share of cells                        6.70%                       16
+Routed cell count and area                 84,049, 13,787 um2          18
+Core outline at RTL freeze                 297.0 x 148.5 um            18
+Utilization on the routed database         54.23%                      18
+SRAM clock pins ahead of the register      22.9 to 45.7 ps (SS),       18
+mean                                       8.1 to 25.8 ps (FF)
+Hold buffer share of cell area             3.41%                       18
+SLVT share of cells                        8.15%                       18
 ``walk_segments_per_kcycle`` and bound     721 against 798             bench
-Static IR drop per rail                    6.16% VDD, 6.25% VSS        16
+Static IR drop per rail                    2.19% VDD, 1.91% VSS        18
 ECO cells added, resized and moved         not yet run                 --
 =========================================  ==========================  =========
 
 The planned early arrival of the SRAM clock pins was 30 ps at SS. The tree
-reached 14.7 to 43.1 ps, because each SRAM's clock tap is fed from the tree
+reached 22.9 to 45.7 ps, because each SRAM's clock tap is fed from the tree
 net whose arrival comes nearest the plan, and the nets lie apart in steps of
 one buffer.
