@@ -98,9 +98,10 @@ Predicted ECO cells                      3           11
 Scan chains shifting their pattern       8 of 8      8 of 8
 =======================================  ==========  ==========
 
-The six edges over capacity lie in the halo east of list data macros 0 and 1,
-where their pins leave on M4 (five edges, 100 to 121 um up), and one in the
-gap between the walk stacks. Each is one track over its adjusted capacity and
+Five of the six edges over capacity lie in the two gcell columns that hold
+the east edge of list data macros 0 and 1 (x = 217.0 um), where their pins
+are, between 100 and 121 um up. The sixth lies in the logic north of the
+context macros, at (114.6, 102.0) um. Each is one track over its adjusted capacity and
 none is short of real tracks. Detailed routing went ahead on them with no
 violation.
 
