@@ -59,6 +59,14 @@ The whole target took 114 minutes, of which the sign-off command took about
 four-state reset run) passed. ``runs/signoff.csv`` holds the figures that
 this run recorded, and later whole runs are compared with them.
 
+A second whole run of the sign-off command, without ``--record``, was made on
+the same checkout and layout. It also ended with SIGNOFF PASS, and its record
+check passed against ``runs/signoff.csv``. Its report gives the clock pin
+edge at TT as 52.8 ps and the worst hold slack by corner as +21.5 ps at SS,
++15.3 ps at TT and +5.2 ps at FF. ``make views`` on that checkout, brought
+up to commit 69dfa88, then wrote the LEF and the three Liberty models and
+reran no layout stage.
+
 The IR drop solver's report gave the following worst drops at SS.
 
 =====  ===========  ==========
