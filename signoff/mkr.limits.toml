@@ -95,3 +95,10 @@ max    = 8
 [[goal]]
 figure = "bench_walk_step_cycles"
 max    = 5
+
+# Outline fixed at RTL freeze: a core of 297.0 x 148.5 um (2:1, 54% utilization)
+# inside a 1.35 um margin, so a die of 299.7 x 151.2 um
+[[goal]]
+figure = "die_area_um2"
+min    = 45300
+max    = 45330
