@@ -529,6 +529,25 @@ Figure                        Bound                Measured as
 The design gives 7 for ``direct_latency_cycles`` and 5 for
 ``walk_step_cycles``.
 
+9.5 Egress sharing
+------------------
+
+Walker segments and configuration answers leave in cycles in which no direct
+answer is due at the output register. A walker segment that comes from the
+lookup of a covered entry takes the place of the direct answer that its lookup
+cycle would otherwise have carried, so it does not wait. A segment formed
+without a lookup (a list that ends early, a fetch error), and a segment that
+finds another one waiting, can be held back by direct answers.
+
+While ``seg_ready`` stays high, at most 24 direct answers leave in a row while
+a walker segment or configuration answer waits at the egress. When direct
+answers have held a waiting segment back in 8 cycles in a row, the block keeps
+``req_ready`` low for one cycle. The request that is not accepted at the end of
+that cycle is missing from the direct stream 7 cycles later, and the waiting
+segment leaves in its place, so the design lets at most 16 direct answers pass
+it. ``req_ready`` is closed in this way only while a segment waits, and direct
+hits alone keep the throughput of section 9.4.
+
 10 Fabric port
 ==============
 
@@ -662,8 +681,9 @@ context fill, and lookups of a segment that found the walker's output register
 full). The timing of a fill on the port is given in the Block Specification
 (section 4.3). ``req_ready`` can therefore fall for single cycles while walks
 are active and for two cycles at each context fill, and stays low while five
-walks whose lines hit hold every cycle. The walk stacks are addressed by walk
-context and word, so walks do not meet in them.
+walks whose lines hit hold every cycle. It also falls for one cycle when a
+segment has waited at the egress (section 9.5). The walk stacks are addressed
+by walk context and word, so walks do not meet in them.
 
 11.9 One walk context and one AXI ID
 ------------------------------------

@@ -359,16 +359,19 @@ follows.
 
 In a stream of direct hits, requests in flight hold six credits, so the port
 stays open while one request waits for a walk context and closes while two or
-more wait. Of the two queues, only a shortage of admission credits and the
-egress's recovery from a stall close the port.
+more wait. Of the two queues, a shortage of admission credits closes the port,
+and so does the egress, during its recovery from a stall and for one cycle at
+each gap request (below).
 
 The egress queue holds the segments that are still on their way when the
 output register is refused by ``seg_ready``. A refused output register closes
 the request port in the same cycle, through the register that drives
 ``req_ready``, so no request is accepted after the refused edge. Walker
-segments and configuration answers enter the queue only while it holds fewer
+segments and configuration answers are taken only while the queue holds fewer
 than 3 entries and no direct answer is in the mid-die stage, so that at most
-one segment is written a cycle. The depth of 10 is derived as follows.
+one segment is written a cycle. One that is taken while the queue is empty and
+the output register is free goes straight to the output register. The depth
+of 10 is derived as follows.
 
 +----------------------------------------------------------+---------+
 | Contribution                                             | Entries |
@@ -390,6 +393,21 @@ its fixed latency whatever the queue holds. After a refused edge,
 ``req_ready`` stays low, and walker segments and configuration answers stay
 out of the queue, until the queue, the mid-die stage and the ingress lookup
 pipeline are empty.
+
+Because direct answers go first, a segment at the queue head or at the queue
+input would wait without end behind direct hits offered every cycle. The
+egress counts the cycles in a row in which a direct answer in the mid-die
+stage holds such a segment back. At 8 it sets a gap request register for one
+cycle, which clears the ingress's open term, so the arbiter's grant register
+that drives ``req_ready`` is low in the next cycle. No request enters that
+lookup cycle, and the mid-die stage is empty 7 cycles after the gap request.
+In that cycle the queue head takes the output register and a waiting walker
+segment enters the queue, or, with the queue empty, the waiting segment goes
+straight to the output register. One empty cycle is therefore enough for a
+waiting segment to leave. The count restarts at every empty mid-die cycle, so
+at most one gap request is outstanding. ``req_ready`` stays a register output,
+with one more term in the logic ahead of it. The bound that results is given
+in the Interface Datasheet (section 9.5).
 
 4.8 Caches
 ----------
@@ -829,9 +847,7 @@ The known risks and the planned answers are as follows.
 
 The RTL is frozen at commit 1487740: the files of ``rtl/`` and ``macros/`` as
 that commit holds them. A later change to them needs a reason from a report,
-a review or a failing test, and is recorded with it. One such reason is open:
-the wait of a walker segment behind direct answers has no bound (Design
-Review, section 2).
+a review or a failing test, and is recorded with it.
 
 The outline at freeze is derived in section 7.1 from the cell area of the
 frozen RTL after the scan flop swap (11,484 um2 from 54,975 synthesized
@@ -839,6 +855,34 @@ cells) and from the drawn macro placement of section 7.3. It is a core of
 297.0 x 148.5 um, a 2:1 rectangle, which the flow's settings hold fixed from
 here on. On the routed database of run 18 (run table) the standard cells,
 taps and macros fill 54.23% of it before fill.
+
+One change has been made after freeze. Its reason is a finding of the Design
+Review (section 2): walker segments starved behind direct answers. A segment
+at the egress left only in a cycle without a direct answer in the mid-die
+stage, so with direct hits offered every cycle it could wait without bound,
+and in one testbench run it waited 419 cycles. The egress now passes a segment
+that it takes into an empty queue straight to a free output register, and a
+segment that direct answers have held back for 8 cycles closes the request
+port for one cycle through a gap request register (section 4.7). The change
+is confined to the egress, the open term of the ingress and the wiring between
+them. The bound that results is stated in the Interface Datasheet (section
+9.5).
+
+Synthesis of the changed RTL gives the following figures against those of the
+frozen RTL.
+
+=====================  ==========  ================
+Figure                 Frozen RTL  After the change
+=====================  ==========  ================
+Synthesized cells      54,975      55,475
+Registers              21,694      21,699
+Cell area (um2)        19,602.6    19,609.7
+=====================  ==========  ================
+
+The outline did not move. The change adds 7.1 um2 of cell area, about 0.02%
+of the core, and the core stays 297.0 x 148.5 um. The layout has not been run
+on the changed RTL, so the figures of section 11.2 are those of the frozen
+RTL.
 
 11.2 Measured figures
 ---------------------

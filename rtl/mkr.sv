@@ -114,6 +114,7 @@ module mkr
   segment_t            answer_segment;
   logic                egress_stall;
   logic                egress_recovering;
+  logic                egress_gap;
   logic                egress_empty;
   logic                seg_valid_core;
   segment_t            seg_data_core;
@@ -193,6 +194,7 @@ module mkr
     .admit_take      (admit_take),
     .stall           (egress_stall),
     .recovering      (egress_recovering),
+    .gap_request     (egress_gap),
     .block_idle      (block_idle),
     .egress_empty    (egress_empty),
     .sweeping        (sweeping),
@@ -399,6 +401,7 @@ module mkr
     .seg_data          (seg_data_core),
     .stall             (egress_stall),
     .recovering        (egress_recovering),
+    .gap_request       (egress_gap),
     .empty             (egress_empty)
   );
 

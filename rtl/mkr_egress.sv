@@ -29,12 +29,15 @@ module mkr_egress
 
   output logic      stall,
   output logic      recovering,
+  output logic      gap_request,
   output logic      empty
 );
 
   localparam int DEPTH         = 10;
   localparam int INDEX_W       = 4;
   localparam int WALKER_SHARE  = 3;
+  localparam int WAIT_LIMIT    = 8;
+  localparam int WAIT_W        = 4;
 
   // ---------------------------------------------------------------------------
   // Mid-die stage of the direct path
@@ -69,6 +72,8 @@ module mkr_egress
   logic                out_free;
   logic                overflow_push;
   logic                other_push;
+  logic                bypass;
+  logic                queue_push;
   segment_t            other_segment;
   logic                queue_pop;
   logic [INDEX_W-1:0]  write_index;
@@ -95,6 +100,11 @@ module mkr_egress
   assign other_push    = (walker_valid & walker_ready) | (answer_valid & answer_ready);
   assign other_segment = answer_valid ? answer_segment : walker_segment;
 
+  // A segment taken into an empty queue goes straight to a free output
+  // register, so that one empty cycle in the direct stream lets it leave.
+  assign bypass        = other_push & queue_empty & out_free;
+  assign queue_push    = overflow_push | (other_push & ~bypass);
+
   function automatic logic [INDEX_W-1:0] advance(input logic [INDEX_W-1:0] index, input int step);
     int sum;
     sum = int'(index) + step;
@@ -116,8 +126,7 @@ module mkr_egress
   logic [INDEX_W:0] count_held;
 
   assign free_pop   = ~middle_valid & ~queue_empty;
-  assign count_free = (other_push && !free_pop) ? count_up :
-                      (free_pop && !other_push) ? count_down : count;
+  assign count_free = (free_pop && !other_push) ? count_down : count;
   assign count_held = (middle_valid || other_push) ? count_up : count;
 
   always_ff @(posedge clk) begin
@@ -126,7 +135,7 @@ module mkr_egress
       read_index  <= '0;
       count       <= '0;
     end else begin
-      if (overflow_push || other_push) begin
+      if (queue_push) begin
         write_index <= write_next;
       end
       if (queue_pop) begin
@@ -142,7 +151,7 @@ module mkr_egress
 
     mkr_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((overflow_push | other_push) & (write_index == INDEX_W'(i))),
+      .enable      (queue_push & (write_index == INDEX_W'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -162,7 +171,7 @@ module mkr_egress
     if (!rst_n) begin
       seg_valid <= 1'b0;
     end else if (out_free) begin
-      seg_valid <= middle_valid | ~queue_empty;
+      seg_valid <= middle_valid | ~queue_empty | other_push;
     end
   end
 
@@ -185,6 +194,8 @@ module mkr_egress
         seg_data <= middle;
       end else if (!queue_empty) begin
         seg_data <= head;
+      end else if (other_push) begin
+        seg_data <= other_segment;
       end
     end
   end
@@ -204,6 +215,33 @@ module mkr_egress
       recovering <= 1'b1;
     end else if (queue_empty && !middle_valid && !direct_valid && !ingress_in_flight) begin
       recovering <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gap for a held segment
+  // ---------------------------------------------------------------------------
+
+  // A walker segment or configuration answer that direct answers have held
+  // back for WAIT_LIMIT cycles in a row closes the request port for one cycle.
+  // The request missing from that cycle leaves the mid-die stage empty 7
+  // cycles later, and the held segment takes the output register then.
+  logic              held;
+  logic [WAIT_W-1:0] held_cycles;
+
+  assign held = middle_valid & (~queue_empty | walker_valid | answer_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_cycles <= '0;
+      gap_request <= 1'b0;
+    end else begin
+      if (!held) begin
+        held_cycles <= '0;
+      end else if (held_cycles != WAIT_W'(WAIT_LIMIT)) begin
+        held_cycles <= held_cycles + WAIT_W'(1);
+      end
+      gap_request <= held & (held_cycles == WAIT_W'(WAIT_LIMIT - 1));
     end
   end
 

@@ -34,6 +34,7 @@ module mkr_ingress
   // egress state
   input  logic                stall,
   input  logic                recovering,
+  input  logic                gap_request,
   input  logic                block_idle,
   input  logic                egress_empty,
   input  logic                sweeping,
@@ -332,7 +333,7 @@ module mkr_ingress
   // A first beat on the wire closes the port before its fence is known.
   assign incoming_config = (transfer & (req_data[1:0] == KIND_CONFIG)) | beat_config;
   assign continue_open   = (config_state == CFG_CONTINUE) & ~ready_ahead & ~beat_valid;
-  assign open            = ~sweeping & ~recovering & ~stall & credit & ~incoming_config &
+  assign open            = ~sweeping & ~recovering & ~stall & ~gap_request & credit & ~incoming_config &
                            ((config_state == CFG_IDLE) | continue_open);
 
 endmodule
