@@ -57,16 +57,20 @@ ci: function xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# The own checks run through a variable, not $(MAKE) itself, so that a dry run
+# (make -n signoff) prints them and runs nothing
+SUBMAKE = $(MAKE) --no-print-directory
+
 .PHONY: signoff own-checks
 signoff: $(FLOW_OUT)/6_final.gds $(VIEW_FILES) $(FLOW_OUT)/pictures/layout.png $(FLOW_OUT)/pictures/congestion.png
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mkr || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 
 own-checks: $(FLOW_OUT)/6_final.gds
 	@status=0; \
 	for check in targets scan-shift xprop; do \
-	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	    $(SUBMAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

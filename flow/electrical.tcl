@@ -1,0 +1,169 @@
+# ==============================================================================
+# electrical.tcl  Slew, load and port buffer repair after routing
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage route
+set ::clock_tree_built 1
+read_timing_views
+read_mode func
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+set report_dir $out_dir/reports
+set block [ord::get_db_block]
+
+# Slew at the slow corner on extracted wires
+proc report_slew_misses {file} {
+    global platform out_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out_dir/electrical.spef
+    read_spef  $out_dir/electrical.spef
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set misses [llength [regexp -all -inline {\(VIOLATED\)} [exec cat $file]]]
+    return $misses
+}
+
+define_process_corner -ext_model_index 0 rules
+
+# ------------------------------------------------------------------------------
+# Cells before the edits
+# ------------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Both modes hold the scan enable constant, so no repair sees its tree. Its
+# slew reached 237 ps at SS in sign-off (run 16). The enable is freed here for
+# the repair alone.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set misses_before [report_slew_misses $report_dir/electrical_drv_before.rpt]
+puts "electrical: $misses_before slew and load misses before the edits, scan enable free"
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# These two ports met logic directly, since repair had removed their buffers
+set port_buffers {fab_arready fab_arvalid}
+set port_buffer  BUFx2_ASAP7_75t_R
+set dbu [$block getDefUnits]
+set added_ports 0
+foreach port_name $port_buffers {
+    set port [get_ports $port_name]
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {double([$box xCenter]) / $dbu}]
+    set y [expr {double([$box yCenter]) / $dbu}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name ${port_name}_input -net_name ${port_name}_buffered
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins $port \
+            -location [list $x $y] -buffer_name ${port_name}_output -net_name ${port_name}_buffered
+    }
+    incr added_ports
+}
+puts "electrical: $added_ports port buffers"
+
+# ------------------------------------------------------------------------------
+# Slew repair
+# ------------------------------------------------------------------------------
+
+# A guard band for the gap to sign-off. On run 18 sign-off read 141.6 ps at
+# SS where this stage's extraction read 138.5 ps on the same scan enable pin,
+# and the repair itself sees only placement estimates.
+set slew_margin 10
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# ------------------------------------------------------------------------------
+# Legalization of the new and resized cells
+# ------------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Wires of the changed nets
+# ------------------------------------------------------------------------------
+
+set changed_cells 0
+set added_cells 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    } else {
+        incr added_cells
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "electrical: $changed_cells cells changed or added ($added_cells added), [dict size $nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/electrical_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $report_dir/electrical_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose 1
+
+set antennas [check_antennas -report_file $report_dir/electrical_antenna.rpt]
+detailed_route -check_only -output_drc $report_dir/electrical_drc.rpt
+set violations [detailed_route_num_drvs]
+
+set misses_after [report_slew_misses $report_dir/electrical_drv_after.rpt]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts "electrical: $misses_after slew and load misses after the edits, $violations router violations, $antennas antenna violations"
+if {$misses_after > 0} {
+    puts [exec head -30 $report_dir/electrical_drv_after.rpt]
+}
+
+set summary [open $report_dir/electrical_summary.rpt w]
+puts $summary [format "port_buffers            %10d" $added_ports]
+puts $summary [format "cells_changed           %10d" $changed_cells]
+puts $summary [format "cells_added             %10d" $added_cells]
+puts $summary [format "nets_rerouted           %10d" [dict size $nets]]
+puts $summary [format "slew_misses_before      %10d" $misses_before]
+puts $summary [format "slew_misses_after       %10d" $misses_after]
+puts $summary [format "router_violations       %10d" $violations]
+puts $summary [format "antenna_violations      %10d" $antennas]
+close $summary
+
+write_def $out_dir/5_electrical.def
+save_stage electrical
