@@ -31,10 +31,70 @@ define_process_corner -ext_model_index 0 rules
 # Cells before the edits
 # ------------------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
 }
+
+# Cells added, resized or moved since a snapshot
+proc changed_cells {snapshot} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $snapshot $name]} {
+            lassign [dict get $snapshot $name] master location
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        lappend changed $inst
+    }
+    return $changed
+}
+
+# Legalizes the cells that changed since the snapshot, with every other cell
+# locked, and routes their nets again
+proc legalize_and_route {snapshot report_dir} {
+    global signal_layers
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $snapshot $name]} continue
+        if {[lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set nets [dict create]
+    foreach inst [changed_cells $snapshot] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/electrical_congestion.rpt
+    detailed_route \
+        -output_drc $report_dir/electrical_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $signal_layers -] 1] \
+        -verbose 1
+    return [dict size $nets]
+}
+
+set before [cell_snapshot]
 
 # Both modes hold the scan enable constant, so no repair sees its tree. Its
 # slew reached 237 ps at SS in sign-off (run 16). The enable is freed here for
@@ -77,71 +137,31 @@ puts "electrical: $added_ports port buffers"
 # ------------------------------------------------------------------------------
 
 # A guard band for the gap to sign-off. On run 18 sign-off read 141.6 ps at
-# SS where this stage's extraction read 138.5 ps on the same scan enable pin,
-# and the repair itself sees only placement estimates.
+# SS where this stage's extraction read 138.5 ps on the same scan enable pin.
 set slew_margin 10
+
+# The first round sees placement estimates only, and on run 23 two rerouted
+# nets came out at 161 ps. The second repairs on the extracted wires.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set nets_first [legalize_and_route $before $report_dir]
+set misses_first [report_slew_misses $report_dir/electrical_drv_first.rpt]
+puts "electrical: $misses_first slew and load misses after the first round, $nets_first nets routed again"
 
-# ------------------------------------------------------------------------------
-# Legalization of the new and resized cells
-# ------------------------------------------------------------------------------
-
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# ------------------------------------------------------------------------------
-# Wires of the changed nets
-# ------------------------------------------------------------------------------
+set second [cell_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set nets_second [legalize_and_route $second $report_dir]
 
 set changed_cells 0
 set added_cells 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    } else {
+foreach inst [changed_cells $before] {
+    incr changed_cells
+    if {![dict exists $before [$inst getName]]} {
         incr added_cells
     }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets [$net getName] $net
-        }
-    }
 }
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "electrical: $changed_cells cells changed or added ($added_cells added), [dict size $nets] nets to route again"
-
-global_route -end_incremental -congestion_report_file $report_dir/electrical_congestion.rpt
-
-# ------------------------------------------------------------------------------
-# Detailed route of the changed nets
-# ------------------------------------------------------------------------------
-
-detailed_route \
-    -output_drc $report_dir/electrical_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1] \
-    -verbose 1
+puts "electrical: $changed_cells cells changed or added ($added_cells added), $nets_second nets routed again in the second round"
 
 set antennas [check_antennas -report_file $report_dir/electrical_antenna.rpt]
 detailed_route -check_only -output_drc $report_dir/electrical_drc.rpt
@@ -158,7 +178,7 @@ set summary [open $report_dir/electrical_summary.rpt w]
 puts $summary [format "port_buffers            %10d" $added_ports]
 puts $summary [format "cells_changed           %10d" $changed_cells]
 puts $summary [format "cells_added             %10d" $added_cells]
-puts $summary [format "nets_rerouted           %10d" [dict size $nets]]
+puts $summary [format "nets_rerouted           %10d" [expr {$nets_first + $nets_second}]]
 puts $summary [format "slew_misses_before      %10d" $misses_before]
 puts $summary [format "slew_misses_after       %10d" $misses_after]
 puts $summary [format "router_violations       %10d" $violations]

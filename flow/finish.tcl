@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage eco
+load_stage electrical
 set ::clock_tree_built 1
 read_scene_views
 

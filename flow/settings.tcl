@@ -145,7 +145,9 @@ set clock_max_slew      60
 set macro_clock_early   30
 set macro_clock_buffer  BUFx12f_ASAP7_75t_L
 set macro_clock_reach   60
-set hold_margin         5
+# Hold is repaired to the base's own uncertainty with a guard band for the
+# gap between the router's figures and sign-off's, 0.2 ps at FF on run 18
+set hold_margin         2
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_area_limit     8.0
 
