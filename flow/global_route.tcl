@@ -24,7 +24,10 @@ foreach {layers adjustment} $route_adjustments {
 
 # The router goes on past gcell edges that are over their adjusted capacity
 # but still have free tracks, so the overflow is counted from its report.
-global_route -verbose \
+# Nets are routed without regard to slack: routed by slack, the critical nets
+# kept their shortest routes through the few full edges, and 4 to 6 edges
+# stayed over capacity (runs 18 to 20) where 2 did without (run 22).
+global_route -verbose -critical_nets_percentage 0 \
     -congestion_iterations $route_congestion_passes \
     -congestion_report_file $report_dir/route_congestion.rpt \
     -guide_file $out_dir/route_guides.txt
