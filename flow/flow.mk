@@ -78,8 +78,8 @@ $(eval $(call layout_stage,detail_place,scan_stitch,$(FUNC_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,cts,detail_place,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,global_route,cts,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,route,global_route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/routed_repair.tcl))
-$(eval $(call layout_stage,eco,route,$(FUNC_SDC) $(SIGNOFF_SDC)))
-$(eval $(call layout_stage,finish,eco,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
+$(eval $(call layout_stage,electrical,route,$(FUNC_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,finish,electrical,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
 
 # The finish stage writes the hand-off views beside its database
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/finish.odb ;
@@ -89,21 +89,55 @@ $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OU
 # ------------------------------------------------------------------------------
 
 # One run a corner, since a model written with several corners loaded takes
-# delays from the wrong one
+# delays from the wrong one, and one run a mode for the timing reports
 VIEW_CORNERS := slow typ fast
-VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/mkr_$(corner).lib) $(FLOW_OUT)/views/mkr.lef
+VIEW_MODES   := func shift
 
-$(eval $(call stage_sum,views,$(FLOW_OUT)/finish.sum $(SETTINGS) flow/views.tcl $(FUNC_SDC) $(SIGNOFF_SDC)))
+# $(call view_files,OUT)
+view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/views/mkr_$(corner).lib) $(1)/views/mkr.lef \
+             $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/timing_$(mode)_$(corner).rpt)) \
+             $(foreach mode,$(VIEW_MODES),$(1)/views/mkr_$(mode).sdc)
 
-$(FLOW_OUT)/views/mkr_%.lib: $(FLOW_OUT)/views.sum $(FLOW_OUT)/finish.odb
-	@mkdir -p $(FLOW_LOGS)
-	@echo "views: $*"
-	@set -o pipefail; $(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log > /dev/null \
-	    || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+# $(call view_rules,OUT,FUNC_SDC,SHIFT_SDC,LAYOUT_SUM)
+define view_rules
+$(1)/views.sum: $(4) $(SETTINGS) flow/views.tcl $(2) $(3) $(SIGNOFF_SDC) FORCE
+	@mkdir -p $(1)
+	@cat $(4) $(SETTINGS) flow/views.tcl $(2) $(3) $(SIGNOFF_SDC) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(FLOW_OUT)/views/mkr.lef: $(FLOW_OUT)/views/mkr_typ.lib
-	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
+$(1)/views/mkr_%.lib: $(1)/views.sum
+	@mkdir -p $(1)/logs
+	@echo "views: $(1), model at $$*"
+	@set -o pipefail; FLOW_OUT=$(1) VIEW_CORNER=$$* VIEW_SDC=$(2) $(LAYOUT_RUN) flow/views.tcl 2>&1 \
+	    | tee $(1)/logs/views_$$*.log > /dev/null || { tail -20 $(1)/logs/views_$$*.log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/views/mkr.lef: $(1)/views/mkr_typ.lib
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/views/timing_func_%.rpt: $(1)/views.sum
+	@mkdir -p $(1)/logs
+	@echo "views: $(1), func timing at $$*"
+	@set -o pipefail; FLOW_OUT=$(1) VIEW_CORNER=$$* VIEW_MODE=func VIEW_SDC=$(2) $(LAYOUT_RUN) flow/views.tcl 2>&1 \
+	    | tee $(1)/logs/views_func_$$*.log > /dev/null || { tail -20 $(1)/logs/views_func_$$*.log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/views/timing_shift_%.rpt: $(1)/views.sum
+	@mkdir -p $(1)/logs
+	@echo "views: $(1), shift timing at $$*"
+	@set -o pipefail; FLOW_OUT=$(1) VIEW_CORNER=$$* VIEW_MODE=shift VIEW_SDC=$(3) $(LAYOUT_RUN) flow/views.tcl 2>&1 \
+	    | tee $(1)/logs/views_shift_$$*.log > /dev/null || { tail -20 $(1)/logs/views_shift_$$*.log; exit 1; }
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+
+$(1)/views/mkr_%.sdc: $(1)/views/timing_%_slow.rpt
+	@test -s $$@ || { echo "views: $$@ was not written"; exit 1; }
+endef
+
+VIEW_FILES := $(call view_files,$(FLOW_OUT))
+$(eval $(call view_rules,$(FLOW_OUT),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_OUT)/finish.sum))
+
+# The rules read the database and parasitics that the finish stage writes
+$(VIEW_FILES): $(FLOW_OUT)/finish.odb
 
 .PHONY: views
 views: $(VIEW_FILES)

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl  Abstract and timing model of the block, one corner a run
+# views.tcl  Abstract, timing model and timing reports, one run each
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -22,18 +22,46 @@ foreach master $sram_masters {
 read_db $out_dir/6_final.odb
 read_spef $out_dir/6_final.spef
 
-# A model with the port drivers of the block's own constraints would count
-# them into every arc, and the top level adds its own. Their lines are
-# skipped while the constraints are read.
+set sdc  $::env(VIEW_SDC)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set ::clock_tree_built 1
-rename set_driving_cell block_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $repo_dir/constraints/mkr_func.sdc
-rename set_driving_cell {}
-rename block_set_driving_cell set_driving_cell
-
 file mkdir $out_dir/views
-write_timing_model -library_name mkr_$corner $out_dir/views/mkr_$corner.lib
-if {$corner eq "typ"} {
-    write_abstract_lef $out_dir/views/mkr.lef
+
+# ------------------------------------------------------------------------------
+# Timing reports of one mode, or the timing model and abstract
+# ------------------------------------------------------------------------------
+
+if {$mode ne ""} {
+    read_sdc $sdc
+    set report $out_dir/views/timing_${mode}_$corner.rpt
+    sta::with_output_to_variable text {
+        report_worst_slack -max -digits 1
+        report_worst_slack -min -digits 1
+        report_tns -max -digits 1
+        report_tns -min -digits 1
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+        report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1
+        report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1
+    }
+    set channel [open $report w]
+    puts $channel "# $mode mode at $process, parasitics of [file tail $out_dir]/6_final.spef"
+    puts $channel $text
+    close $channel
+    if {$corner eq "slow"} {
+        write_sdc $out_dir/views/mkr_$mode.sdc
+    }
+} else {
+    # A model with the port drivers of the block's own constraints would count
+    # them into every arc, and the top level adds its own. Their lines are
+    # skipped while the constraints are read.
+    rename set_driving_cell block_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc $sdc
+    rename set_driving_cell {}
+    rename block_set_driving_cell set_driving_cell
+
+    write_timing_model -library_name mkr_$corner $out_dir/views/mkr_$corner.lib
+    if {$corner eq "typ"} {
+        write_abstract_lef $out_dir/views/mkr.lef
+    }
 }
