@@ -33,6 +33,22 @@ file mkdir $out_dir/views
 
 if {$mode ne ""} {
     read_sdc $sdc
+
+    # Path groups of the block's timing risks
+    set macro_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend macro_cells [$inst getName]
+        }
+    }
+    group_path -name ports_in   -from [all_inputs -no_clocks]
+    group_path -name ports_out  -to   [all_outputs]
+    group_path -name to_fabric  -from [get_clocks clk]     -to [get_clocks clk_fab]
+    group_path -name to_core    -from [get_clocks clk_fab] -to [get_clocks clk]
+    group_path -name direct_in  -to   [get_cells {u_egress.middle*}]
+    group_path -name direct_out -from [get_cells {u_egress.middle*}]
+    group_path -name macro_read -from [get_cells $macro_cells]
+
     set report $out_dir/views/timing_${mode}_$corner.rpt
     sta::with_output_to_variable text {
         report_worst_slack -max -digits 1
@@ -40,6 +56,8 @@ if {$mode ne ""} {
         report_tns -max -digits 1
         report_tns -min -digits 1
         report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+        report_checks -path_delay max -group_path_count 10 -format end -digits 1
+        report_checks -path_delay min -group_path_count 10 -format end -digits 1
         report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1
         report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1
     }
