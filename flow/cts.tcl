@@ -48,11 +48,15 @@ puts "cts: [dict size $macro_clocks] SRAMs taken off the clock nets"
 # Register trees
 # ------------------------------------------------------------------------------
 
+# A leaf cluster of 35 registers spread over 31 um reached 77.7 ps at the
+# slow corner once routed (run 24), so clusters are bounded in span
+set clock_cluster_span 20
 clock_tree_synthesis \
     -buf_list   $clock_buffers \
     -root_buf   $clock_root_buffer \
     -max_skew   $clock_max_skew \
     -max_slew   $clock_max_slew \
+    -sink_clustering_max_diameter $clock_cluster_span \
     -apply_ndr  root_only
 report_cts -out_file $report_dir/cts_tree.rpt
 

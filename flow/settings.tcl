@@ -63,7 +63,10 @@ set macro_halo        2.0
 # their M4 blockages
 set macro_spacing     0.2
 set tap_row_min       14.0
-set context_channel   18.36
+# The channel between the context columns holds their hold buffers. At
+# 18.36 um the west pin edge of the east column took 12 of the 15 gcell edges
+# over capacity (run 23), and at 23.76 none (run 26).
+set context_channel   23.76
 set list_channel      30.0
 set context_west      0.19
 set east_band         18.0
