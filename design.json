@@ -71,8 +71,8 @@
    "+test=fabric_error",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=line_misses",
-   "+test=fabric_flush"
+   "+test=fabric_flush",
+   "+test=direct_flood"
   ],
   "timescale": "1ns/1ps"
  },

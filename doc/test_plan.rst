@@ -26,16 +26,20 @@ for 20,000 cycles while requests are open. Every run also fails when
 ``req_ready`` is high at the edge that follows a refused edge (``seg_valid``
 high and ``seg_ready`` low), and when a direct hit whose ``seg_ready`` is high
 from its transfer to its departure leaves after other than 7 cycles. The
-behaviour checked is that of the MKR Key Resolver Interface Datasheet.
+first flag of every segment and answer is checked on its own as well: it must
+be 1 on the first segment of its request and 0 on the others (Interface
+Datasheet, section 4.2), and each run counts the segments so checked that were
+the first after a reset. The behaviour checked is that of the MKR Key Resolver
+Interface Datasheet.
 
 2 Directed cases
 ================
 
 The following table lists the directed cases. The source names a finding of
-the MKR Key Resolver Design Review (R1 to R12 in section 1, S1 to S5 in
-section 2) or a counterexample of the mkr Protocol Models (Models 5.1 to 5.6,
-section 5). A case whose first column names no run is not yet part of a bench
-run.
+the MKR Key Resolver Design Review (R1 to R12 in section 1, S1 to S5 and the
+wait at the egress in section 2), a counterexample of the mkr Protocol Models
+(Models 5.1 to 5.6, section 5) or a surviving mutant (section 5). A case whose
+first column names no run is not yet part of a bench run.
 
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | No.  | Case                             | Shows                        | Expected at the ports                  | Source         |
@@ -156,11 +160,13 @@ run.
 |      | model discards outstanding reads |                              |                                        |                |
 |      | on its reset                     |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
-| T21  | test=line_misses, sixteen walks  | Walks that miss release      | Every request completes, at least 8    | S1, Models 5.3 |
-|      | over lists of four lines whose   | their slots, so fill beats   | line reads are outstanding at once in  |                |
-|      | first line alone is warm, with   | are written while more than  | the slow rounds, and the invalidate    |                |
-|      | fetches of 40 to 400 cycles, and | five walks wait              | that follows is answered               |                |
-|      | a line invalidate after them     |                              |                                        |                |
+| T21  | test=walk_step as its last phase | Walks that miss release      | Every request completes, at least 8    | S1, Models 5.3 |
+|      | (test=line_misses runs it        | their slots, so fill beats   | line reads are outstanding at once in  |                |
+|      | alone), sixteen walks over lists | are written while more than  | the slow rounds, and the invalidate    |                |
+|      | of four lines whose first line   | five walks wait              | that follows is answered               |                |
+|      | alone is warm, with fetches of   |                              |                                        |                |
+|      | 40 to 400 cycles, and a line     |                              |                                        |                |
+|      | invalidate after them            |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | T22  | test=backpressure, seg_ready low | A short stall does not       | Every hit whose seg_ready is high from | S2             |
 |      | for one or two cycles while hits | lengthen the latency of the  | its transfer to its departure leaves   |                |
@@ -187,10 +193,88 @@ run.
 |      | key and line warm, with hits on  | covers an entry              | walk step                              |                |
 |      | warm keys offered every cycle    |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T26  | test=direct_flood, a direct hit  | A walker segment waits       | No more than 24 direct answers leave   | Egress wait    |
+|      | offered in every cycle with      | behind at most 24 direct     | while a walk segment is due and not    |                |
+|      | seg_ready high and every key and | answers (Interface           | yet sent (section 2.1). Every hit      |                |
+|      | line warm. In each of eight      | Datasheet, section 9)        | leaves 7 cycles after its request, and |                |
+|      | rounds one to four walks over    |                              | every segment matches the reference    |                |
+|      | flat lists of 16 entries and one |                              |                                        |                |
+|      | over nested keys are offered     |                              |                                        |                |
+|      | among the hits, then 400 hits    |                              |                                        |                |
+|      | alone. Two rounds hold a         |                              |                                        |                |
+|      | configuration packet among the   |                              |                                        |                |
+|      | hits                             |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T27  | test=walk_step, sixteen nested   | Each return follows its      | Every segment matches the reference,   | Mutant 15      |
+|      | walks at once on every walk      | descent as closely as the    | in offset order and with its first and |                |
+|      | context, descending into child   | walk loop allows, and the    | last flags                             |                |
+|      | lists whose covering entries lie | parent goes on to descend    |                                        |                |
+|      | in their first reads, and chains | again into the same stack    |                                        |                |
+|      | of four levels that descend at   | word                         |                                        |                |
+|      | their first entry, with          |                              |                                        |                |
+|      | seg_ready high and then low in a |                              |                                        |                |
+|      | quarter of the cycles            |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T28  | test=fabric_error, walks ending  | Error segments of several    | Each request's segments keep their     | Mutant 90      |
+|      | in every kind of walker error    | walks wait together for the  | count, offsets, order, status and      |                |
+|      | segment (lists that end early,   | walker's output register     | flags                                  |                |
+|      | failing lines at both levels,    |                              |                                        |                |
+|      | failing child contexts), many at |                              |                                        |                |
+|      | once, with seg_ready low in 30%  |                              |                                        |                |
+|      | of the cycles and in spells of   |                              |                                        |                |
+|      | 40 cycles                        |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
 They answer no single finding.
+
+2.1 Walker segments behind direct answers
+-----------------------------------------
+
+The Interface Datasheet bounds the wait of a walker segment or configuration
+answer at the egress (section 9): while ``seg_ready`` stays high, at most 24
+direct answers leave in a row ahead of it. The ports do not show when a
+segment reaches the egress, so ``test=direct_flood`` takes a segment of a walk
+whose lookups all hit as due once the walker must have delivered it, and counts
+the direct hits that leave from then until the segment leaves. Any walker
+segment or configuration answer that leaves ends the count. The run fails when
+a count exceeds 24, and prints the longest count with the walks above the
+bound.
+
+A segment is due at the earlier of two times, each built from the allowances
+below, but never sooner than 16 cycles after the last walker segment or answer
+left, which covers a lookup retried once the walker's output register is free
+(about 8 cycles). Each allowance is about twice the figure of the Block
+Specification that it rests on (sections 4.4 and 4.6).
+
+==================================  =========  ==============================================
+Counted from                        Allowance  Figure it rests on
+==================================  =========  ==============================================
+The request's transfer, first       48         Checks at edge 4, first read 5 cycles after
+segment                                        their result, 9 cycles from the read to the
+                                               walker's output register: about 22
+Each further entry of one list      10         Walk step of 5 cycles
+Each descent or return              48         Descent 13 cycles, return 19 or 23
+The walk's previous segment         24         A walk that resumes after its segment found
+leaving, within one list                       the walker's output register full reads again
+                                               within about 12 cycles
+The walk's previous segment         48         Descent 13 cycles, return 19 or 23
+leaving, each descent or return
+==================================  =========  ==============================================
+
+At most five walks run at once, so no walk waits for a read slot. Configuration
+packets are fences (Interface Datasheet, section 7), so an answer never waits
+behind direct answers. The two packets among the hits check that the fence
+holds. Because the allowances run ahead of the walker, the count can miss an
+excess of up to about 20 direct answers over the bound. The test is aimed at a
+wait without bound.
+
+On the frozen RTL the run fails, and it is kept in the bench as a miss until
+the egress bounds the wait. The bench check of sign-off measured a longest
+count of 363 direct answers, with 6 of 25 walks above 24. Each time the
+segment that waited was the last of its walk. Every direct hit of the run left
+7 cycles after its request.
 
 3 Figures
 =========
@@ -212,7 +296,9 @@ Figure                        Bound                   Runs that measure it
 ============================  ======================  ==============================================
 
 The indirect rate is reported beside the bound computed from the keys that
-the window uses, and does not fail a run.
+the window uses, and does not fail a run. ``test=direct_flood`` prints its
+longest count of direct answers ahead of a due walk segment (section 2.1) as a
+plain line, not as a figure.
 
 4 Checks outside the testbench
 ==============================
@@ -256,24 +342,54 @@ control logic. Three tests were added for survivors of the first draw: failing
 child line reads on every walk context in test=fabric_error, a fabric reset
 that holds one child line read on every ID in test=fabric_reset, and a check
 in every run that the answer to a configuration packet leaves no sooner than
-its sweep (128, 192 or 64 cycles for operations 2, 3 and 4). The following
-survivors remain, and no test from this specification catches them.
+its sweep (128, 192 or 64 cycles for operations 2, 3 and 4). For the three
+survivors of the second draw, the first flag is now checked on its own in
+every run (section 1), and cases T27 and T28 were added.
 
-========  ===============================================  ==================================================
-Mutant    Change                                           Reason no test catches it
-========  ===============================================  ==================================================
-15        Read clock of one walk stack macro inverted      The read moves half a cycle earlier, but its inputs
-                                                           are register outputs and no read happens in a
-                                                           cycle that uses the previous result; every output
-                                                           transfer of the 12 runs kept its cycle
-31        Bit 138 of the egress mid-die register stuck     The bit is the segment's first flag, which the RTL
-          at 1                                             sets at every edge; it differs only before the
-                                                           first segment after reset
-90        The walker's segment take stuck at 1             Only the timing and order of error segments of
-                                                           different requests change, which the Interface
-                                                           Datasheet leaves free (sections 8 and 9.1)
-========  ===============================================  ==================================================
+The mutants check was then run on this bench with ``test=direct_flood`` left
+out, because the check needs every run to pass with no mutant on and that run
+fails on the frozen RTL (section 2.1). It caught 28 of the 30 mutants over all
+modules (93%, bar 85%) and 19 of the 20 in control logic (95%, bar 70%). Of
+the mutants it replaced, one was proved equivalent and one was set aside as a
+change of a RAM's idle pins. The three survivors of the second draw remain,
+and no test at the ports can catch them, for the reasons below.
 
-These are the reasons read from the RTL and the runs, not proofs. Mutant 31
-stays a weakness of the bench: the first flag after reset is not checked on
-the first segment.
++--------+---------------------------+---------------------------------------------------------------+
+| Mutant | Change                    | Reason no test at the ports catches it                        |
++========+===========================+===============================================================+
+| 15     | Read clock of walk stack  | The read address and enable of the walk stacks come from      |
+|        | macro 1 inverted          | registers, and the stacks are written only at rising edges,   |
+|        |                           | so a read at the falling edge takes the same address and      |
+|        |                           | finds the same word as the rising edge after it. Its data     |
+|        |                           | appear half a cycle sooner, and the walker uses them only     |
+|        |                           | after that rising edge, since no other read starts while a    |
+|        |                           | walk waits for its stack word. The nearest a read follows a   |
+|        |                           | write of the same word is 17 cycles (push at edge 9 of the    |
+|        |                           | parent's read, pop at edge 13 of the child's first read, 13   |
+|        |                           | cycles later), and a pop comes 15 cycles before the next push |
+|        |                           | of its word (Block Specification, section 4.6). What changes  |
+|        |                           | is the time left for the read path, which the timing checks   |
+|        |                           | of sign-off cover, not the testbench.                         |
++--------+---------------------------+---------------------------------------------------------------+
+| 31     | Bit 138 of the egress     | The bit is the first flag of a direct answer, which the       |
+|        | mid-die register stuck at | register loads as 1 at every clock edge, with or without an   |
+|        | 1                         | answer. The clock runs through the core reset, which lasts at |
+|        |                           | least 16 cycles, and no segment leaves before the tag sweep   |
+|        |                           | after it, so the bit is 1 long before any answer reaches the  |
+|        |                           | port. The mutant changes only its value before the first      |
+|        |                           | edge.                                                         |
++--------+---------------------------+---------------------------------------------------------------+
+| 90     | The walker's segment take | The walker then chooses among the walks waiting to send an    |
+|        | stuck at 1                | error segment again in every cycle, instead of holding its    |
+|        |                           | choice until the segment is sent. Each walk still sends its   |
+|        |                           | own segment once, in order and with the same fields, so only  |
+|        |                           | the cycle in which an error segment leaves, and the order of  |
+|        |                           | error segments of different requests, change. The Interface   |
+|        |                           | Datasheet gives no latency for walker segments and leaves     |
+|        |                           | that order free (sections 8 and 9.1).                         |
++--------+---------------------------+---------------------------------------------------------------+
+
+These are arguments from the RTL and the specifications, not proofs. Every run
+checks the first flag of the first segment after each reset, T27 drives the
+closest push and pop of each stack word on all 16 walk contexts, and T28 has
+several walks waiting with error segments at once under stalls.

@@ -32,18 +32,19 @@ package mkr_ref_pkg;
   localparam bit [3:0] STATUS_DISABLED    = 4'd9;
   localparam bit [3:0] STATUS_BAD_CONFIG  = 4'd10;
 
-  localparam int DIRECT_LATENCY   = 7;
-  localparam int LATENCY_BOUND    = 8;
-  localparam int WALK_STEP_BOUND  = 5;
-  localparam int STALL_RECOVERY   = 3;
+  localparam int DIRECT_LATENCY    = 7;
+  localparam int LATENCY_BOUND     = 8;
+  localparam int WALK_STEP_BOUND   = 5;
+  localparam int DIRECT_RUN_BOUND  = 24;
+  localparam int STALL_RECOVERY    = 3;
   localparam int READY_AFTER_RESET = 136;
-  localparam int FABRIC_SETTLE    = 16;
-  localparam int MAX_LEVEL        = 5;
-  localparam int CONTEXT_SETS     = 128;
-  localparam int LINE_INDICES     = 64;
-  localparam int SWEEP_ALL_KEYS   = 128;
-  localparam int SWEEP_RANGE      = 192;
-  localparam int SWEEP_ALL_LINES  = 64;
+  localparam int FABRIC_SETTLE     = 16;
+  localparam int MAX_LEVEL         = 5;
+  localparam int CONTEXT_SETS      = 128;
+  localparam int LINE_INDICES      = 64;
+  localparam int SWEEP_ALL_KEYS    = 128;
+  localparam int SWEEP_RANGE       = 192;
+  localparam int SWEEP_ALL_LINES   = 64;
 
   // ---------------------------------------------------------------------------
   // Segment and context records
@@ -284,6 +285,7 @@ package mkr_ref_pkg;
     segment_t segment;
     int       walk;
     int       entry;
+    int       level;
   } expected_segment_t;
 
   typedef struct {
@@ -324,6 +326,8 @@ package mkr_ref_pkg;
     int                 key_epochs[$];
     int                 line_epochs[$];
     int                 segment_cycles[$];
+    int                 segment_dues[$];
+    int                 segment_gaps[$];
 
     function new(int id, bit [159:0] beat);
       this.id        = id;
@@ -333,7 +337,7 @@ package mkr_ref_pkg;
       this.lines_hit = 1;
     endfunction
 
-    function void emit(segment_t segment, int walk, int entry);
+    function void emit(segment_t segment, int walk, int entry, int level = 1);
       expected_segment_t item;
       segment.tag   = tag;
       segment.first = (segments.size() == 0);
@@ -341,6 +345,7 @@ package mkr_ref_pkg;
       item.segment  = segment;
       item.walk     = walk;
       item.entry    = entry;
+      item.level    = level;
       segments.push_back(item);
     endfunction
 
@@ -552,7 +557,7 @@ package mkr_ref_pkg;
       if (memory.response_of(context_address(key)) != 2'b00) begin
         item.path_key_cached.push_back(0);
         segment.status = STATUS_FETCH_ERROR;
-        item.emit(segment, walk, entry);
+        item.emit(segment, walk, entry, level);
         return 0;
       end
       c = read_context(key);
@@ -572,12 +577,12 @@ package mkr_ref_pkg;
       if (level == 1) item.direct_path = segment.status != STATUS_OK || !c.indirect;
 
       if (segment.status != STATUS_OK) begin
-        item.emit(segment, walk, entry);
+        item.emit(segment, walk, entry, level);
         return 0;
       end
 
       if (!c.indirect) begin
-        item.emit(segment, walk, entry);
+        item.emit(segment, walk, entry, level);
         return 1;
       end
       return walk_list(item, key, offset, length, c, level);

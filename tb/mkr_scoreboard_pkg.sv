@@ -189,19 +189,26 @@ package mkr_scoreboard_pkg;
     int            walk_step_samples;
     int            walk_step_other;
     int            sweep_answers;
+    int            first_checked;
+    int            first_after_reset;
+    bit            reset_before_segment;
+    int            direct_run_max;
+    string         direct_run_faults[$];
     int            status_count [16];
     mkr_expected   staging[$];
     bit [39:0]     planned_addresses[$];
     bit [255:0]    planned_words[$];
 
     function new(mkr_reference reference, string test_name);
-      this.reference          = reference;
-      this.residency          = new();
-      this.test_name          = test_name;
-      this.last_ready_low     = -1;
-      this.fabric_quiet_cycle = 0;
-      this.latency_max        = -1;
-      this.walk_step_max      = -1;
+      this.reference            = reference;
+      this.residency            = new();
+      this.test_name            = test_name;
+      this.last_ready_low       = -1;
+      this.fabric_quiet_cycle   = 0;
+      this.latency_max          = -1;
+      this.walk_step_max        = -1;
+      this.direct_run_max       = -1;
+      this.reset_before_segment = 1;
     endfunction
 
     function void fail(string text, int cycle);
@@ -366,6 +373,13 @@ package mkr_scoreboard_pkg;
       end
       item = by_tag[seen.tag];
 
+      // first flag, on every segment and answer
+      first_checked++;
+      if (reset_before_segment) first_after_reset++;
+      reset_before_segment = 0;
+      if (seen.first != (item.position == 0))
+        fail($sformatf("first flag %0d on segment %0d of %s", seen.first, item.position, item.describe()), cycle);
+
       // configuration answers are fences in both directions
       foreach (by_tag[tag]) begin
         mkr_expected other;
@@ -504,6 +518,7 @@ package mkr_scoreboard_pkg;
       by_tag.delete();
       commit_staged();
       reference.core_reset();
+      reset_before_segment = 1;
       residency.clear_keys();
       residency.clear_lines();
       residency.clear_pending();
@@ -624,6 +639,146 @@ package mkr_scoreboard_pkg;
           end
         end
       end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Direct answers ahead of a waiting walk segment
+    // -------------------------------------------------------------------------
+
+    // Cycle by which each segment of a walk that hits throughout must have
+    // reached the egress. From the request's transfer, `first` for the first
+    // segment, `step` for each further entry of the same list and
+    // `list_change` for each descent or return. From the departure of the
+    // segment before it, `resume` within one list, which also covers a walk
+    // that resumes after its segment found the walker's output register
+    // full, and `list_change` for each descent or return.
+    function void set_segment_dues(mkr_expected item, int first, int step, int list_change, int resume);
+      int due;
+      int descents;
+      int index;
+      item.segment_dues.delete();
+      item.segment_gaps.delete();
+      due      = item.accept_cycle + first;
+      descents = 0;
+      index    = 0;
+      foreach (item.path_keys[i]) begin
+        context_t c;
+        int       changes;
+        c = reference.read_context(item.path_keys[i]);
+        if (c.indirect) begin
+          if (i > 0) descents++;
+          continue;
+        end
+        if (index >= item.segments.size()) return;
+
+        // returns and descents since the last segment
+        changes = descents;
+        if (index > 0 && (descents != 0 || item.segments[index].walk != item.segments[index - 1].walk))
+          changes = item.segments[index - 1].level - item.segments[index].level + 2 * descents;
+
+        if (index == 0 || changes != 0) due += list_change * changes;
+        else                            due += step * (item.segments[index].entry - item.segments[index - 1].entry);
+        item.segment_dues.push_back(due);
+        item.segment_gaps.push_back((changes == 0) ? resume : list_change * changes);
+        descents = 0;
+        index++;
+      end
+    endfunction
+
+    // Longest run of direct answers that left while a walk accepted as
+    // `first_id` or later had a segment due and not yet sent. Any other
+    // segment or answer that leaves ends every run, and the next run counts
+    // from `refill` cycles later at the earliest, the time the walker needs
+    // to bring its next segment to the egress. Returns the number of walks
+    // watched.
+    function int measure_direct_runs(int first_id, int first, int step, int list_change, int resume,
+                                     int refill);
+      mkr_expected by_id [int];
+      mkr_expected walks [$];
+      int          next [$];
+      int          departed [$];
+      int          run [$];
+      int          run_start [$];
+      int          worst [$];
+      int          worst_start [$];
+      int          worst_segment [$];
+      int          worst_cycle [$];
+      int          last_other;
+
+      foreach (requests[i]) begin
+        mkr_expected item;
+        item = requests[i];
+        by_id[item.id] = item;
+        if (item.id < first_id || item.is_config || item.direct_path) continue;
+        if (!item.done || item.truncated || item.relaxed || !item.keys_hit || !item.lines_hit) continue;
+        set_segment_dues(item, first, step, list_change, resume);
+        if (item.segment_dues.size() != item.segments.size()) continue;
+        walks.push_back(item);
+        next.push_back(0);
+        departed.push_back(0);
+        run.push_back(0);
+        run_start.push_back(-1);
+        worst.push_back(0);
+        worst_start.push_back(0);
+        worst_segment.push_back(0);
+        worst_cycle.push_back(0);
+      end
+
+      direct_run_max = 0;
+      last_other     = -(1 << 30);
+      foreach (transfers[k]) begin
+        mkr_expected item;
+        int          cycle;
+        if (!by_id.exists(transfers[k].id)) continue;
+        item  = by_id[transfers[k].id];
+        cycle = transfers[k].cycle;
+
+        // a direct hit on the fixed-latency path
+        if (!item.is_config && item.direct_path && item.level1_hit && !item.relaxed) begin
+          foreach (walks[w]) begin
+            int start;
+            if (walks[w].accept_cycle >= cycle || next[w] >= walks[w].segments.size()) continue;
+            start = walks[w].segment_dues[next[w]];
+            if (next[w] > 0 && departed[w] + walks[w].segment_gaps[next[w]] < start)
+              start = departed[w] + walks[w].segment_gaps[next[w]];
+            if (last_other + refill > start) start = last_other + refill;
+            if (cycle < start) continue;
+            if (run_start[w] != start) begin
+              run_start[w] = start;
+              run[w]       = 0;
+            end
+            run[w]++;
+            if (run[w] > direct_run_max) direct_run_max = run[w];
+            if (run[w] > worst[w]) begin
+              worst[w]         = run[w];
+              worst_start[w]   = start;
+              worst_segment[w] = next[w];
+              worst_cycle[w]   = cycle;
+            end
+          end
+
+        // a walker segment or answer
+        end else begin
+          last_other = cycle;
+          foreach (walks[w]) begin
+            run[w]       = 0;
+            run_start[w] = -1;
+            if (walks[w] == item) begin
+              next[w]++;
+              departed[w] = cycle;
+            end
+          end
+        end
+      end
+
+      direct_run_faults.delete();
+      foreach (walks[w]) begin
+        if (worst[w] <= DIRECT_RUN_BOUND) continue;
+        direct_run_faults.push_back($sformatf("%s: %0d direct answers left from cycle %0d to %0d while its segment %0d of %0d was due",
+                                              walks[w].describe(), worst[w], worst_start[w], worst_cycle[w],
+                                              worst_segment[w], walks[w].segments.size()));
+      end
+      return walks.size();
     endfunction
   endclass
 

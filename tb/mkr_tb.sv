@@ -513,6 +513,11 @@ module mkr_tb;
     return keys[random.range(0, keys.size() - 1)];
   endfunction
 
+  // an entry over the whole range of a key
+  function automatic entry_t whole_entry(bit [31:0] key);
+    return population.entry_for(key, int'(population.contexts[key].length));
+  endfunction
+
   // One request of the mixed workload, with the odd configuration packet.
   task automatic mixed_request(int config_percent = 2);
     int choice;
@@ -710,6 +715,7 @@ module mkr_tb;
       "fabric_reset": test_fabric_reset();
       "line_misses":  test_line_misses();
       "fabric_flush": test_fabric_flush();
+      "direct_flood": test_direct_flood();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -928,6 +934,8 @@ module mkr_tb;
     scoreboard.measuring = 0;
     scoreboard.phase     = "";
 
+    quick_returns();
+
     // five walks whose next lines all miss
     fabric.latency_min = 40;
     fabric.latency_max = 120;
@@ -940,6 +948,59 @@ module mkr_tb;
       foreach (heads[h]) send_whole(heads[h]);
       wait_idle();
     end
+
+    line_miss_rounds();
+  endtask
+
+  // Child lists whose covering entries lie in their first reads, so each
+  // return follows its descent as closely as the walk loop allows and the
+  // parent goes on to its next entry, often a descent into the same stack
+  // word. Sixteen walks at once use every walk context, first with seg_ready
+  // high and then stalling. The keys of the latest walk set serve as entries.
+  task automatic quick_returns();
+    bit [31:0] children [$];
+    bit [31:0] parents [$];
+    entry_t    list [$];
+
+    for (int i = 0; i < 16; i++) begin
+      list.delete();
+      repeat (random.range(1, 3)) list.push_back(population.entry_for(pick(pool), random.range(32, 300)));
+      children.push_back(population.add_indirect(domain, domain_rights, list, -1, 8 + i));
+    end
+    for (int i = 0; i < 12; i++) begin
+      list.delete();
+      list.push_back(population.entry_for(pick(pool), 64));
+      list.push_back(whole_entry(children[i]));
+      list.push_back(whole_entry(children[(i + 5) % 16]));
+      list.push_back(population.entry_for(pick(pool), 64));
+      list.push_back(whole_entry(children[(i + 9) % 16]));
+      parents.push_back(population.add_indirect(domain, domain_rights, list, -1, 24 + i));
+    end
+
+    // four levels, each list descending at its first entry
+    for (int c = 0; c < 4; c++) begin
+      bit [31:0] inner;
+      inner = children[c];
+      for (int level = 0; level < 3; level++) begin
+        list.delete();
+        list.push_back(whole_entry(inner));
+        list.push_back(population.entry_for(pick(pool), random.range(32, 300)));
+        inner = population.add_indirect(domain, domain_rights, list, -1, 36 + 3 * c + level);
+      end
+      parents.push_back(inner);
+    end
+
+    repeat (2) begin
+      foreach (parents[i]) send_whole(parents[i]);
+      wait_idle();
+    end
+    for (int round = 0; round < 4; round++) begin
+      stall_percent = (round < 2) ? 0 : 25;
+      stall_max     = 6;
+      foreach (parents[i]) send_whole(parents[i]);
+      wait_idle();
+    end
+    stall_percent = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1271,6 +1332,34 @@ module mkr_tb;
           fail($sformatf("no failing child line read on ARID %0d", id));
     end
 
+    // Walks ending in every kind of walker error segment, many at once, while
+    // seg_ready stalls at random and for long spells: lists that end early,
+    // failing list lines at both levels and failing child contexts.
+    begin
+      bit [31:0] short_lists [$];
+      for (int i = 0; i < 6; i++) begin
+        entry_t entries [$];
+        repeat (random.range(3, 12)) entries.push_back(population.entry_for(pick(hot_keys), random.range(32, 300)));
+        short_lists.push_back(population.add_indirect(domain, domain_rights, entries, -1, -1, 64'(random.range(1, 500))));
+      end
+      stall_percent = 30;
+      stall_max     = 8;
+      for (int round = 0; round < 6; round++) begin
+        foreach (short_lists[i]) send_whole(short_lists[i]);
+        send_whole(bad_list);
+        send_whole(bad_nested);
+        send_whole(population.add_indirect(domain, domain_rights, list));
+        foreach (nest_parents[i]) if (i % 2 == round % 2) send_whole(nest_parents[i]);
+        repeat (10) send_key(pick(hot_keys), 32);
+        if (round % 2 == 1) begin
+          wait_cycles(30);
+          stall_left = 40;
+        end
+        wait_idle();
+      end
+      stall_percent = 0;
+    end
+
     fabric.interleave = 1;
     repeat (300) mixed_request(0);
   endtask
@@ -1435,6 +1524,10 @@ module mkr_tb;
   task automatic test_line_misses();
     populate(8, 0, 0);
     start();
+    line_miss_rounds();
+  endtask
+
+  task automatic line_miss_rounds();
 
     // sixteen lists of four lines over warm keys, on all 64 line indices
     build_walk_set(16, 32, 0);
@@ -1464,6 +1557,118 @@ module mkr_tb;
       send_invalidate_all_lines();
       wait_idle(20000);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walks among direct hits offered every cycle
+  // ---------------------------------------------------------------------------
+
+  // Allowances after which a segment of a walk whose lookups all hit must be
+  // waiting at the egress, each about twice the figure it rests on. The
+  // first segment gets there about 22 cycles after its request: checks at
+  // edge 4, the first read 5 cycles after that result as in a descent, 9
+  // cycles from that read to the walker's output register, then the queue.
+  // A further entry of one list takes a walk step of 5 cycles, a descent or
+  // a return at most 23, and a walk that resumes after its segment found the
+  // walker's output register full reads again within about 12 cycles of
+  // that segment leaving. A lookup retried once the register is free takes
+  // about 8. At most five walks run at once, so none waits for a read slot.
+  localparam int FLOOD_FIRST_SEGMENT = 48;
+  localparam int FLOOD_STEP          = 10;
+  localparam int FLOOD_LIST_CHANGE   = 48;
+  localparam int FLOOD_RESUME        = 24;
+  localparam int FLOOD_REFILL        = 16;
+
+  task automatic test_direct_flood();
+    bit [31:0] flood [$];
+    bit [31:0] leaves [$];
+    bit [31:0] flats [$];
+    bit [31:0] children [$];
+    bit [31:0] nested [$];
+    bit [31:0] walks [$];
+    bit [31:0] chain;
+    entry_t    list [$];
+    int        first_id;
+    int        watched;
+    populate(0, 0, 0);
+
+    // one key a set: hits in sets 0 to 47, entry keys in 48 to 111, lists above
+    for (int set = 0; set < 48; set++) flood.push_back(population.add_direct(domain, domain_rights, set));
+    for (int set = 48; set < 112; set++) leaves.push_back(population.add_direct(domain, domain_rights, set));
+    for (int set = 112; set < 118; set++) begin
+      list.delete();
+      repeat (16) list.push_back(population.entry_for(pick(leaves), random.range(32, 600)));
+      flats.push_back(population.add_indirect(domain, domain_rights, list, -1, set));
+    end
+
+    // nested lists whose covering entries lie in their first reads
+    for (int set = 118; set < 122; set++) begin
+      list.delete();
+      repeat (random.range(1, 2)) list.push_back(population.entry_for(pick(leaves), random.range(32, 300)));
+      children.push_back(population.add_indirect(domain, domain_rights, list, -1, set));
+    end
+    list.delete();
+    repeat (2) list.push_back(population.entry_for(pick(leaves), random.range(32, 300)));
+    chain = population.add_indirect(domain, domain_rights, list, -1, 122);
+    for (int set = 123; set < 126; set++) begin
+      list.delete();
+      list.push_back(whole_entry(chain));
+      list.push_back(population.entry_for(pick(leaves), random.range(32, 300)));
+      chain = population.add_indirect(domain, domain_rights, list, -1, set);
+    end
+    nested.push_back(chain);
+    list.delete();
+    list.push_back(population.entry_for(pick(leaves), 64));
+    list.push_back(whole_entry(children[0]));
+    list.push_back(whole_entry(children[1]));
+    list.push_back(population.entry_for(pick(leaves), 64));
+    list.push_back(whole_entry(children[2]));
+    nested.push_back(population.add_indirect(domain, domain_rights, list, -1, 126));
+    list.delete();
+    list.push_back(whole_entry(children[3]));
+    list.push_back(population.entry_for(pick(leaves), 64));
+    list.push_back(whole_entry(children[0]));
+    list.push_back(population.entry_for(pick(leaves), 64));
+    nested.push_back(population.add_indirect(domain, domain_rights, list, -1, 127));
+
+    // every key and line warm
+    start();
+    foreach (flood[i]) send_key(flood[i], 16);
+    foreach (leaves[i]) send_key(leaves[i], 16);
+    wait_idle();
+    repeat (2) begin
+      foreach (population.indirect_keys[i]) send_whole(population.indirect_keys[i]);
+      wait_idle();
+    end
+
+    // Walks offered among the hits, then hits alone for longer than any
+    // walk takes. The configuration packets are fences, so their answers
+    // leave with no direct answer behind them.
+    stall_percent = 0;
+    gap_percent   = 0;
+    first_id      = reference.next_id;
+    for (int round = 0; round < 8; round++) begin
+      walks.delete();
+      repeat (1 + round % 4) walks.push_back(pick(flats));
+      if (round % 3 != 2) walks.push_back(pick(nested));
+      if (round % 2 == 1) walks.reverse();
+      foreach (walks[i]) begin
+        send_whole(walks[i]);
+        repeat (random.range(1, 4)) send_key(pick(flood), 16);
+      end
+      repeat (100) send_key(pick(flood), 16);
+      if (round == 2) send_invalidate_key(population.new_key());
+      if (round == 5) send_invalidate_range(population.next_line, 0);
+      repeat (300) send_key(pick(flood), 16);
+      wait_idle();
+    end
+
+    watched = scoreboard.measure_direct_runs(first_id, FLOOD_FIRST_SEGMENT, FLOOD_STEP, FLOOD_LIST_CHANGE,
+                                             FLOOD_RESUME, FLOOD_REFILL);
+    if (watched == 0) fail("no walk hit throughout, so no run was measured");
+    $display("[%s] longest run of direct answers while a walk segment was due: %0d, bound %0d, %0d of %0d walks above it",
+             test_name, scoreboard.direct_run_max, DIRECT_RUN_BOUND, scoreboard.direct_run_faults.size(), watched);
+    foreach (scoreboard.direct_run_faults[i]) $display("[%s] %s", test_name, scoreboard.direct_run_faults[i]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1617,6 +1822,12 @@ module mkr_tb;
     if (scoreboard.recovery_samples != 0)
       $display("[%s] %0d of the latency samples accepted within %0d cycles after seg_ready was low", test_name,
                scoreboard.recovery_samples, STALL_RECOVERY);
+    if (scoreboard.first_checked != 0)
+      $display("[%s] first flag checked on %0d segments, %0d of them the first after a reset", test_name,
+               scoreboard.first_checked, scoreboard.first_after_reset);
+    if (scoreboard.direct_run_max > DIRECT_RUN_BOUND)
+      fail($sformatf("%0d direct answers left in a row while a walk segment waited, above %0d",
+                     scoreboard.direct_run_max, DIRECT_RUN_BOUND));
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else                        $display("BENCH FAIL");
     $finish;
