@@ -196,12 +196,24 @@ five more cases were found. The following table enters each with its fix.
 |      |          | step is lost.                    |                                    |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 
-A weakness was found while S5 was tested, and is left open. A walker segment
-that waits in the egress queue leaves only in a cycle without a direct answer
-in the mid-die stage, so while the transport offers a direct hit every cycle
-and no walk holds a read slot, it can wait without bound. In test=walk_step
-one waited 419 cycles. The Interface Datasheet gives the priority but no bound
-on the wait, and no test fails on it.
+A weakness was found while S5 was tested. A walker segment that waited in the
+egress queue left only in a cycle without a direct answer in the mid-die
+stage, so while the transport offered a direct hit every cycle it could wait
+without bound (419 cycles in test=walk_step). It is entered as a further row.
+
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| No.  | Severity | Failing case                     | Fix, or reason for none            | Covered by                       |
++======+==========+==================================+====================================+==================================+
+| S6   | High     | Direct hits offered every cycle  | A segment held back for 8 cycles   | test=direct_flood (a direct hit  |
+|      |          | while walks are in flight keep   | closes req_ready for one cycle and | offered every cycle around one   |
+|      |          | the mid-die stage full, and a    | leaves in the gap that this makes  | to five walks, nested ones       |
+|      |          | walker segment waits without     | at the mid-die stage. At most 24   | included). It failed on the      |
+|      |          | bound, so an indirect request    | direct answers leave in a row      | frozen RTL with 363 direct       |
+|      |          | can hang.                        | while one waits (Interface         | answers in a row, and passes on  |
+|      |          |                                  | Datasheet, section 9.5). An RTL    | the changed RTL.                 |
+|      |          |                                  | change after freeze (Block         |                                  |
+|      |          |                                  | Specification, section 11.1).      |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
 
 3 Protocol models
 =================
@@ -220,7 +232,7 @@ and where it is stated are listed in the MKR Key Resolver Block Specification
 ==========
 
 Bench runs are named by their ``test=`` argument, and the directed cases are
-listed in the MKR Key Resolver Test Plan. The ten runs of the bench are run by
+listed in the MKR Key Resolver Test Plan. The twelve runs of the bench are run by
 the bench check of sign-off. ``make model`` runs the protocol models and
 ``make model-hazards`` their variants, outside CI. A finding marked not yet
 covered has no test or run yet, and a sign-off check named as not run has not
