@@ -140,11 +140,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
             lappend outputs [list [expr {abs($out_x - $x) + abs($out_y - $y)}] $output]
         }
 
-        # The reach is doubled while no tree net of the SRAM's clock comes
-        # within the tolerance of the planned arrival
+        # The reach is doubled once while no tree net of the SRAM's clock
+        # comes within the tolerance of the planned arrival. At four times it,
+        # one tap was fed from 221 um away, and its input edge read 193 ps at
+        # SS in sign-off (run 28).
         set tolerance 10.0
         set best {}
-        for {set reach $macro_clock_reach} {$reach <= 4 * $macro_clock_reach} {set reach [expr {2 * $reach}]} {
+        for {set reach $macro_clock_reach} {$reach <= 2 * $macro_clock_reach} {set reach [expr {2 * $reach}]} {
             if {[llength $best] && [lindex $best 0] <= $tolerance} break
             foreach candidate $outputs {
                 lassign $candidate distance output

@@ -109,25 +109,32 @@ global_route -start_incremental
 # Port buffers
 # ------------------------------------------------------------------------------
 
-# These two ports met logic directly, since repair had removed their buffers
-set port_buffers {fab_arready fab_arvalid}
-set port_buffer  BUFx2_ASAP7_75t_R
+# Every port must meet one buffer. Repair removes some port buffers, as on
+# fab_arready and fab_arvalid (run 16) and scan_out[4] (run 28), so each
+# signal port is looked at, and one that meets no buffer, inverter, hold
+# buffer or tie cell gets a buffer.
+set port_buffer BUFx2_ASAP7_75t_R
 set dbu [$block getDefUnits]
 set added_ports 0
-foreach port_name $port_buffers {
-    set port [get_ports $port_name]
-    set bterm [$block findBTerm $port_name]
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength [lsearch -all -regexp $masters {^(BUF|HB|INV|CKINV|TIE)}]]} continue
+    set port_name [$bterm getName]
     set box [$bterm getBBox]
     set x [expr {double([$box xCenter]) / $dbu}]
     set y [expr {double([$box yCenter]) / $dbu}]
+    set base [string map {[ _ ] _} $port_name]
     if {[$bterm getIoType] eq "INPUT"} {
         insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -location [list $x $y] -buffer_name ${port_name}_input -net_name ${port_name}_buffered
+            -location [list $x $y] -buffer_name ${base}_input -net_name ${base}_buffered
     } else {
-        insert_buffer -buffer_cell $port_buffer -load_pins $port \
-            -location [list $x $y] -buffer_name ${port_name}_output -net_name ${port_name}_buffered
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $port_name] \
+            -location [list $x $y] -buffer_name ${base}_output -net_name ${base}_buffered
     }
+    puts "electrical: buffer on $port_name"
     incr added_ports
 }
 puts "electrical: $added_ports port buffers"
@@ -151,6 +158,49 @@ puts "electrical: $misses_first slew and load misses after the first round, $net
 set second [cell_snapshot]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Repair leaves clock nets alone, and the clock tree is frozen in the ECO, so
+# each clock net is held here to the ECO's 120 ps less the guard band by a
+# larger driver, where the kit has one. Wider wires on the one net of run 29
+# that stays over it (123 ps, from the largest buffer) made it slower.
+set clock_slew_aim [expr {120.0 * (1 - $slew_margin / 100.0)}]
+set drive_steps {1 2 3 4 5 6 8 10 12 16 20 24}
+set clock_resized 0
+foreach driver [$block getInsts] {
+    set name [[$driver getMaster] getName]
+    if {![string match ICG* $name] && ![string match clkbuf* [$driver getName]]} continue
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst <= $clock_slew_aim} continue
+    set larger "NULL"
+    if {[regexp {^(.*x)(\d+)(f?_ASAP7.*)$} $name -> stem drive tail]} {
+        foreach step $drive_steps {
+            if {$step <= $drive} continue
+            set larger [[ord::get_db] findMaster $stem$step$tail]
+            if {$larger ne "NULL"} break
+        }
+    }
+    if {$larger eq "NULL"} {
+        puts [format "electrical: clock net %s at %.1f ps, no larger driver than %s" [$net getName] $worst $name]
+        continue
+    }
+    puts [format "electrical: clock net %s at %.1f ps, %s to %s" [$net getName] $worst $name [$larger getName]]
+    $driver swapMaster $larger
+    incr clock_resized
+}
 set nets_second [legalize_and_route $second $report_dir]
 
 set changed_cells 0
@@ -176,6 +226,7 @@ if {$misses_after > 0} {
 
 set summary [open $report_dir/electrical_summary.rpt w]
 puts $summary [format "port_buffers            %10d" $added_ports]
+puts $summary [format "clock_drivers_resized   %10d" $clock_resized]
 puts $summary [format "cells_changed           %10d" $changed_cells]
 puts $summary [format "cells_added             %10d" $added_cells]
 puts $summary [format "nets_rerouted           %10d" [expr {$nets_first + $nets_second}]]
