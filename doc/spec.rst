@@ -22,8 +22,8 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and about 50,000
-cells, in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 88,511
+cells (section 4.11), in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
 What is seen at the ports is specified in the MKR Key Resolver Interface
@@ -499,6 +499,54 @@ keys, the checks and statuses, resets, fetch errors, the egress and the
 reserved lookup cycles of held slots, which the testbench covers as the MKR
 Key Resolver Test Plan gives.
 
+4.11 Size
+---------
+
+The requirements estimate about 50,000 cells. The design has more, and the
+following table gives its counts on run 28 (run table), the re-closed base.
+
+===============================================  ==========
+Count                                            Run 28
+===============================================  ==========
+Synthesized cells                                55,475
+Registers among them                             21,699
+Cells after detailed placement, taps left out    73,687
+Cells on the routed database, taps and fill out  88,511
+Clock tree buffers                               3,466
+Hold cells (delay cells and hold buffers)        8,591
+===============================================  ==========
+
+Registers are 39% of the synthesized cells. The synthesized netlist holds them
+by unit as follows.
+
+======================  =========
+Unit                    Registers
+======================  =========
+Walk scheduler          8,212
+Search pipeline         3,020
+Fetch engine            2,877
+Ingress parser          2,852
+Egress                  1,941
+Key-context cache       1,447
+List-segment cache      1,341
+Lookup arbiter, resets  9
+Total                   21,699
+======================  =========
+
+The count is set by the register bits. The 16 walk contexts hold about 510
+bits each (key, offset, remaining length, level, rights and the segment being
+formed), the fetch engine's FIFOs hold eight 263-bit beats and the requests,
+the egress queue holds ten segments, and the search pipeline holds the
+captured 1,024-bit line and its prefix and compare stages. Every register
+becomes a scan flop, and the kit's scan flop has an inverted output only, so
+about half of them take an inverter. Placement adds the scan enable tree and
+timing repair, and the clock tree and hold repair add the rest.
+
+With ``ENTRIES_PER_STEP`` at 4 the count did not fall: 55,442 synthesized
+cells against 55,356 at 8, and 70,834 placed cells against 70,800, while the
+worst placed slack before repair was 40 ps worse (runs 01 and 02). The value
+stays at its planned 8. No logic was added or removed to move the count.
+
 5 Memories
 ==========
 
@@ -620,23 +668,33 @@ Region             x (um)          Contents
 =================  ==============  =============================================================
 West               0 to 54         Ingress port registers, parser and admission queue, along the
                                    ``req_`` pins
-West of centre     56 to 125       Key context cache from the south edge (68 x 84 um): two
-                                   columns of two data macros facing an 18 um channel, the tag
+West of centre     56 to 131       Key context cache from the south edge (75 x 84 um): two
+                                   columns of two data macros facing a 24 um channel, the tag
                                    macro against the back of the east column on the south edge
-Centre             125 to 180      Walk stacks back to back in the middle, walker, lookup
-                                   arbiter, and at the north end the fetch engine and both FIFOs
-                                   under the ``fab_`` pins
+Centre             131 to 180      Walk stacks one above the other with a 20 um gap, walker,
+                                   lookup arbiter, and at the north end the fetch engine and
+                                   both FIFOs under the ``fab_`` pins
 North-east         180 to 279      List macros against the north edge as two columns of two
                                    facing a 30 um channel (97 x 94 um), holding line capture,
                                    prefix sums, compare and fill data drivers, and the line tag
                                    macro below the channel's south end
-South-east         180 to 279      Below the list macros (y from 0 to 52): the direct path's
-                                   mid-die register, walker and search logic
-East               246 to 297      Egress queue and output registers, under the east list column
-                                   and in the 18 um strip along the ``seg_`` pins
+South-east         180 to 281      Below the list macros: walker and search logic from the south
+                                   edge, and the egress band (y from 21.4 to 37.6), which holds
+                                   the direct path's mid-die register and the egress queue
+East               281 to 297      Egress output registers, in the 16 um strip along the
+                                   ``seg_`` pins
 South              middle          Clock entry, reset synchronizers and scan ports, near the
                                    south pins
 =================  ==============  =============================================================
+
+The egress cells are held in a region of the east strip and a band under the
+list macros that stops 15 um short of the list channel's mouth, so that the
+late ``seg_ready`` input reaches their clock gates. No other cell enters the
+region. The band's height holds the egress cells (708 um2) at the placement
+density of 0.45, which gives 16.2 um. Up to run 18 the band reached the south
+edge (98.5 x 37.6 um), and about 90 x 40 um of the south-east stayed empty
+while the rest of the core was denser than planned. The placement pictures of
+runs 18 and 28 in ``runs/`` show both.
 
 The context tag macro stood first at the head of the west column, as the plan
 drew it. That left a band of 40 um over the context macros for all traffic
@@ -657,11 +715,11 @@ Macro                  Group          x, y (um)          Orientation  Pins face
 =====================  =============  =================  ===========  =============
 Context data 0         West column    56.43, 0.04        MY           East
 Context data 1         West column    56.43, 42.14       MY           East
-Context data 2         East column    91.53, 0.04        R0           West
-Context data 3         East column    91.53, 42.14       R0           West
-Context tags           South edge     108.27, 0.04       MY           East
-Walk stack 0           Centre         145.31, 60.23      R0           West
-Walk stack 1           Centre         153.67, 60.23      MY           East
+Context data 2         East column    96.93, 0.04        R0           West
+Context data 3         East column    96.93, 42.14       R0           West
+Context tags           South edge     113.89, 0.04       MY           East
+Walk stack, high       Centre         152.28, 36.19      R0           West
+Walk stack, low        Centre         152.28, 84.52      R0           West
 List lines 0           West column    182.41, 101.56     MY           East
 List lines 1           West column    182.41, 54.57      MY           East
 List lines 2           East column    245.70, 101.56     R0           West
@@ -669,8 +727,9 @@ List lines 3           East column    245.70, 54.57      R0           West
 Line tags              Below channel  223.34, 48.33      R0           West
 =====================  =============  =================  ===========  =============
 
-Each group's macros face a shared channel. The key context columns face an
-18 um channel, and the list columns a 30 um channel. Entries 0 to 3 of a line
+Each group's macros face a shared channel. The key context columns face a
+23.76 um channel, and the list columns a 30 um channel. The walk stacks stand
+one above the other with a 20 um gap for horizontal routes. Entries 0 to 3 of a line
 are in the west list column and entries 4 to 7 in the east, so the prefix sum
 runs across the channel once. The list macros are flush with the north core
 edge and the key context macros with the south core edge. All positions lie
@@ -694,8 +753,11 @@ facing its own channel, with the first half's prefix total carried over the
 macros on M5 to M7.
 
 The key context channel carries 694 pins but only about 200 signals along it,
-which need under 8 um of tracks at the same rate. Its width of 18 um is set by
-the minimum row of 14 um and the two 2 um keep-outs.
+which need under 8 um of tracks at the same rate. It was first 18.36 um wide,
+the minimum row of 14 um and the two 2 um keep-outs. The hold buffers of both
+columns' inputs, about five a pin for the 50 ps that the macros need, then
+crowded the west pin edge of the east column, and 12 of 15 gcell edges over
+capacity lay there (run 23). At 23.76 um none do (run 26).
 
 7.4 Keep-outs and tap rows
 --------------------------
