@@ -97,26 +97,31 @@ flow step that covers it.
 |      |          | makes the parser take context    |                                    |                                  |
 |      |          | data as a new packet.            |                                    |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R8   | High     | The base limits lock neither the | Not added to the base limits,      | Not yet covered. Neither the ECO |
-|      |          | ECO's 10 ps hold uncertainty and | since a later change's targets     | configuration nor its constraint |
-|      |          | 120 ps transition nor its cell   | belong in its own configuration.   | check exists yet.                |
-|      |          | limits, so the ECO configuration | The ECO configuration sets them in |                                  |
-|      |          | as first planned would pass      | its constraints, its frozen table  |                                  |
-|      |          | 150 ps nets and 2,500 changed    | and its goals (cells added plus    |                                  |
-|      |          | cells.                           | resized at most 2,000, moved at    |                                  |
-|      |          |                                  | most 400). A project script checks |                                  |
-|      |          |                                  | the ECO constraints.               |                                  |
+| R8   | High     | The base limits lock neither the | Not added to the base limits,      | make eco-sdc-check passes on the |
+|      |          | ECO's 10 ps hold uncertainty and | since a later change's targets     | ECO constraints (10 ps hold      |
+|      |          | 120 ps transition nor its cell   | belong in its own configuration.   | uncertainty, 120 ps transition,  |
+|      |          | limits, so the ECO configuration | The ECO configuration sets them in | every other line as in the base) |
+|      |          | as first planned would pass      | its constraints, its frozen table  | and failed on the base values    |
+|      |          | 150 ps nets and 2,500 changed    | and its goals (cells added plus    | and on one changed input delay   |
+|      |          | cells.                           | resized at most 2,000, moved at    | (tests/cases). The ECO sign-off  |
+|      |          |                                  | most 400). A project script checks | run of run E1 applies both       |
+|      |          |                                  | the ECO constraints.               | values, and its goals bound the  |
+|      |          |                                  |                                    | cells.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 16 and 18 of the run table: |
-|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | no endpoint with hold slack      |
-|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | under 5 ps in either mode at SS  |
-|      |          | repair. If a third of the        | first routed run counts the        | or FF (make targets). Run 18 has |
-|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 11 nets over 120 ps of           |
-|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | transition, so 11 ECO cells are  |
-|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | predicted, and the ECO stage of  |
-|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       | the base already repairs the     |
-|      |          | against 5 ps fails whole macros  | margin.                            | scan enable tree to 120 ps. No   |
-|      |          | at 10 ps.                        |                                    | base margin was needed.          |
+| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 24 and 31 of the run table, |
+|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | repaired to the base's own       |
+|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | targets with guard bands from    |
+|      |          | repair. If a third of the        | first routed run counts the        | the gap to sign-off: run 31 has  |
+|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 15 endpoints under 5 ps of hold  |
+|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | (FF) and 3 nets over 120 ps, so  |
+|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | 18 ECO cells are predicted and   |
+|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       | no base margin is taken. Run 18  |
+|      |          | against 5 ps fails whole macros  | margin.                            | had carried a 5 ps hold margin   |
+|      |          | at 10 ps.                        |                                    | and a slew aim of 120 ps that    |
+|      |          |                                  |                                    | the exposure did not call for.   |
+|      |          |                                  |                                    | The ECO on run 31 (run E1)       |
+|      |          |                                  |                                    | changed 227 cells by its own     |
+|      |          |                                  |                                    | count.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |
 |      |          | (105.6 um) and a list macro      | to east, with the list macros as   | (utilization, macro orientation, |

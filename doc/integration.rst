@@ -100,7 +100,7 @@ North  ``fab_``                  319    M5, M7
 South  Clocks, resets and scan   22     M5, M7
 =====  ========================  =====  =======
 
-The ``fab_`` pins lie between about x = 40 um and x = 146 um from the west
+The ``fab_`` pins lie between about x = 59 um and x = 180 um from the west
 core edge, and the south pins near the middle of the south edge. Both copies
 are placed in R0, so that each keeps these sides and the west to east flow of
 the NIC pipeline. The block uses M1 to M7 for signals and M8 and M9 for its
@@ -115,34 +115,52 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.7 mW at SS, and its worst drop is 2.19% on VDD and 1.91% on
-VSS (run 18). Both are estimates, because the SRAM power is only what their
+revision takes SO_POWER_INT at SS, and its worst drop is SO_IR_INT
+(run 31). Both are estimates, because the SRAM power is only what their
 Liberty views and the 1.5 mW allowance give.
 
 6 Revisions
 ===========
 
-Both revisions are delivered, each with GDS, netlist, parasitics, timing
-reports, Liberty, LEF and constraints. The Liberty models are written at SS,
-TT and FF, each from its own timing run, and leave out the block's own port
-drivers, so the top level's drivers and loads apply. The base revision tapes out first. The
-ECO revision, for the next stepping, is a script on the routed base database
-with no RTL change, so its pins, macros, flops and clock tree are those of the
-base, and its abstract has the same pins. Its netlist is equivalent to the
-frozen netlist. The revisions differ in the following targets.
+Both revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
+the final netlist, SPEF, the SDC of each mode and timing reports, in folders
+of their own (README, section 2). The base revision tapes out first. The ECO
+revision, for the next stepping, is a script on the routed base database with
+no RTL change, so its ports, pins, pin order, macros, registers and clock
+tree are those of the base, and its abstract has the same pins. Its netlist
+is proved equivalent to the base's. The revisions differ as follows.
 
-=======================================  ===========  ===============
-Target                                   Base         ECO revision
-=======================================  ===========  ===============
-Hold uncertainty                         5 ps         10 ps
-Maximum transition                       160 ps       120 ps
-Cells added or resized                   \-           at most 2,000
-Cells moved                              \-           at most 400
-Setup uncertainty                        33 ps        33 ps
-Hold buffer share of cell area           under 8%     under 8%
-=======================================  ===========  ===============
+=======================================  ================  =====================================
+Item                                     Base              ECO revision
+=======================================  ================  =====================================
+Hold uncertainty                         5 ps              10 ps
+Maximum transition                       160 ps            120 ps
+Other constraints                        ``constraints/``  the base's, read by ``eco/``
+Cells added, resized, moved              \-                148, 66, 13 (ECO script, run E1)
+Hold buffer share of cell area           3.89%             3.91%
+Setup slack at SS, flow's extraction     +26.7 ps          +26.1 ps
+Hold slack at FF, flow's extraction      +3.4 ps at 5 ps   +0.9 ps at 10 ps
+Worst transition at SS                   142.0 ps          123.1 ps (one clock net, section 6.1)
+=======================================  ================  =====================================
 
-The cells changed by the ECO and its hold buffer share are to be measured.
+The changed cells are buffers, hold cells and resized or swapped cells, all
+of standard masters. A top level that was timed against the base's Liberty
+must be timed again with the ECO revision's, because arcs through the changed
+cells move by a few picoseconds.
+
+6.1 What the models leave out
+-----------------------------
+
+The Liberty models of both revisions are written from the extracted wires of
+the final layout, one corner a run, and leave out the block's own port
+drivers, so the top level's drivers and loads apply. They leave out
+exceptions that name a ``-to`` point, which in this block are only the bounds
+between ``clk`` and ``clk_fab`` on internal paths, and the SRAMs' timing,
+which is typical at every corner, so arcs through the macros are estimates.
+The ECO revision's transition limit of 120 ps is met inside the block except
+on one clock tree net, ``clknet_0__023240_``, at 123.1 ps at SS. It is a net
+of the frozen tree that no model arc shows, and the top level sees only the
+port arcs.
 
 7 Two copies on the NIC
 =======================

@@ -22,7 +22,7 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and 88,511
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 85,458
 cells (section 4.11), in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
@@ -503,17 +503,17 @@ Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 28 (run table), the re-closed base.
+following table gives its counts on run 31 (run table), the re-closed base.
 
 ===============================================  ==========
-Count                                            Run 28
+Count                                            Run 31
 ===============================================  ==========
 Synthesized cells                                55,475
 Registers among them                             21,699
 Cells after detailed placement, taps left out    73,687
-Cells on the routed database, taps and fill out  88,511
+Cells on the routed database, taps and fill out  85,458
 Clock tree buffers                               3,466
-Hold cells (delay cells and hold buffers)        8,591
+Hold cells (delay cells and hold buffers)        8,375
 ===============================================  ==========
 
 Registers are 39% of the synthesized cells. The synthesized netlist holds them
@@ -870,6 +870,30 @@ maximum transition, its frozen table names what stays fixed, and its goals
 bound cells added plus cells resized at 2,000 and cells moved at 400. A short
 project script checks that the ECO constraints carry the ECO's values.
 
+9.1 Measured exposure
+---------------------
+
+The base is repaired to its own targets, with guard bands set from the gap
+between the flow's figures and sign-off's on run 18: 2 ps of hold margin over
+the 5 ps uncertainty (a gap of 0.2 ps) and 10% of slew margin (a gap of 2.2%).
+On run 31 that leaves 15 endpoints with hold slack under 5 ps, all at FF, and
+3 nets over 120 ps, so 18 ECO cells are predicted. That is far under about
+1,000, so the base takes no ECO margin (run record 07). The useful skew on
+the SRAM clocks stays set against 10 ps, because the tree is frozen.
+
+9.2 The ECO
+-----------
+
+``eco/eco.tcl`` runs on a copy of the routed base, with the ECO constraints
+of ``eco/``, which read the base's and set the two values. It repairs slew at
+SS and hold at SS and FF in both modes in up to three rounds, checks setup
+after each, legalizes only new and resized cells, reroutes only the nets that
+they touch, and fills and writes the revision's DEF, netlist, SPEF and GDS.
+Its sign-off configuration, ``signoff/mkr_eco.toml``, proves equivalence
+against the base's final netlist. On run 31 it added 148 cells, resized 66 and
+moved 13 by its own count (run record 08). One clock net of the frozen tree
+stays at 123.1 ps, above the 120 ps limit.
+
 10 Risks
 ========
 
@@ -942,34 +966,32 @@ Cell area (um2)        19,602.6    19,609.7
 =====================  ==========  ================
 
 The outline did not move. The change adds 7.1 um2 of cell area, about 0.02%
-of the core, and the core stays 297.0 x 148.5 um. The layout has not been run
-on the changed RTL, so the figures of section 11.2 are those of the frozen
-RTL.
+of the core, and the core stays 297.0 x 148.5 um. The layouts from run 23 on
+(run table) are of the changed RTL.
 
 11.2 Measured figures
 ---------------------
 
-The following figures were measured on the frozen RTL, with the run that
-gave each (run table).
+The following figures were measured on the changed RTL, with the run that
+gave each (run table). Run 31 is the re-closed base, and run E1 its ECO
+revision.
 
 =========================================  ==========================  =========
 Figure                                     Value                       Run
 =========================================  ==========================  =========
-Synthesized cell count                     54,975 (21,694 registers)   12
-Placed cell count, taps left out           73,834                      12
-Routed cell count and area                 84,049, 13,787 um2          18
-Core outline at RTL freeze                 297.0 x 148.5 um            18
-Utilization on the routed database         54.23%                      18
-SRAM clock pins ahead of the register      22.9 to 45.7 ps (SS),       18
-mean                                       8.1 to 25.8 ps (FF)
-Hold buffer share of cell area             3.41%                       18
-SLVT share of cells                        8.15%                       18
-``walk_segments_per_kcycle`` and bound     721 against 798             bench
-Static IR drop per rail                    2.19% VDD, 1.91% VSS        18
-ECO cells added, resized and moved         not yet run                 --
+Synthesized cell count                     55,475 (21,699 registers)   31
+Placed cell count, taps left out           73,687                      31
+Routed cell count and area                 85,458, 13,869 um2          31
+Core outline at RTL freeze                 297.0 x 148.5 um            31
+Utilization on the routed database         54.42%                      31
+Hold buffer share of cell area             3.89% base, 3.91% ECO       31, E1
+SLVT share of cells                        8.44%                       31
+``walk_segments_per_kcycle`` and bound     707 against 790             bench
+Static IR drop per rail, base              SO_BASE_IR_SPEC             31
+ECO cells added, resized and moved         SO_ECO_CELLS_SPEC           E1
 =========================================  ==========================  =========
 
-The planned early arrival of the SRAM clock pins was 30 ps at SS. The tree
-reached 22.9 to 45.7 ps, because each SRAM's clock tap is fed from the tree
-net whose arrival comes nearest the plan, and the nets lie apart in steps of
-one buffer.
+The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 31
+the tree reached 20.8 to 46.2 ps at SS (0.9 to 26.7 ps at FF), because each
+SRAM's clock tap is fed from the tree net within 120 um whose arrival comes
+nearest the plan, and the nets lie apart in steps of one buffer.

@@ -312,6 +312,16 @@ following table gives.
 | ECO constraint check, on the ECO | The ECO targets are carried  | Passes on the ECO constraints and fails on   | R8             |
 | constraints and once on          | by the ECO configuration     | the base values                              |                |
 | constraints with the base values |                              |                                              |                |
+| (make eco-sdc-check and          |                              |                                              |                |
+| eco-sdc-check-bad)               |                              |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| ECO frozen check (make           | Macros and registers keep    | Passes on the ECO revision and fails on a    | R8             |
+| eco-frozen-check and             | master, place and            | copy with one register moved                 |                |
+| eco-frozen-check-bad)            | orientation in the ECO       |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| ECO hold share check (make       | Hold cells take under 8% of  | Passes on the ECO revision and fails with    | R8             |
+| eco-hold-check and               | the ECO revision's cell area | 12,000 hold cells added                      |                |
+| eco-hold-check-bad)              |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | First routed base run            | The hold and slew exposure   | Its record counts the endpoints with hold    | R9             |
 |                                  | of the ECO                   | slack under 5 ps, in both modes at both      |                |

@@ -136,5 +136,5 @@ eco-hold-check-bad: $(ECO_OUT)/6_final.odb
 eco-signoff: $(ECO_OUT)/6_final.gds $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mkr_eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SUBMAKE) eco-checks || status=1; \
 	exit $$status
