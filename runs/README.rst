@@ -43,6 +43,19 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 16   tag spacing          dcd5465   GDS             +56.5    0.0      +8.0    10        0      13,838    84,660
 17   port buffers         dcd5465   global route    +31.6    0.0      +8.7    17        --     --        --
 18   tag grid, ECO        c8bb3f5   sign-off        +56.0    0.0      +5.4    6         0      13,787    84,049
+19   own-target margins   994829f+  global route    +43.6    0.0      +2.4    5         --     --        --
+20   M6, M7 reserve       994829f+  global route    --       --       --      5         --     --        --
+21   stacked macro gaps   994829f+  global route    +32.7    0.0      +5.7    12        --     --        --
+22   unweighted route     994829f+  global route    +25.2    0.0      -1.4    2         --     --        --
+23   egress wait RTL      443372a+  GDS             +53.8    0.0      +2.5    15        0      13,792    84,208
+24   electrical rounds    443372a+  GDS             +53.8    0.0      +2.5    15        0      13,792    84,208
+25   clock cluster span   443372a+  GDS             +18.3    0.0      +3.3    2         0      14,115    88,912
+26   context channel      443372a+  GDS             +7.0     0.0      +5.2    1         0      14,082    88,511
+27   no clock root rule   443372a+  global route    +1.7     0.0      +1.8    1         --     --        --
+28   run 26 committed     862c245   GDS             +7.0     0.0      +5.2    1         0      14,082    88,511
+29   tap reach, ports     c75d7f0+  GDS             +26.7    0.0      +3.4    1         0      13,909    86,006
+30   wide clock net       c75d7f0+  GDS             +27.0    0.0      +3.5    1         0      --        --
+31   re-closed base       9e6140f   sign-off        +27.0    0.0      +3.5    1         0      13,869    85,458
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -53,28 +66,37 @@ except run 06, whose count after repair was overwritten by the next run
 before it was read; its overflow is that of its first global route. Run 13
 failed in detailed placement. Runs 15 and 16 give the slack after repair on
 extracted wires, and run 16 the same figures again after finish. Run 18
-gives the figures after its ECO stage and finish, and passed the whole
-sign-off run at +67.1 ps of setup and +5.2 ps of hold (``signoff.rst``).
+gives the figures after its electrical stage (then called the ECO stage) and
+finish, and passed the whole sign-off run at +67.1 ps of setup and +5.2 ps of
+hold. Runs 19 to 22 and 27 give the figures after repair on global routes,
+and the others after finish. Run 20's slack was overwritten before it was
+read, and run 22 gives its hold before the routed repair. Run 31 is the
+layout of the recorded sign-off run of both revisions (``signoff.rst``), and
+run E1 in ``08_eco.rst`` is the ECO revision on it.
 
 2. Records
 ==========
 
 The following records give the cause and the fix of each decision.
 
-========================  ==============================================
-Record                    Runs
-========================  ==============================================
-01_entries_per_step.rst   00 to 02, size at 8 and 4 entries a step
-03_first_full_pass.rst    03, first pass from RTL to GDS
-04_congestion.rst         04 to 14, global-route overflow
-05_first_route.rst        15 to 17, detailed route
-06_grid_and_eco.rst       18, tag macro grid and electrical ECO
-signoff.rst               the whole sign-off run on run 18
-========================  ==============================================
+==========================  ==============================================
+Record                      Runs
+==========================  ==============================================
+01_entries_per_step.rst     00 to 02, size at 8 and 4 entries a step
+03_first_full_pass.rst      03, first pass from RTL to GDS
+04_congestion.rst           04 to 14, global-route overflow
+05_first_route.rst          15 to 17, detailed route
+06_grid_and_electrical.rst  18, tag macro grid and electrical repair
+07_base_closure.rst         19 to 31, re-closure of the base
+08_eco.rst                  E1, the ECO revision on run 31
+signoff.rst                 the whole sign-off runs of both revisions
+==========================  ==============================================
 
-The pictures of run 18 are ``placement.png`` (placed cells and macros, the
+The pictures of run 31 are ``placement.png`` (placed cells and macros, the
 grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
 M9 left out) and ``congestion.png`` (gcell edges over capacity after global
-routing, in orange, over the macros in green). ``flow/picture.tcl`` and
+routing, in orange, over the macros in green), and ``layout_eco.png`` is the
+routed ECO revision E1. ``placement_run18.png`` is run 18's placement, with
+the egress region that kept the south-east empty. ``flow/picture.tcl`` and
 ``flow/congestion_map.py`` made them, through ``make picture
-picture-placement picture-congestion``.
+picture-placement picture-congestion`` and ``make signoff``.

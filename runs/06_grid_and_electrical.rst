@@ -1,10 +1,10 @@
 .. ==============================================================================
-.. 06_grid_and_eco.rst  Grid over the line tag macro and the electrical ECO
+.. 06_grid_and_electrical.rst  Grid over the line tag macro, electrical repair
 .. ==============================================================================
 
-=========================================
-Run 18: tag macro grid and electrical ECO
-=========================================
+================================================
+Run 18: tag macro grid and electrical repair
+================================================
 
 The whole sign-off run on run 16 failed on static IR drop at the line tag
 macro and on the slew of the scan enable tree, and found two fabric ports
@@ -32,13 +32,14 @@ each rail crosses the macro and joins all three M7 straps of that rail. M8
 carries no signals, so the move changes no routing track. The other eleven
 macros keep the grid that they had.
 
-2. Electrical ECO
-=================
+2. Electrical repair
+====================
 
 Both modes hold ``scan_en`` and ``scan_mode`` constant, so the repairs of the
 flow never see the scan enable tree's slew, and sign-off measured up to
-237 ps there against 160 ps. The route stage is now followed by an ECO stage
-(``flow/eco.tcl``) on the routed database. It frees the scan enables, times
+237 ps there against 160 ps. The route stage is now followed by an electrical repair stage
+(``flow/electrical.tcl``, first named ``flow/eco.tcl``) on the routed
+database. It frees the scan enables, times
 the design on extracted wires at SS, inserts a buffer at ``fab_arready`` and
 ``fab_arvalid``, and repairs slew with a margin of 25%, which aims at 120 ps,
 the transition limit of the ECO revision. Unchanged cells are locked during
@@ -61,7 +62,7 @@ Router violations after                  0
 Antenna violations after                 0
 =======================================  ======
 
-The worst pins before the ECO were the inputs of the repair buffers in the
+The worst pins before the repair were the inputs of the repair buffers in the
 scan enable tree, as in sign-off:
 
 .. code-block:: text

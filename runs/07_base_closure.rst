@@ -1,0 +1,137 @@
+.. ==============================================================================
+.. 07_base_closure.rst  Re-closure of the base after the egress change
+.. ==============================================================================
+
+===========================================
+Runs 19 to 31: re-closure of the base
+===========================================
+
+Run 18 passed sign-off with margins aimed at the ECO revision, an egress
+region that kept most of the south-east empty, and 6 gcell edges over
+capacity. Runs 19 to 31 repair the base to its own targets, resize the egress
+region, take the egress wait fix into the RTL (commit 443372a) and close the
+layout again. Run 31 is the layout of the recorded sign-off run
+(``signoff.rst``), rebuilt from a clean checkout of commit 9e6140f.
+
+1. Margins and the ECO's exposure
+=================================
+
+Run 18 repaired hold with 5 ps over the base's 5 ps uncertainty, and slew
+with 25% below the base's 160 ps, which aims at 120 ps. The guard bands now
+follow the measured gap between the flow's figures and sign-off's on run 18.
+
+================================  ==============  =============  ==============
+Figure on run 18                  Flow            Sign-off       Gap
+================================  ==============  =============  ==============
+Hold slack at FF, ``func``        +5.4 ps         +5.2 ps        0.2 ps
+Slew on one scan enable pin, SS   138.5 ps        141.6 ps       2.2%
+================================  ==============  =============  ==============
+
+Hold is repaired with a guard band of 2 ps and slew with 10%. The routed
+electrical stage is named ``flow/electrical.tcl`` for what it does; "ECO"
+names only the stepping revision. The exposure is what ``make targets``
+counts: endpoints with hold slack under 5 ps in either mode at SS or FF, which
+the raised uncertainty fails, and nets with a pin over 120 ps at any corner.
+
+=============================  ============  ============  ============
+Figure                         Run 18        Run 24        Run 31
+=============================  ============  ============  ============
+Base repair aimed at           ECO targets   own targets   own targets
+Hold endpoints under 5 ps      0             4             15
+Nets over 120 ps               11            2             3
+Predicted ECO cells            11            6             18
+=============================  ============  ============  ============
+
+The prediction stays far under the specification's threshold of about 1,000
+ECO cells, so the base takes no ECO margin. The useful skew on the SRAM clocks
+stays set against 10 ps, because the tree is frozen in the ECO.
+
+2. Egress region
+================
+
+The egress band ran from the list macros' mouth to the south edge, 98.5 x
+37.6 um for 708 um2 of egress cells, and no other cell entered it. Its height
+now holds the egress cells at the placement density of 0.45 (16.2 um), and
+the rest of the south-east takes walker and search logic. The placement
+pictures ``placement_run18.png`` and ``placement.png`` show both. The egress
+strip along the east pins keeps its 16 um width and stays sparsely filled.
+
+3. Global-route overflow
+========================
+
+Every edge over capacity lay one track over, most in gcells at macro pin
+edges. Each run below changed one thing, and the result is its count after
+the repair on global routes.
+
+===  ====================================================  ======  ====================================
+Run  Change                                                Edges   Where
+===  ====================================================  ======  ====================================
+19   Margins and egress band                               5       Pin edges of context, stack and
+                                                                   list macros
+20   M6 and M7 keep back 5% for 10%                        5       Unchanged: edges at blockages keep
+                                                                   their capacity (8, 7, 5 tracks)
+21   2.16 um between stacked macros                        12      North band above the context
+                                                                   macros
+22   Global route without slack weights, on run 19's tree  2       North band
+23   New RTL, unweighted global route                      15      West pin edge of the east context
+                                                                   column (12 of 15)
+25   Clock clusters bounded to 20 um                       2       North band
+26   Context channel 23.76 um for 18.36 um                 1       North band under the ``fab_`` pins
+27   No non-default rule on the clock roots (run 26 tree)  1       Unchanged
+31   Final                                                 1       Pin edge of list data macro 0
+===  ====================================================  ======  ====================================
+
+The adjustment of run 20 changed no edge, because the router keeps the
+capacity of edges at blockages. The gaps of run 21 moved the overflow rather
+than removing it, and were taken out. Runs 22 and 26 remain in the flow. The
+context channel holds the hold buffers of both context columns, about five for
+each of the macros' inputs, and at 18.36 um they crowded the east column's
+pin edge. The one edge that remains moves with each layout, so the route
+stage accepts one and ``signoff/pending`` lists it. Detailed routing on it
+gave no violation in every run.
+
+4. Clock edges and port buffers
+===============================
+
+Bounding the clock clusters (run 25) took the slowest register clock pin from
+77.7 ps to 54.5 ps at SS, at a cost of about 2,000 more tree buffers, and the
+flow's setup slack fell from +53.8 to +18.3 ps. A sign-off check of slack and
+electrical rules on run 28 passed slack and failed two items.
+
+- The clock tap of list data macro 0 was fed from a tree net 221 um away, and
+  its input edge read 193 ps at SS. The tap search doubled its reach up to
+  four times; it now doubles once, to 120 um.
+- ``scan_out[4]`` met its flop with no buffer. The electrical stage now gives
+  a buffer to every signal port that meets no buffer, inverter, hold buffer
+  or tie cell. Its first form counted only plain buffers and added 545 port
+  buffers (run 29), and was narrowed.
+
+The ECO freezes the clock tree, so the electrical stage also holds clock nets
+to the ECO's 120 ps less the guard band, by upsizing their driver. On run 31
+one net stays at 123.1 ps: ``clknet_0__023240_``, from a BUFx16f, the kit's
+largest clock buffer, to five tree buffers. A non-default rule of twice the
+width and spacing on it (run 30) gave 144.6 ps and was taken out.
+
+5. Figures
+==========
+
+The following table gives the flow's figures after finish.
+
+==================================  ==========  ==========  ==========
+Figure                              Run 24      Run 26      Run 31
+==================================  ==========  ==========  ==========
+Setup slack, SS, ps                 +53.8       +7.0        +27.0
+Hold slack, FF, ps                  +2.5        +5.2        +3.5
+Gcell edges over capacity           15          1           1
+Router violations                   0           0           0
+Cells, taps and fill left out       84,208      88,511      85,458
+Cell area, um2                      13,791.8    14,082.0    13,868.9
+Slowest clock pin at SS, ps         77.7        52.3        53.0
+==================================  ==========  ==========  ==========
+
+6. Not checked
+==============
+
+Runs 19 to 30 were judged by the flow's reports. Only run 28 had a sign-off
+check of slack and electrical rules. Run 20's reports were overwritten by a
+later run before its slack was read.
