@@ -111,23 +111,29 @@ global_route -start_incremental
 
 # Every port must meet one buffer. Repair removes some port buffers, as on
 # fab_arready and fab_arvalid (run 16) and scan_out[4] (run 28), so each
-# signal port is looked at, and one that meets no buffer, inverter, hold
-# buffer or tie cell gets a buffer.
+# signal port is looked at. An output driven by other logic, or an input that
+# reaches no buffer, inverter or hold buffer, gets a buffer. On run 31 the
+# flop that drove scan_out[4] also drove an inverter, which hid it.
 set port_buffer BUFx2_ASAP7_75t_R
 set dbu [$block getDefUnits]
 set added_ports 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set iterms [$net getITerms]
-    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set masters {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $output} {
+            lappend masters [[[$iterm getInst] getMaster] getName]
+        }
+    }
     if {[llength [lsearch -all -regexp $masters {^(BUF|HB|INV|CKINV|TIE)}]]} continue
     set port_name [$bterm getName]
     set box [$bterm getBBox]
     set x [expr {double([$box xCenter]) / $dbu}]
     set y [expr {double([$box yCenter]) / $dbu}]
     set base [string map {[ _ ] _} $port_name]
-    if {[$bterm getIoType] eq "INPUT"} {
+    if {!$output} {
         insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
             -location [list $x $y] -buffer_name ${base}_input -net_name ${base}_buffered
     } else {
