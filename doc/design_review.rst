@@ -108,10 +108,10 @@ flow step that covers it.
 |      |          |                                  | the ECO constraints.               | values, and its goals bound the  |
 |      |          |                                  |                                    | cells.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 24 and 31 of the run table, |
+| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 24 and 32 of the run table, |
 |      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | repaired to the base's own       |
 |      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | targets with guard bands from    |
-|      |          | repair. If a third of the        | first routed run counts the        | the gap to sign-off: run 31 has  |
+|      |          | repair. If a third of the        | first routed run counts the        | the gap to sign-off: run 32 has  |
 |      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 15 endpoints under 5 ps of hold  |
 |      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | (FF) and 3 nets over 120 ps, so  |
 |      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | 18 ECO cells are predicted and   |
@@ -119,8 +119,8 @@ flow step that covers it.
 |      |          | against 5 ps fails whole macros  | margin.                            | had carried a 5 ps hold margin   |
 |      |          | at 10 ps.                        |                                    | and a slew aim of 120 ps that    |
 |      |          |                                  |                                    | the exposure did not call for.   |
-|      |          |                                  |                                    | The ECO on run 31 (run E1)       |
-|      |          |                                  |                                    | changed 227 cells by its own     |
+|      |          |                                  |                                    | The ECO on run 32 (run E1)       |
+|      |          |                                  |                                    | changed 214 cells by its own     |
 |      |          |                                  |                                    | count.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |

@@ -22,7 +22,7 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and 85,458
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 85,459
 cells (section 4.11), in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
@@ -503,15 +503,15 @@ Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 31 (run table), the re-closed base.
+following table gives its counts on run 32 (run table), the re-closed base.
 
 ===============================================  ==========
-Count                                            Run 31
+Count                                            Run 32
 ===============================================  ==========
 Synthesized cells                                55,475
 Registers among them                             21,699
 Cells after detailed placement, taps left out    73,687
-Cells on the routed database, taps and fill out  85,458
+Cells on the routed database, taps and fill out  85,459
 Clock tree buffers                               3,466
 Hold cells (delay cells and hold buffers)        8,375
 ===============================================  ==========
@@ -876,7 +876,7 @@ project script checks that the ECO constraints carry the ECO's values.
 The base is repaired to its own targets, with guard bands set from the gap
 between the flow's figures and sign-off's on run 18: 2 ps of hold margin over
 the 5 ps uncertainty (a gap of 0.2 ps) and 10% of slew margin (a gap of 2.2%).
-On run 31 that leaves 15 endpoints with hold slack under 5 ps, all at FF, and
+On run 32 that leaves 15 endpoints with hold slack under 5 ps, all at FF, and
 3 nets over 120 ps, so 18 ECO cells are predicted. That is far under about
 1,000, so the base takes no ECO margin (run record 07). The useful skew on
 the SRAM clocks stays set against 10 ps, because the tree is frozen.
@@ -890,8 +890,8 @@ SS and hold at SS and FF in both modes in up to three rounds, checks setup
 after each, legalizes only new and resized cells, reroutes only the nets that
 they touch, and fills and writes the revision's DEF, netlist, SPEF and GDS.
 Its sign-off configuration, ``signoff/mkr_eco.toml``, proves equivalence
-against the base's final netlist. On run 31 it added 148 cells, resized 66 and
-moved 13 by its own count (run record 08). One clock net of the frozen tree
+against the base's final netlist. On run 32 it added 141 cells, resized 63 and
+moved 10 by its own count (run record 08). One clock net of the frozen tree
 stays at 123.1 ps, above the 120 ps limit.
 
 10 Risks
@@ -973,25 +973,25 @@ of the core, and the core stays 297.0 x 148.5 um. The layouts from run 23 on
 ---------------------
 
 The following figures were measured on the changed RTL, with the run that
-gave each (run table). Run 31 is the re-closed base, and run E1 its ECO
+gave each (run table). Run 32 is the re-closed base, and run E1 its ECO
 revision.
 
 =========================================  ==========================  =========
 Figure                                     Value                       Run
 =========================================  ==========================  =========
-Synthesized cell count                     55,475 (21,699 registers)   31
-Placed cell count, taps left out           73,687                      31
-Routed cell count and area                 85,458, 13,869 um2          31
-Core outline at RTL freeze                 297.0 x 148.5 um            31
-Utilization on the routed database         54.42%                      31
-Hold buffer share of cell area             3.89% base, 3.91% ECO       31, E1
-SLVT share of cells                        8.44%                       31
+Synthesized cell count                     55,475 (21,699 registers)   32
+Placed cell count, taps left out           73,687                      32
+Routed cell count and area                 85,459, 13,869 um2          32
+Core outline at RTL freeze                 297.0 x 148.5 um            32
+Utilization on the routed database         54.42%                      32
+Hold buffer share of cell area             3.89% base, 3.91% ECO       32, E1
+SLVT share of cells                        8.44%                       32
 ``walk_segments_per_kcycle`` and bound     707 against 790             bench
-Static IR drop per rail, base              SO_BASE_IR_SPEC             31
+Static IR drop per rail, base              SO_BASE_IR_SPEC             32
 ECO cells added, resized and moved         SO_ECO_CELLS_SPEC           E1
 =========================================  ==========================  =========
 
-The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 31
+The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 32
 the tree reached 20.8 to 46.2 ps at SS (0.9 to 26.7 ps at FF), because each
 SRAM's clock tap is fed from the tree net within 120 um whose arrival comes
 nearest the plan, and the nets lie apart in steps of one buffer.

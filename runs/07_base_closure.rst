@@ -2,16 +2,16 @@
 .. 07_base_closure.rst  Re-closure of the base after the egress change
 .. ==============================================================================
 
-===========================================
-Runs 19 to 31: re-closure of the base
-===========================================
+=====================================
+Runs 19 to 32: re-closure of the base
+=====================================
 
 Run 18 passed sign-off with margins aimed at the ECO revision, an egress
 region that kept most of the south-east empty, and 6 gcell edges over
-capacity. Runs 19 to 31 repair the base to its own targets, resize the egress
+capacity. Runs 19 to 32 repair the base to its own targets, resize the egress
 region, take the egress wait fix into the RTL (commit 443372a) and close the
-layout again. Run 31 is the layout of the recorded sign-off run
-(``signoff.rst``), rebuilt from a clean checkout of commit 9e6140f.
+layout again. Run 32 is the layout of the recorded sign-off run
+(``signoff.rst``), rebuilt from a clean checkout of commit b4cbd34.
 
 1. Margins and the ECO's exposure
 =================================
@@ -34,7 +34,7 @@ counts: endpoints with hold slack under 5 ps in either mode at SS or FF, which
 the raised uncertainty fails, and nets with a pin over 120 ps at any corner.
 
 =============================  ============  ============  ============
-Figure                         Run 18        Run 24        Run 31
+Figure                         Run 18        Run 24        Run 32
 =============================  ============  ============  ============
 Base repair aimed at           ECO targets   own targets   own targets
 Hold endpoints under 5 ps      0             4             15
@@ -78,7 +78,7 @@ Run  Change                                                Edges   Where
 25   Clock clusters bounded to 20 um                       2       North band
 26   Context channel 23.76 um for 18.36 um                 1       North band under the ``fab_`` pins
 27   No non-default rule on the clock roots (run 26 tree)  1       Unchanged
-31   Final                                                 1       Pin edge of list data macro 0
+32   Final                                                 1       Pin edge of list data macro 0
 ===  ====================================================  ======  ====================================
 
 The adjustment of run 20 changed no edge, because the router keeps the
@@ -106,8 +106,14 @@ electrical rules on run 28 passed slack and failed two items.
   or tie cell. Its first form counted only plain buffers and added 545 port
   buffers (run 29), and was narrowed.
 
+The first whole sign-off run, on run 31 (commit 9e6140f), failed
+``port_buffers`` again on ``scan_out[4]``: its flop drove the port and an
+inverter, and the stage had counted the inverter. Outputs are now judged by
+their driver and inputs by their loads, and run 32 gives that port its
+buffer.
+
 The ECO freezes the clock tree, so the electrical stage also holds clock nets
-to the ECO's 120 ps less the guard band, by upsizing their driver. On run 31
+to the ECO's 120 ps less the guard band, by upsizing their driver. On run 32
 one net stays at 123.1 ps: ``clknet_0__023240_``, from a BUFx16f, the kit's
 largest clock buffer, to five tree buffers. A non-default rule of twice the
 width and spacing on it (run 30) gave 144.6 ps and was taken out.
@@ -118,20 +124,21 @@ width and spacing on it (run 30) gave 144.6 ps and was taken out.
 The following table gives the flow's figures after finish.
 
 ==================================  ==========  ==========  ==========
-Figure                              Run 24      Run 26      Run 31
+Figure                              Run 24      Run 26      Run 32
 ==================================  ==========  ==========  ==========
-Setup slack, SS, ps                 +53.8       +7.0        +27.0
-Hold slack, FF, ps                  +2.5        +5.2        +3.5
+Setup slack, SS, ps                 +53.8       +7.0        +26.7
+Hold slack, FF, ps                  +2.5        +5.2        +3.4
 Gcell edges over capacity           15          1           1
 Router violations                   0           0           0
-Cells, taps and fill left out       84,208      88,511      85,458
-Cell area, um2                      13,791.8    14,082.0    13,868.9
+Cells, taps and fill left out       84,208      88,511      85,459
+Cell area, um2                      13,791.8    14,082.0    13,869.0
 Slowest clock pin at SS, ps         77.7        52.3        53.0
 ==================================  ==========  ==========  ==========
 
 6. Not checked
 ==============
 
-Runs 19 to 30 were judged by the flow's reports. Only run 28 had a sign-off
-check of slack and electrical rules. Run 20's reports were overwritten by a
+Runs 19 to 30 were judged by the flow's reports. Run 28 had a sign-off check
+of slack and electrical rules, and run 31 a whole sign-off run that was
+stopped once its electrical check had failed (``signoff.rst``). Run 20's reports were overwritten by a
 later run before its slack was read.

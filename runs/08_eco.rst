@@ -1,14 +1,14 @@
 .. ==============================================================================
-.. 08_eco.rst  ECO revision on the routed base of run 31
+.. 08_eco.rst  ECO revision on the routed base of run 32
 .. ==============================================================================
 
-=====================================
-Run E1: ECO revision on run 31
-=====================================
+==============================
+Run E1: ECO revision on run 32
+==============================
 
 The next stepping adopts 10 ps of hold uncertainty and a maximum transition
-of 120 ps. Run E1 is ``make eco`` on a copy of run 31's routed database, as
-the recorded sign-off run of commit 9e6140f rebuilt it from a clean checkout.
+of 120 ps. Run E1 is ``make eco`` on a copy of run 32's routed database, as
+the recorded sign-off run of commit b4cbd34 rebuilt it from a clean checkout.
 The ECO constraints (``eco/mkr_eco_func.sdc``, ``eco/mkr_eco_shift.sdc``) read
 the base's and set the two values. The script (``eco/eco.tcl``) repairs slew
 at SS and hold at SS and FF in both modes, checks setup after each round,
@@ -29,20 +29,20 @@ Hold endpoints failing, ``func`` and ``shift``   15 at FF    0
 at SS and FF                                     0 at SS     0
 Pins over 120 ps at SS                           263         1
 Nets over 120 ps at SS                           30          1
-Setup slack, ``func`` at SS, ps                  +26.7       +26.1
-Hold slack, ``func`` at FF, ps                   -1.6        +0.9
+Setup slack, ``func`` at SS, ps                  +26.7       +26.0
+Hold slack, ``func`` at FF, ps                   -1.6        +1.1
 Hold slack, ``func`` at SS, ps                   +4.5        +14.2
 Worst transition at SS, ps                       142.0       123.1
 Worst transition at FF, ps                       113.5       113.5
 ===============================================  ==========  ==========
 
 ``shift`` gives the same hold and transition figures as ``func``, and its
-setup slack is above 8.3 ns at both corners. The script counted 148 cells
-added, 66 resized and 13 moved, with 41 of the added cells hold cells
-(2.4 um2), and routed 378 nets again in 164 s. The router left no violation,
+setup slack is above 8.3 ns at both corners. The script counted 141 cells
+added, 63 resized and 10 moved, with 40 of the added cells hold cells
+(2.3 um2), and routed 358 nets again in 124 s. The router left no violation,
 no antenna and no wiring fault.
 
-Sign-off's own figures of the change, from its frozen check against run 31's
+Sign-off's own figures of the change, from its frozen check against run 32's
 DEF, are the following.
 
 =============================  ==========  ==========
@@ -56,16 +56,16 @@ Cells removed                  SO_REMOVED  --
 Nets rerouted                  SO_NETS     --
 =============================  ==========  ==========
 
-The hold cells take 542.0 of 13,879.2 um2 of cell area in the ECO revision,
+The hold cells take 542.0 of 13,878.6 um2 of cell area in the ECO revision,
 3.91%, against the limit of under 8% (``make eco-checks``).
 
 2. The list channel
 ===================
 
 The requirements expect the extra hold delay and the tighter transition limit
-to collide with setup in the list channel. In E1 they did not. Of the 227
-cells that the script changed, 83 lie in the channel between the list
-columns: 56 added, 18 resized and 9 moved. No endpoint in the channel has
+to collide with setup in the list channel. In E1 they did not. Of the 214
+cells that the script changed, 76 lie in the channel between the list
+columns: 51 added, 19 resized and 6 moved. No endpoint in the channel has
 setup slack under 60 ps at SS, before or after the ECO, and the worst hold
 slack there went from +32.3 ps (base constraints) to +27.3 ps (ECO
 constraints), on a scan input of the prefix stage. Each round of the script

@@ -55,7 +55,8 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 28   run 26 committed     862c245   GDS             +7.0     0.0      +5.2    1         0      14,082    88,511
 29   tap reach, ports     c75d7f0+  GDS             +26.7    0.0      +3.4    1         0      13,909    86,006
 30   wide clock net       c75d7f0+  GDS             +27.0    0.0      +3.5    1         0      --        --
-31   re-closed base       9e6140f   sign-off        +27.0    0.0      +3.5    1         0      13,869    85,458
+31   first clean run      9e6140f   sign-off        +27.0    0.0      +3.5    1         0      13,869    85,458
+32   re-closed base       b4cbd34   sign-off        +26.7    0.0      +3.4    1         0      13,869    85,459
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -70,9 +71,10 @@ gives the figures after its electrical stage (then called the ECO stage) and
 finish, and passed the whole sign-off run at +67.1 ps of setup and +5.2 ps of
 hold. Runs 19 to 22 and 27 give the figures after repair on global routes,
 and the others after finish. Run 20's slack was overwritten before it was
-read, and run 22 gives its hold before the routed repair. Run 31 is the
-layout of the recorded sign-off run of both revisions (``signoff.rst``), and
-run E1 in ``08_eco.rst`` is the ECO revision on it.
+read, and run 22 gives its hold before the routed repair. Run 31's whole
+sign-off run failed on one port buffer. Run 32 is the layout of the recorded
+sign-off run of both revisions (``signoff.rst``), and run E1 in
+``08_eco.rst`` is the ECO revision on it.
 
 2. Records
 ==========
@@ -87,12 +89,12 @@ Record                      Runs
 04_congestion.rst           04 to 14, global-route overflow
 05_first_route.rst          15 to 17, detailed route
 06_grid_and_electrical.rst  18, tag macro grid and electrical repair
-07_base_closure.rst         19 to 31, re-closure of the base
-08_eco.rst                  E1, the ECO revision on run 31
+07_base_closure.rst         19 to 32, re-closure of the base
+08_eco.rst                  E1, the ECO revision on run 32
 signoff.rst                 the whole sign-off runs of both revisions
 ==========================  ==============================================
 
-The pictures of run 31 are ``placement.png`` (placed cells and macros, the
+The pictures of run 32 are ``placement.png`` (placed cells and macros, the
 grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
 M9 left out) and ``congestion.png`` (gcell edges over capacity after global
 routing, in orange, over the macros in green), and ``layout_eco.png`` is the
