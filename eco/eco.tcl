@@ -15,9 +15,10 @@ file mkdir $report_dir
 set threads            8
 set eco_modes          {func shift}
 set slow_scenes        {func_slow shift_slow}
-# Sign-off read FF hold up to 0.4 ps under this extraction. Each endpoint
-# under the margin takes a cell, so the margin stays small.
-set eco_hold_margin    1
+# Sign-off read FF hold 2.4 ps under this extraction on run E1 (-1.3 ps
+# against +1.1 ps), so the margin covers that gap. Each endpoint under the
+# margin takes a cell, so it stays small.
+set eco_hold_margin    4
 # Percent of the slew limit kept in hand. Sign-off read the slowest SS edge
 # 7 ps over this extraction (110 ps here, 117 ps there).
 set eco_slew_margin    10
