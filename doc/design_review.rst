@@ -119,8 +119,8 @@ flow step that covers it.
 |      |          | against 5 ps fails whole macros  | margin.                            | had carried a 5 ps hold margin   |
 |      |          | at 10 ps.                        |                                    | and a slew aim of 120 ps that    |
 |      |          |                                  |                                    | the exposure did not call for.   |
-|      |          |                                  |                                    | The ECO on run 32 (run E1)       |
-|      |          |                                  |                                    | changed 214 cells by its own     |
+|      |          |                                  |                                    | The ECO on run 32 (run E2)       |
+|      |          |                                  |                                    | changed 456 cells by its own     |
 |      |          |                                  |                                    | count.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |

@@ -115,8 +115,8 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes SO_POWER_INT at SS, and its worst drop is SO_IR_INT
-(run 32). Both are estimates, because the SRAM power is only what their
+revision takes 65.7 mW at SS, and its worst drop is 2.35% on VDD and 2.11%
+on VSS (run 32). Both are estimates, because the SRAM power is only what their
 Liberty views and the 1.5 mW allowance give.
 
 6 Revisions
@@ -136,10 +136,10 @@ Item                                     Base              ECO revision
 Hold uncertainty                         5 ps              10 ps
 Maximum transition                       160 ps            120 ps
 Other constraints                        ``constraints/``  the base's, read by ``eco/``
-Cells added, resized, moved              \-                141, 63, 10 (ECO script, run E1)
-Hold buffer share of cell area           3.89%             3.91%
+Cells added, resized, moved              \-                380, 64, 13 (ECO script, run E2)
+Hold buffer share of cell area           3.89%             4.00%
 Setup slack at SS, flow's extraction     +26.7 ps          +26.0 ps
-Hold slack at FF, flow's extraction      +3.4 ps at 5 ps   +1.1 ps at 10 ps
+Hold slack at FF, flow's extraction      +3.4 ps at 5 ps   +4.0 ps at 10 ps
 Worst transition at SS                   142.0 ps          123.1 ps (one clock net, section 6.1)
 =======================================  ================  =====================================
 

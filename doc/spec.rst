@@ -890,9 +890,12 @@ SS and hold at SS and FF in both modes in up to three rounds, checks setup
 after each, legalizes only new and resized cells, reroutes only the nets that
 they touch, and fills and writes the revision's DEF, netlist, SPEF and GDS.
 Its sign-off configuration, ``signoff/mkr_eco.toml``, proves equivalence
-against the base's final netlist. On run 32 it added 141 cells, resized 63 and
-moved 10 by its own count (run record 08). One clock net of the frozen tree
-stays at 123.1 ps, above the 120 ps limit.
+against the base's final netlist. Its hold margin is 4 ps over the ECO's
+uncertainty, because sign-off read FF hold 2.4 ps below the script's
+extraction on the first ECO run (E1, 1 ps margin), which failed by 1.3 ps.
+On run 32 the ECO (E2) added 380 cells, resized 64 and moved 13 by its own
+count (run record 08). One clock net of the frozen tree stays at 123.1 ps,
+above the 120 ps limit.
 
 10 Risks
 ========
@@ -984,11 +987,11 @@ Placed cell count, taps left out           73,687                      32
 Routed cell count and area                 85,459, 13,869 um2          32
 Core outline at RTL freeze                 297.0 x 148.5 um            32
 Utilization on the routed database         54.42%                      32
-Hold buffer share of cell area             3.89% base, 3.91% ECO       32, E1
+Hold buffer share of cell area             3.89% base, 4.00% ECO       32, E2
 SLVT share of cells                        8.44%                       32
 ``walk_segments_per_kcycle`` and bound     707 against 790             bench
-Static IR drop per rail, base              SO_BASE_IR_SPEC             32
-ECO cells added, resized and moved         SO_ECO_CELLS_SPEC           E1
+Static IR drop per rail, base              2.35% VDD, 2.11% VSS        32
+ECO cells added, resized and moved         380, 64 and 13 (script)     E2
 =========================================  ==========================  =========
 
 The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 32
