@@ -61,6 +61,68 @@ clock_tree_synthesis \
 report_cts -out_file $report_dir/cts_tree.rpt
 
 set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# Long nets of the largest clock buffer split in two
+# ------------------------------------------------------------------------------
+
+# The root net of a gated clock whose registers spread over the die runs from
+# the largest clock buffer to four or five tree buffers up to 120 um away. The
+# worst of them (249 um of half-perimeter) reached 123 ps at SS in the routed
+# repair and 125.9 ps in sign-off (run 32), over the 120 ps of the next
+# stepping, whose ECO keeps the tree as it stands; a larger buffer does not
+# exist and wider wires made it slower. Each such net gets a second driver of
+# the same cell beside the first, fed from the same input, and the loads are
+# halved along the net's longer side, so each driver sees about half the wire.
+set clock_split_span 180.0
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2} continue
+    if {[[$driver getMaster] getName] ne $clock_root_buffer} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span_x [expr {double([lindex $xs end] - [lindex $xs 0]) / $dbu}]
+    set span_y [expr {double([lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    if {$span_x + $span_y <= $clock_split_span} continue
+    lappend split_nets [list $net $driver $loads [expr {$span_x >= $span_y ? 0 : 1}] [expr {$span_x + $span_y}]]
+}
+foreach split $split_nets {
+    lassign $split net driver loads axis span
+    set input [[$driver findITerm A] getNet]
+    set name [$driver getName]_split
+    set second [odb::dbInst_create $block [$driver getMaster] $name]
+    set second_net [odb::dbNet_create $block [$net getName]_split]
+    $second_net setSigType CLOCK
+    [$second findITerm A] connect $input
+    [$second findITerm Y] connect $second_net
+    set loads [lsort -integer -index $axis $loads]
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $second_net
+    }
+    lassign [$driver getLocation] x y
+    $second setLocation $x $y
+    $second setPlacementStatus PLACED
+    puts [format "cts: clock net %s of %.1f um half-perimeter split, %d of %d loads to %s" \
+        [$net getName] $span [expr {[llength $loads] - [llength $loads] / 2}] [llength $loads] $name]
+}
+puts "cts: [llength $split_nets] clock nets split"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -23,18 +23,41 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # The router goes on past gcell edges that are over their adjusted capacity
-# but still have free tracks, so the overflow is counted from its report.
+# but still have free tracks, so the overflow is counted from the congestion
+# markers that it stores in the database. A route that stores none leaves the
+# markers of the route before it in place and writes those into its own
+# report: the last route of run 32 stored none, and its report held the one
+# edge of the first route. The markers are therefore cleared before each route
+# and counted from the database after it.
+proc clear_route_markers {report} {
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] eq "Global route"} {
+            odb::dbMarkerCategory_destroy $category
+        }
+    }
+    file delete -force $report
+}
+
+proc route_markers {} {
+    set count 0
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        if {[$category getName] eq "Global route"} {
+            set count [$category getMarkerCount]
+        }
+    }
+    return $count
+}
+
 # Nets are routed without regard to slack: routed by slack, the critical nets
 # kept their shortest routes through the few full edges, and 4 to 6 edges
 # stayed over capacity (runs 18 to 20) where 2 did without (run 22).
+clear_route_markers $report_dir/route_congestion.rpt
 global_route -verbose -critical_nets_percentage 0 \
     -congestion_iterations $route_congestion_passes \
     -congestion_report_file $report_dir/route_congestion.rpt \
     -guide_file $out_dir/route_guides.txt
 
-set channel [open $report_dir/route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $channel]]
-close $channel
+set overflow [route_markers]
 puts "global_route: $overflow gcell edges over capacity after global routing"
 
 estimate_parasitics -global_routing
@@ -77,11 +100,19 @@ report_scenes $report_dir/route_repaired_slack.rpt
 
 # The incremental route has no report of its own, so the repaired design is
 # routed again in full. Detailed routing refuses a design with overflow.
+clear_route_markers $report_dir/global_route_congestion.rpt
 global_route -allow_congestion -congestion_iterations $route_congestion_passes \
     -congestion_report_file $report_dir/global_route_congestion.rpt
-set channel [open $report_dir/global_route_congestion.rpt]
-set overflow [regexp -all {violation type} [read $channel]]
-close $channel
+set overflow [route_markers]
+# The router writes no report without markers; the congestion map reads one
+if {![file exists $report_dir/global_route_congestion.rpt]} {
+    if {$overflow} {
+        error "global_route: $overflow markers and no congestion report"
+    }
+    set channel [open $report_dir/global_route_congestion.rpt w]
+    puts $channel "no gcell edge over capacity"
+    close $channel
+}
 set channel [open $report_dir/global_route_overflow.rpt w]
 puts $channel "overflow_gcell_edges $overflow"
 close $channel

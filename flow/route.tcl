@@ -13,11 +13,7 @@ set_wire_rc -clock -layer M5
 set report_dir $out_dir/reports
 set block [ord::get_db_block]
 
-# No detailed routing over a global route with overflow. Run 28 ends with one
-# gcell edge one track over capacity, in the north band under the fab_ pins,
-# and detailed routing on it gives no violation. This stage takes that count
-# in place of the setting's zero until it is closed (signoff/pending).
-set route_overflow_allowed 1
+# No detailed routing over a global route with overflow
 set channel [open $report_dir/global_route_overflow.rpt]
 set overflow [lindex [read $channel] 1]
 close $channel
