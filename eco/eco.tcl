@@ -149,6 +149,65 @@ proc slew_misses {file} {
     list $pins [dict size $nets]
 }
 
+# Drivers of the nets with a pin over the slew aim (the limit less the
+# margin) at SS, which repair leaves on a net that it cannot split further. On
+# the base of run 33 it left one buffer of the scan enable tree at 119.5 ps
+# here, and sign-off read 123.6 ps at its loads.
+proc slew_aim_drivers {} {
+    global slow_scenes eco_slew_margin
+    set aim [expr {0.120 * (1 - $eco_slew_margin / 100.0) * 1000}]
+    free_scan_ports
+    set drivers {}
+    foreach scene $slow_scenes {
+        with_output_to_variable text {
+            report_check_types -max_slew -scenes $scene -max_count 400 -digits 1
+        }
+        set lines 0
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\((?:MET|VIOLATED)\)} $line -> pin slew]} continue
+            incr lines
+            if {$slew <= $aim} continue
+            set net [pin_net $pin]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+        if {!$lines} {
+            hold_scan_ports
+            error "eco: no slew line read for $scene"
+        }
+    }
+    hold_scan_ports
+    return [dict values $drivers]
+}
+
+# One drive step up for each driver over the aim that is not held
+proc upsize_slow_drivers {} {
+    set resized 0
+    foreach driver [slew_aim_drivers] {
+        if {[$driver isDoNotTouch]} continue
+        set name [[$driver getMaster] getName]
+        if {![regexp {^(.*x)(\d+)(f?_ASAP7.*)$} $name -> stem drive tail]} continue
+        set larger NULL
+        foreach step {2 3 4 5 6 8 10 12 16 20 24} {
+            if {$step <= $drive} continue
+            set larger [[ord::get_db] findMaster $stem$step$tail]
+            if {$larger ne "NULL"} break
+        }
+        if {$larger eq "NULL"} {
+            puts "eco: [$driver getName] over the slew aim, no larger cell than $name"
+            continue
+        }
+        puts "eco: [$driver getName] over the slew aim, $name to [$larger getName]"
+        $driver swapMaster $larger
+        incr resized
+    }
+    return $resized
+}
+
 # Greatest slew of each scene, and its pin
 proc worst_slews {} {
     free_scan_ports
@@ -289,6 +348,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     free_scan_ports
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     hold_scan_ports
+    set upsized [upsize_slow_drivers]
+    puts "eco: round $round, $upsized drivers upsized for the slew aim"
 
     # Hold at FF and SS in both modes, delay cells freed as in the base flow
     set before_hold [cell_states]
@@ -402,8 +463,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [slew_misses $report_dir/eco_slew_round$round.rpt] pins slow_nets
     set hold_left [dict size [all_hold_misses $eco_hold_margin]]
     set setup [setup_met]
-    puts "eco: round $round routed, $pins pins over the slew limit, $hold_left endpoints under the hold margin, setup [expr {$setup ? "met" : "missed"}]"
-    if {!$pins && !$hold_left && $setup} break
+    set over_aim [llength [slew_aim_drivers]]
+    puts "eco: round $round routed, $pins pins over the slew limit, $over_aim drivers over the slew aim, $hold_left endpoints under the hold margin, setup [expr {$setup ? "met" : "missed"}]"
+    if {!$pins && !$over_aim && !$hold_left && $setup} break
 }
 set rounds [expr {min($round, $eco_rounds)}]
 if {[dict size $refused]} {
