@@ -279,7 +279,15 @@ foreach scene [sta::scenes] {
 }
 record hold_exposed_endpoints [dict size $exposed] - 1
 
-# Nets with a pin above the ECO's transition limit at any corner
+# Nets with a pin above the ECO's transition limit at any corner. Both modes
+# hold the scan ports constant, which hides the scan enable tree that sign-off
+# times, so they are freed here: held, the count of run 33 was 4 nets where
+# the ECO script counted 49 at SS.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+set_scene func_slow
 set slow_nets {}
 set timed_pins 0
 foreach pin [concat [get_pins */*] [get_ports *]] {
