@@ -325,8 +325,15 @@ foreach inst [$block getInsts] {
 foreach net $frozen_nets {
     $net setDoNotTouch 1
 }
+# Repair legalizes the cells around a buffer that it inserts, and moves any
+# cell that is only PLACED, a clock buffer as well (run E4 moved one by a
+# site). The held cells are therefore LOCKED until the checks, and their
+# status is given back there.
+set frozen_status {}
 foreach inst [dict values $frozen_insts] {
     $inst setDoNotTouch 1
+    dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
 }
 puts "eco: [llength $frozen_nets] clock nets and [dict size $frozen_insts] cells held"
 
@@ -552,6 +559,19 @@ foreach net $frozen_nets {
 }
 foreach inst [dict values $frozen_insts] {
     $inst setDoNotTouch 0
+    $inst setPlacementStatus [dict get $frozen_status [$inst getName]]
+}
+
+# No held cell may have changed its cell, place or orientation
+set held_changed {}
+foreach inst [dict values $frozen_insts] {
+    set name [$inst getName]
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend held_changed $name
+    }
+}
+if {[llength $held_changed]} {
+    error "eco: [llength $held_changed] held cells changed, such as [lrange $held_changed 0 4]"
 }
 
 check_placement -verbose -report_file_name $report_dir/eco_placement.rpt
