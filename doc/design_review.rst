@@ -104,34 +104,38 @@ flow step that covers it.
 |      |          | as first planned would pass      | its constraints, its frozen table  | and failed on the base values    |
 |      |          | 150 ps nets and 2,500 changed    | and its goals (cells added plus    | and on one changed input delay   |
 |      |          | cells.                           | resized at most 2,000, moved at    | (tests/cases). The ECO sign-off  |
-|      |          |                                  | most 400). A project script checks | run of run E1 applies both       |
-|      |          |                                  | the ECO constraints.               | values, and its goals bound the  |
-|      |          |                                  |                                    | cells.                           |
+|      |          |                                  | most 400). A project script checks | runs of runs E1 and E5 apply     |
+|      |          |                                  | the ECO constraints.               | both values, and their goals     |
+|      |          |                                  |                                    | bound the cells.                 |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
-| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 24 and 32 of the run table, |
-|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | repaired to the base's own       |
-|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | targets with guard bands from    |
-|      |          | repair. If a third of the        | first routed run counts the        | the gap to sign-off: run 32 has  |
-|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | 15 endpoints under 5 ps of hold  |
-|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | (FF) and 3 nets over 120 ps, so  |
-|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | 18 ECO cells are predicted and   |
-|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       | no base margin is taken. Run 18  |
-|      |          | against 5 ps fails whole macros  | margin.                            | had carried a 5 ps hold margin   |
-|      |          | at 10 ps.                        |                                    | and a slew aim of 120 ps that    |
-|      |          |                                  |                                    | the exposure did not call for.   |
-|      |          |                                  |                                    | The ECO on run 32 (run E2)       |
-|      |          |                                  |                                    | changed 456 cells by its own     |
+| R9   | Medium   | The 1,745 macro inputs need      | The macro skew is set against      | Runs 24, 32 and 33 of the run    |
+|      |          | 50 ps of hold, and about 2,000   | 10 ps from the start, because the  | table, repaired to the base's    |
+|      |          | scan shift paths get hold        | tree is frozen in the ECO. The     | own targets with guard bands     |
+|      |          | repair. If a third of the        | first routed run counts the        | from the gap to sign-off: run 33 |
+|      |          | repaired paths end under 5 ps of | exposure in both modes at both     | has no endpoint under 5 ps of    |
+|      |          | slack, the ECO needs 1,250 to    | corners, and if it predicts more   | hold and 49 nets over 120 ps,    |
+|      |          | over 2,000 fixes against its     | than about 1,000 ECO cells, the    | all of the scan enable tree, so  |
+|      |          | limit of 2,000. Useful skew set  | base repair takes a recorded       | 49 ECO cells are predicted and   |
+|      |          | against 5 ps fails whole macros  | margin.                            | no base margin is taken. Run 32  |
+|      |          | at 10 ps.                        |                                    | had 15 endpoints and 3 nets,     |
+|      |          |                                  |                                    | counted with the scan ports held |
+|      |          |                                  |                                    | constant, which hid that tree.   |
+|      |          |                                  |                                    | Run 18 had carried a 5 ps hold   |
+|      |          |                                  |                                    | margin and a slew aim of 120 ps  |
+|      |          |                                  |                                    | that the exposure did not call   |
+|      |          |                                  |                                    | for. The ECO on run 33 (run E5)  |
+|      |          |                                  |                                    | changed 241 cells by its own     |
 |      |          |                                  |                                    | count.                           |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R10  | Medium   | The key context column           | The groups stand side by side west | make floorplan-check             |
 |      |          | (105.6 um) and a list macro      | to east, with the list macros as   | (utilization, macro orientation, |
 |      |          | (46.8 um) together exceed the    | two facing columns against the     | keep-outs and pin sides).        |
 |      |          | 131 um core height, so the macro | north edge. The outline comes from | Congestion records of runs 03 to |
-|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | 18; the tag macro moved to the   |
-|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | south edge, and run 18 ends      |
-|      |          |                                  | back columns are the fallback.     | global routing with 6 edges one  |
-|      |          |                                  |                                    | track over their adjusted        |
-|      |          |                                  |                                    | capacity.                        |
+|      |          | groups' widths add up to 261.7   | a drawn macro placement as well as | 18 and 19 to 33; the tag macro   |
+|      |          | of 262 um with no keep-out.      | from the cell area, and back to    | moved to the south edge. Run 18  |
+|      |          |                                  | back columns are the fallback.     | ends global routing with 6 edges |
+|      |          |                                  |                                    | one track over their adjusted    |
+|      |          |                                  |                                    | capacity, and run 33 with none.  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | R11  | Medium   | The size limit of 100,000 cells  | Rejected. The limit is a ceiling,  | make synth (synthesized cell     |
 |      |          | is twice the estimate of 50,000, | because synthesis settings alone   | count). The placed count, 73,834 |
@@ -147,8 +151,11 @@ flow step that covers it.
 |      |          | channel holds most of the        |                                    | crossed one M6 stripe and no M7  |
 |      |          | activity.                        |                                    | strap. Run 18, with straps of    |
 |      |          |                                  |                                    | its own over that macro: 2.19%   |
-|      |          |                                  |                                    | on VDD and 1.91% on VSS, within  |
-|      |          |                                  |                                    | the 3% limit.                    |
+|      |          |                                  |                                    | on VDD and 1.91% on VSS. Run 33  |
+|      |          |                                  |                                    | (recorded run of commit          |
+|      |          |                                  |                                    | dad2ca0): 2.36% on VDD and 2.11% |
+|      |          |                                  |                                    | on VSS, worst at the walk stack  |
+|      |          |                                  |                                    | macros, within the 3% limit.     |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 
 2 Second review

@@ -115,9 +115,11 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.7 mW at SS, and its worst drop is 2.35% on VDD and 2.11%
-on VSS (run 32). Both are estimates, because the SRAM power is only what their
-Liberty views and the 1.5 mW allowance give.
+revision takes 65.79 mW at SS, and its worst drop is 2.36% (14.8 mV) on VDD
+and 2.11% (13.3 mV) on VSS (run 33, recorded run of commit dad2ca0); the ECO
+revision gives the same figures to the digits shown. Both are estimates,
+because the SRAM power is only what their Liberty views and the 1.5 mW
+allowance give.
 
 6 Revisions
 ===========
@@ -136,11 +138,11 @@ Item                                     Base              ECO revision
 Hold uncertainty                         5 ps              10 ps
 Maximum transition                       160 ps            120 ps
 Other constraints                        ``constraints/``  the base's, read by ``eco/``
-Cells added, resized, moved              \-                380, 64, 13 (ECO script, run E2)
-Hold buffer share of cell area           3.89%             4.00%
-Setup slack at SS, flow's extraction     +26.7 ps          +26.0 ps
-Hold slack at FF, flow's extraction      +3.4 ps at 5 ps   +4.0 ps at 10 ps
-Worst transition at SS                   142.0 ps          123.1 ps (one clock net, section 6.1)
+Cells added, resized, moved              \-                132, 93, 16 (ECO script, run E5)
+Hold buffer share of cell area           3.95%             3.96%
+Setup slack at SS, flow's extraction     +43.9 ps          +43.9 ps
+Hold slack at FF, flow's extraction      +6.4 ps at 5 ps   +4.2 ps at 10 ps
+Worst transition at SS, flow's figure    143.2 ps          108.0 ps
 =======================================  ================  =====================================
 
 The changed cells are buffers, hold cells and resized or swapped cells, all
@@ -157,10 +159,10 @@ drivers, so the top level's drivers and loads apply. They leave out
 exceptions that name a ``-to`` point, which in this block are only the bounds
 between ``clk`` and ``clk_fab`` on internal paths, and the SRAMs' timing,
 which is typical at every corner, so arcs through the macros are estimates.
-The ECO revision's transition limit of 120 ps is met inside the block except
-on one clock tree net, ``clknet_0__023240_``, at 123.1 ps at SS. It is a net
-of the frozen tree that no model arc shows, and the top level sees only the
-port arcs.
+The ECO revision's transition limit of 120 ps is met inside the block, on the
+clock tree too, which the base builds to that limit because the ECO keeps it.
+The models give only the port arcs, so a transition inside the block is not
+seen at the top level.
 
 7 Two copies on the NIC
 =======================

@@ -22,7 +22,7 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and 85,459
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 88,534
 cells (section 4.11), in a 2:1 core of 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
@@ -503,17 +503,17 @@ Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 32 (run table), the re-closed base.
+following table gives its counts on run 33 (run table), the re-closed base.
 
 ===============================================  ==========
-Count                                            Run 32
+Count                                            Run 33
 ===============================================  ==========
 Synthesized cells                                55,475
 Registers among them                             21,699
 Cells after detailed placement, taps left out    73,687
-Cells on the routed database, taps and fill out  85,459
-Clock tree buffers                               3,466
-Hold cells (delay cells and hold buffers)        8,375
+Cells on the routed database, taps and fill out  88,534
+Clock tree buffers                               3,499
+Hold cells (delay cells and hold buffers)        8,725
 ===============================================  ==========
 
 Registers are 39% of the synthesized cells. The synthesized netlist holds them
@@ -876,9 +876,11 @@ project script checks that the ECO constraints carry the ECO's values.
 The base is repaired to its own targets, with guard bands set from the gap
 between the flow's figures and sign-off's on run 18: 2 ps of hold margin over
 the 5 ps uncertainty (a gap of 0.2 ps) and 10% of slew margin (a gap of 2.2%).
-On run 32 that leaves 15 endpoints with hold slack under 5 ps, all at FF, and
-3 nets over 120 ps, so 18 ECO cells are predicted. That is far under about
-1,000, so the base takes no ECO margin (run record 07). The useful skew on
+On run 33 that leaves no endpoint with hold slack under 5 ps and 49 nets over
+120 ps, all of the scan enable tree, so 49 ECO cells are predicted (run 32: 15
+endpoints and 3 nets, counted then with the scan ports held constant, which
+hid that tree). That is far under about 1,000, so the base takes no ECO
+margin (run record 07). The useful skew on
 the SRAM clocks stays set against 10 ps, because the tree is frozen.
 
 9.2 The ECO
@@ -893,9 +895,19 @@ Its sign-off configuration, ``signoff/mkr_eco.toml``, proves equivalence
 against the base's final netlist. Its hold margin is 4 ps over the ECO's
 uncertainty, because sign-off read FF hold 2.4 ps below the script's
 extraction on the first ECO run (E1, 1 ps margin), which failed by 1.3 ps.
-On run 32 the ECO (E2) added 380 cells, resized 64 and moved 13 by its own
-count (run record 08). One clock net of the frozen tree stays at 123.1 ps,
-above the 120 ps limit.
+A driver that the repair leaves over the slew aim (120 ps less 10%) is
+upsized, and a round ends only when no pin is over the aim. The held cells
+(clock tree cells, macros and registers) are locked in place for the whole
+ECO, since repair otherwise legalizes them around the buffers it inserts, and
+the script stops if any of them has changed. On run 33 the ECO
+(E5) added 132 cells, resized 93 and moved 16 by its own count (run record
+08).
+
+The clock tree is frozen in the ECO, so the base builds it to the ECO's
+120 ps. Each net of the largest clock buffer that spans more than 180 um of
+half-perimeter gets a second driver of the same cell beside the first, which
+takes half of the loads: on run 32 one such root net, from a gated clock to
+five tree buffers, read 125.9 ps in sign-off. Run 33 split 33 nets.
 
 10 Risks
 ========
@@ -976,25 +988,34 @@ of the core, and the core stays 297.0 x 148.5 um. The layouts from run 23 on
 ---------------------
 
 The following figures were measured on the changed RTL, with the run that
-gave each (run table). Run 32 is the re-closed base, and run E1 its ECO
+gave each (run table). Run 33 is the re-closed base, and run E5 its ECO
 revision.
 
-=========================================  ==========================  =========
-Figure                                     Value                       Run
-=========================================  ==========================  =========
-Synthesized cell count                     55,475 (21,699 registers)   32
-Placed cell count, taps left out           73,687                      32
-Routed cell count and area                 85,459, 13,869 um2          32
-Core outline at RTL freeze                 297.0 x 148.5 um            32
-Utilization on the routed database         54.42%                      32
-Hold buffer share of cell area             3.89% base, 4.00% ECO       32, E2
-SLVT share of cells                        8.44%                       32
-``walk_segments_per_kcycle`` and bound     707 against 790             bench
-Static IR drop per rail, base              2.35% VDD, 2.11% VSS        32
-ECO cells added, resized and moved         380, 64 and 13 (script)     E2
-=========================================  ==========================  =========
+======================================  =========================  ======
+Figure                                  Value                      Run
+======================================  =========================  ======
+Synthesized cell count                  55,475 (21,699 registers)  33
+Placed cell count, taps left out        73,687                     33
+Routed cell count and area              88,534, 14,114 um2         33
+Core outline at RTL freeze              297.0 x 148.5 um           33
+Utilization on the routed database      54.98% base, 55.00% ECO    33, E5
+Hold buffer share of cell area          3.95% base, 3.96% ECO      33, E5
+SLVT share of cells                     8.61%                      33
+``walk_segments_per_kcycle`` and bound  707 against 790            bench
+Static IR drop per rail, base           2.36% VDD, 2.11% VSS       33
+ECO cells added, resized and moved      132, 93 and 16 (script)    E5
+======================================  =========================  ======
 
-The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 32
-the tree reached 20.8 to 46.2 ps at SS (0.9 to 26.7 ps at FF), because each
-SRAM's clock tap is fed from the tree net within 120 um whose arrival comes
-nearest the plan, and the nets lie apart in steps of one buffer.
+The ECO revision's utilization is 55.0007%, just over the window of 53 to
+55% that the project's targets check holds around the plan's 54%, because the
+ECO adds 9.1 um2 of cells on the frozen outline. That check fails on the ECO
+revision, and the miss is listed in the README.
+
+The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 33
+the clock tree stage reached 29.0 to 55.8 ps at SS (6.9 to 33.5 ps at FF) for
+eleven of the twelve SRAMs, because each SRAM's clock tap is fed from the tree
+net within 120 um whose arrival comes nearest the plan, and the nets lie apart
+in steps of one buffer. The context tag macro found no tree net early enough
+within reach, and its clock arrives 3.9 ps after the register mean at SS
+(0.9 ps at FF). Its hold and setup are inside sign-off's slack of both
+revisions. On run 32 the range was 20.8 to 46.2 ps at SS.

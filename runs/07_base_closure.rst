@@ -3,15 +3,17 @@
 .. ==============================================================================
 
 =====================================
-Runs 19 to 32: re-closure of the base
+Runs 19 to 33: re-closure of the base
 =====================================
 
 Run 18 passed sign-off with margins aimed at the ECO revision, an egress
 region that kept most of the south-east empty, and 6 gcell edges over
 capacity. Runs 19 to 32 repair the base to its own targets, resize the egress
 region, take the egress wait fix into the RTL (commit 443372a) and close the
-layout again. Run 32 is the layout of the recorded sign-off run
-(``signoff.rst``), rebuilt from a clean checkout of commit b4cbd34.
+layout again. Run 32 is the layout of the first recorded sign-off run,
+rebuilt from a clean checkout of commit b4cbd34. Run 33 (commit 6908bc3)
+splits the long clock root nets and counts the overflow correctly (sections 3
+and 4), and is the layout of the second recorded run (``signoff.rst``).
 
 1. Margins and the ECO's exposure
 =================================
@@ -33,14 +35,20 @@ names only the stepping revision. The exposure is what ``make targets``
 counts: endpoints with hold slack under 5 ps in either mode at SS or FF, which
 the raised uncertainty fails, and nets with a pin over 120 ps at any corner.
 
-=============================  ============  ============  ============
-Figure                         Run 18        Run 24        Run 32
-=============================  ============  ============  ============
-Base repair aimed at           ECO targets   own targets   own targets
-Hold endpoints under 5 ps      0             4             15
-Nets over 120 ps               11            2             3
-Predicted ECO cells            11            6             18
-=============================  ============  ============  ============
+=============================  ============  ============  ============  ============
+Figure                         Run 18        Run 24        Run 32        Run 33
+=============================  ============  ============  ============  ============
+Base repair aimed at           ECO targets   own targets   own targets   own targets
+Hold endpoints under 5 ps      0             4             15            0
+Nets over 120 ps               11            2             3             49
+Predicted ECO cells            11            6             18            49
+=============================  ============  ============  ============  ============
+
+Runs 18 to 32 were counted with the scan ports held constant, as in ``func``,
+which left the scan enable tree unclocked and untimed for slew. From commit
+796d000 the check frees the scan ports before it counts, and on run 33 all 49
+nets are of the scan enable tree (at most 143.2 ps at SS); the ECO revision
+E5 brings them under 120 ps (run record 08).
 
 The prediction stays far under the specification's threshold of about 1,000
 ECO cells, so the base takes no ECO margin. The useful skew on the SRAM clocks
@@ -86,9 +94,20 @@ capacity of edges at blockages. The gaps of run 21 moved the overflow rather
 than removing it, and were taken out. Runs 22 and 26 remain in the flow. The
 context channel holds the hold buffers of both context columns, about five for
 each of the macros' inputs, and at 18.36 um they crowded the east column's
-pin edge. The one edge that remains moves with each layout, so the route
-stage accepts one and ``signoff/pending`` lists it. Detailed routing on it
+pin edge. The one edge that remained moved with each layout, so the route
+stage accepted one and ``signoff/pending`` listed it. Detailed routing on it
 gave no violation in every run.
+
+That count was wrong on run 32. The flow read the overflow after repair from
+the congestion report of its last global route. The log of run 32 shows that
+this route stored no congestion markers, and that the router then wrote the
+markers of an earlier route into the report: the report held the one edge of
+the first global route, before repair, at the pin edge of list data macro 0.
+The guides that detailed routing followed had no overflow. The stage now
+clears the markers before each global route and counts those that the route
+stores in the database. On run 33 the first global route ends with 2 edges
+over capacity, and the route after repair with none. The route stage accepts
+no overflow again, and the pending row is removed.
 
 4. Clock edges and port buffers
 ===============================
@@ -118,27 +137,44 @@ one net stays at 123.1 ps: ``clknet_0__023240_``, from a BUFx16f, the kit's
 largest clock buffer, to five tree buffers. A non-default rule of twice the
 width and spacing on it (run 30) gave 144.6 ps and was taken out.
 
+The cause is the length of the net. Each gated clock of an admission entry
+feeds registers spread over the die, and the tree builder gives its root one
+buffer that drives four or five tree buffers up to 120 um away; this net spans
+249 um of half-perimeter, and 32 other root nets of BUFx16f span 180 to 256 um.
+Run 33 gives each such net a second BUFx16f beside the first, fed from the
+same clock gate, and moves half of the loads, split along the net's longer
+side, to it (``flow/cts.tcl``). The clock tree stage split 33 nets. The routed
+repair stage found no clock net over its 108 ps aim, and sign-off's check of
+slack and electrical rules on run 33 passed both, with setup at +53.2 ps and
+hold at +6.5 ps. The split nets changed the tree's skew, and the repair on
+global routes inserted 1,031 buffers where run 32's inserted 5; the routed
+design has 88,534 cells for 85,459.
+
 5. Figures
 ==========
 
 The following table gives the flow's figures after finish.
 
-==================================  ==========  ==========  ==========
-Figure                              Run 24      Run 26      Run 32
-==================================  ==========  ==========  ==========
-Setup slack, SS, ps                 +53.8       +7.0        +26.7
-Hold slack, FF, ps                  +2.5        +5.2        +3.4
-Gcell edges over capacity           15          1           1
-Router violations                   0           0           0
-Cells, taps and fill left out       84,208      88,511      85,459
-Cell area, um2                      13,791.8    14,082.0    13,869.0
-Slowest clock pin at SS, ps         77.7        52.3        53.0
-==================================  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Figure                              Run 24      Run 26      Run 32      Run 33
+==================================  ==========  ==========  ==========  ==========
+Setup slack, SS, ps                 +53.8       +7.0        +26.7       +43.9
+Hold slack, FF, ps                  +2.5        +5.2        +3.4        +6.4
+Gcell edges over capacity           15          1           1 (0)       0
+Router violations                   0           0           0           0
+Cells, taps and fill left out       84,208      88,511      85,459      88,534
+Cell area, um2                      13,791.8    14,082.0    13,869.0    14,114.1
+Slowest clock pin at SS, ps         77.7        52.3        53.0        49.7
+==================================  ==========  ==========  ==========  ==========
+
+Run 32's count of 1 edge is the first route's (section 3); its last route
+stored none.
 
 6. Not checked
 ==============
 
-Runs 19 to 30 were judged by the flow's reports. Run 28 had a sign-off check
+Runs 19 to 30 and run 33 were judged by the flow's reports, and run 33 also
+by sign-off's check of slack and electrical rules before its recorded run. Run 28 had a sign-off check
 of slack and electrical rules, and run 31 a whole sign-off run that was
 stopped once its electrical check had failed (``signoff.rst``). Run 20's reports were overwritten by a
 later run before its slack was read.

@@ -57,6 +57,7 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 30   wide clock net       c75d7f0+  GDS             +27.0    0.0      +3.5    1         0      --        --
 31   first clean run      9e6140f   sign-off        +27.0    0.0      +3.5    1         0      13,869    85,458
 32   re-closed base       b4cbd34   sign-off        +26.7    0.0      +3.4    1         0      13,869    85,459
+33   split clock roots    6908bc3   sign-off        +43.9    0.0      +6.4    0         0      14,114    88,534
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -72,9 +73,20 @@ finish, and passed the whole sign-off run at +67.1 ps of setup and +5.2 ps of
 hold. Runs 19 to 22 and 27 give the figures after repair on global routes,
 and the others after finish. Run 20's slack was overwritten before it was
 read, and run 22 gives its hold before the routed repair. Run 31's whole
-sign-off run failed on one port buffer. Run 32 is the layout of the recorded
-sign-off run of both revisions (``signoff.rst``), and run E1 in
-``08_eco.rst`` is the ECO revision on it.
+sign-off run failed on one port buffer. Run 32 is the layout of the first
+recorded sign-off run of both revisions, and runs E1 and E2 in ``08_eco.rst``
+are ECO revisions on it. Run 33 is the layout of the recorded runs of
+commits d8b0d3b, stopped when its ECO revision E4 failed the frozen check, and
+dad2ca0, whose ECO revision is E5 (``signoff.rst``). No flow script changed
+between commits 6908bc3 and dad2ca0.
+
+Up to run 32 the overflow after repair was read from the congestion report of
+the last global route. When that route stores no markers, the router writes
+the markers of the route before it into the report, as run 32's log shows:
+its last route stored none, and the one edge that the flow counted was its
+first route's. The logs of runs 19 to 31 were not read again for this, so
+their counts after repair may be first-route counts too. From run 33 the flow counts the
+markers of each route in the database after clearing them before it.
 
 2. Records
 ==========
@@ -89,16 +101,16 @@ Record                      Runs
 04_congestion.rst           04 to 14, global-route overflow
 05_first_route.rst          15 to 17, detailed route
 06_grid_and_electrical.rst  18, tag macro grid and electrical repair
-07_base_closure.rst         19 to 32, re-closure of the base
-08_eco.rst                  E1, the ECO revision on run 32
+07_base_closure.rst         19 to 33, re-closure of the base
+08_eco.rst                  E1 to E5, the ECO revision on runs 32 and 33
 signoff.rst                 the whole sign-off runs of both revisions
 ==========================  ==============================================
 
-The pictures of run 32 are ``placement.png`` (placed cells and macros, the
+The pictures of run 33, from the recorded run of commit dad2ca0, are ``placement.png`` (placed cells and macros, the
 grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
 M9 left out) and ``congestion.png`` (gcell edges over capacity after global
 routing, in orange, over the macros in green), and ``layout_eco.png`` is the
-routed ECO revision E1. ``placement_run18.png`` is run 18's placement, with
+routed ECO revision E5 of the same run. ``placement_run18.png`` is run 18's placement, with
 the egress region that kept the south-east empty. ``flow/picture.tcl`` and
 ``flow/congestion_map.py`` made them, through ``make picture
 picture-placement picture-congestion`` and ``make signoff``.
