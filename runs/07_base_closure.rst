@@ -61,7 +61,10 @@ The egress band ran from the list macros' mouth to the south edge, 98.5 x
 37.6 um for 708 um2 of egress cells, and no other cell entered it. Its height
 now holds the egress cells at the placement density of 0.45 (16.2 um), and
 the rest of the south-east takes walker and search logic. The placement
-pictures ``placement_run18.png`` and ``placement.png`` show both. The egress
+pictures ``placement_run18.png`` and ``placement.png`` (run 33) show both, and
+the congestion maps ``congestion_run18.png`` (six edges over capacity, at the
+pin edge of list data macros 0 and 1 and north of the context macros) and
+``congestion.png`` (run 33, none) the global routes before and after. The egress
 strip along the east pins keeps its 16 um width and stays sparsely filled.
 
 3. Global-route overflow

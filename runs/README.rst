@@ -110,7 +110,8 @@ The pictures of run 33, from the recorded run of commit dad2ca0, are ``placement
 grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
 M9 left out) and ``congestion.png`` (gcell edges over capacity after global
 routing, in orange, over the macros in green), and ``layout_eco.png`` is the
-routed ECO revision E5 of the same run. ``placement_run18.png`` is run 18's placement, with
-the egress region that kept the south-east empty. ``flow/picture.tcl`` and
+routed ECO revision E5 of the same run. ``placement_run18.png`` and ``congestion_run18.png`` are run 18's
+placement, with the egress region that kept the south-east empty, and its
+congestion map, taken unchanged from the commit that recorded run 18. ``flow/picture.tcl`` and
 ``flow/congestion_map.py`` made them, through ``make picture
 picture-placement picture-congestion`` and ``make signoff``.
