@@ -943,6 +943,12 @@ The known risks and the planned answers are as follows.
 11 Status
 =========
 
+Release 1.0 of both revisions is commit 5cf03c2: the sign-off command's
+release run on a clean checkout of it ended with SIGNOFF PASS for the base
+(run 33) and for the ECO revision (run E5), with nothing pending. The
+project's own targets check fails on the ECO revision's utilization (section
+11.2), and that miss is listed in the README.
+
 11.1 RTL freeze
 ---------------
 

@@ -93,9 +93,9 @@ markers of each route in the database after clearing them before it.
 
 The following records give the cause and the fix of each decision.
 
-==========================  ==============================================
+==========================  ==============================================================
 Record                      Runs
-==========================  ==============================================
+==========================  ==============================================================
 01_entries_per_step.rst     00 to 02, size at 8 and 4 entries a step
 03_first_full_pass.rst      03, first pass from RTL to GDS
 04_congestion.rst           04 to 14, global-route overflow
@@ -103,15 +103,16 @@ Record                      Runs
 06_grid_and_electrical.rst  18, tag macro grid and electrical repair
 07_base_closure.rst         19 to 33, re-closure of the base
 08_eco.rst                  E1 to E5, the ECO revision on runs 32 and 33
-signoff.rst                 the whole sign-off runs of both revisions
-==========================  ==============================================
+signoff.rst                 the whole sign-off runs of both revisions, and the release run
+==========================  ==============================================================
 
-The pictures of run 33, from the recorded run of commit dad2ca0, are ``placement.png`` (placed cells and macros, the
-grey boxes the egress region), ``layout.png`` (routed, supply nets and M5 to
-M9 left out) and ``congestion.png`` (gcell edges over capacity after global
-routing, in orange, over the macros in green), and ``layout_eco.png`` is the
-routed ECO revision E5 of the same run. ``placement_run18.png`` and ``congestion_run18.png`` are run 18's
-placement, with the egress region that kept the south-east empty, and its
-congestion map, taken unchanged from the commit that recorded run 18. ``flow/picture.tcl`` and
-``flow/congestion_map.py`` made them, through ``make picture
-picture-placement picture-congestion`` and ``make signoff``.
+The pictures of run 33, from the recorded run of commit dad2ca0, are
+``placement.png`` (placed cells and macros, the grey boxes the egress region),
+``layout.png`` (routed, supply nets and M5 to M9 left out) and
+``congestion.png`` (gcell edges over capacity after global routing, in orange,
+over the macros in green), and ``layout_eco.png`` is the routed ECO revision
+E5 of the same run. ``placement_run18.png`` and ``congestion_run18.png`` are
+run 18's placement, with the egress region that kept the south-east empty, and
+its congestion map, taken unchanged from the commit that recorded run 18.
+``flow/picture.tcl`` and ``flow/congestion_map.py`` made them, through ``make
+picture picture-placement picture-congestion`` and ``make signoff``.

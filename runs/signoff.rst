@@ -13,7 +13,7 @@ copy of it (run E5), the hand-off views and pictures of both, and ran the
 sign-off command whole on ``signoff/mkr.toml`` and ``signoff/mkr_eco.toml``
 side by side, each with ``-j 4 --record``, and then the project's own checks.
 The base's final DEF equals byte for byte that of the run of commit d8b0d3b
-(section 6). The layouts and views took 8 minutes, the two sign-off runs 78
+(section 7). The layouts and views took 8 minutes, the two sign-off runs 78
 minutes side by side, and the whole target 100 minutes. Both sign-off runs
 ended with SIGNOFF PASS. The target exited with an error, because one own
 check failed on the ECO revision (section 4).
@@ -328,7 +328,29 @@ have no hold path.
           38.8  seg_data[45]
 
 
-6. Earlier runs
+6. Release run
+==============
+
+``make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran on a clean
+checkout of commit 5cf03c2, which holds the figures above in
+``runs/signoff.csv``, with an empty build folder. It rebuilt both revisions,
+whose final DEFs are the same byte for byte as those of the recorded run, and
+took 90 minutes. Both runs applied the release bars, compared every figure
+with the record and ended with SIGNOFF PASS. The following lines are quoted
+from the two outputs.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mkr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks after them gave the same results as in section 4: all passed
+but the ECO revision's targets check, which failed on its utilization of
+55.00%, and the target exited with an error for it.
+
+7. Earlier runs
 ===============
 
 The recorded run of commit d8b0d3b built the same base, whose final DEF is the
