@@ -39,3 +39,19 @@ targets-bad: $(TARGETS_DATABASE)
 	    else \
 	        echo "check: the target check did not fail on the SLVT share of the faulty database"; exit 1; \
 	    fi
+
+# ------------------------------------------------------------------------------
+# Cell area by class
+# ------------------------------------------------------------------------------
+
+# A report, not a check: the area of a database by class, and the hold cells
+# by the endpoint that their chain ends at (scripts/area_classes.tcl)
+AREA_DATABASE ?= $(FLOW_OUT)/6_final.odb
+AREA_RESULT   ?= $(basename $(AREA_DATABASE))_area_classes.rpt
+
+.PHONY: area-classes
+area-classes: $(AREA_DATABASE)
+	@mkdir -p $(TARGETS_LOGS)
+	@AREA_DATABASE=$(AREA_DATABASE) AREA_RESULT=$(AREA_RESULT) $(LAYOUT_RUN) scripts/area_classes.tcl \
+	    > $(TARGETS_LOGS)/area_classes.log 2>&1 || { tail -20 $(TARGETS_LOGS)/area_classes.log; exit 1; }
+	@cat $(AREA_RESULT)
