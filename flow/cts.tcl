@@ -261,6 +261,277 @@ close $table
 puts [exec cat $report_dir/cts_macro_clocks.rpt]
 
 # ------------------------------------------------------------------------------
+# Scan chains in clock order
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree stood, so neighbours in
+# a chain sat on different leaves and gated clocks. Hold repair then put 9,655
+# hold cells (622 um2) on scan inputs (run 33). A first order by leaf net alone
+# left 3,354 hold cells, all but 15 of them on links between two clock gates'
+# trees, where the derated non-common path is long (run 36). Each chain keeps
+# its registers and is ordered anew: the registers of one leaf net follow each
+# other, nearest first, and the leaf groups follow each other by distance,
+# with a price on leaving a gated clock's tree while it still has groups left,
+# and a price per ps on a link whose capture clock is later than its launch
+# clock by more than the hold that the link holds without a cell.
+# At 15 um the chains crossed between trees 1,035 times and global routing
+# ended one edge over capacity (run 37); at 40 um, 575 times, routed clean
+# (run 38)
+set scan_order_domain_price 40.0
+set scan_order_price         4.0
+# Later capture, in ps at the fast corner, that a link holds without a hold
+# cell: within one tree, by mean arrival; between trees, late capture against
+# early launch, where pessimism removal credits little
+set scan_order_allowance     12.0
+set scan_order_allowance_far 36.0
+
+proc scan_centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc scan_port_xy {name} {
+    global dbu
+    set bterm [[ord::get_db_block] findBTerm $name]
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    error "cts: port $name has no pin shape"
+}
+
+# Buffers, inverters and hold cells left without loads are removed, back
+# towards their driver
+proc scan_remove_dead {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc scan_qn_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The clock gate whose tree a clock net belongs to, or the clock port
+proc scan_domain {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "cts: clock net [$net getName] is deeper than 64 buffers"
+}
+
+# Early and late rising arrival at a pin, in ps
+proc scan_arrival {pin scene} {
+    sta::with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [list $early $late]
+    }
+    error "cts: no rising clock arrival at [get_full_name $pin]"
+}
+
+proc scan_length {order in_xy} {
+    lassign $in_xy x y
+    set length 0.0
+    foreach inst $order {
+        lassign [scan_centre $inst] nx ny
+        set length [expr {$length + abs($nx - $x) + abs($ny - $y)}]
+        set x $nx
+        set y $ny
+    }
+    return $length
+}
+
+# Chains as stitched by location (scan_stitch.rpt); the order reached here is
+# written to scan_chains.rpt, which the scan shift run follows
+set stitched {}
+set chain_file [open $out_dir/scan_stitch.rpt]
+while {[gets $chain_file line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+)$} $line -> chain clock length]} {
+        dict set stitched $chain [list $clock {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "cts: scan register $name of chain $chain is not in the design"
+        }
+        set entry [dict get $stitched $chain]
+        lset entry 1 end+1 $inst
+        dict set stitched $chain $entry
+    } else {
+        error "cts: unparsed line of scan_stitch.rpt: $line"
+    }
+}
+close $chain_file
+
+set leaf_info {}
+set report [open $out_dir/scan_chains.rpt w]
+set table [open $report_dir/cts_scan_order.rpt w]
+puts $table [format "%-6s %-8s %9s %6s %8s %9s %8s %11s %11s" chain clock registers leaves domains crossings far_late stitched_um ordered_um]
+dict for {chain entry} $stitched {
+    lassign $entry clock members
+    # Registers by leaf net, with the leaf's tree and arrival at the fast corner
+    set groups {}
+    foreach inst $members {
+        set net [[$inst findITerm CLK] getNet]
+        set leaf [$net getName]
+        dict lappend groups $leaf [list {*}[scan_centre $inst] $inst]
+        if {![dict exists $leaf_info $leaf]} {
+            lassign [scan_arrival [get_pins "[$inst getName]/CLK"] func_fast] early late
+            dict set leaf_info $leaf [list [scan_domain $net] $early $late [expr {($early + $late) / 2.0}]]
+        }
+    }
+    set centres {}
+    set domains {}
+    dict for {leaf flops} $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach flop $flops {
+            set sx [expr {$sx + [lindex $flop 0]}]
+            set sy [expr {$sy + [lindex $flop 1]}]
+        }
+        dict set centres $leaf [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+        dict incr domains [lindex [dict get $leaf_info $leaf] 0]
+    }
+    set domain_count [dict size $domains]
+
+    set in_xy [scan_port_xy "scan_in\[$chain\]"]
+    lassign $in_xy x y
+    set current ""
+    set order {}
+    set crossings 0
+    set far_late 0
+    while {[dict size $centres]} {
+        set best ""
+        set best_cost 0
+        if {$current ne ""} {
+            lassign [dict get $leaf_info $current] domain early late current_mean
+        }
+        dict for {leaf centre} $centres {
+            lassign $centre cx cy
+            set cost [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$current ne ""} {
+                lassign [dict get $leaf_info $leaf] next_domain next_early next_late next_mean
+                if {$next_domain eq $domain} {
+                    set over [expr {$next_mean - $current_mean - $scan_order_allowance}]
+                } else {
+                    set over [expr {$next_late - $early - $scan_order_allowance_far}]
+                    if {[dict get $domains $domain] > 0} {
+                        set cost [expr {$cost + $scan_order_domain_price}]
+                    }
+                }
+                if {$over > 0} {
+                    set cost [expr {$cost + $scan_order_price * $over}]
+                }
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $leaf
+                set best_cost $cost
+            }
+        }
+        if {$current ne ""} {
+            lassign [dict get $leaf_info $best] next_domain next_early next_late
+            if {$next_domain ne $domain} {
+                incr crossings
+                if {$next_late - $early > $scan_order_allowance_far} {
+                    incr far_late
+                }
+            }
+        }
+        set current $best
+        dict incr domains [lindex [dict get $leaf_info $best] 0] -1
+        dict unset centres $best
+        # Nearest register first, within the group
+        set left [dict get $groups $best]
+        while {[llength $left]} {
+            set pick 0
+            set pick_distance 1e18
+            set index 0
+            foreach flop $left {
+                set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+                if {$distance < $pick_distance} {
+                    set pick $index
+                    set pick_distance $distance
+                }
+                incr index
+            }
+            lassign [lindex $left $pick] x y inst
+            lappend order $inst
+            set left [lreplace $left $pick $pick]
+        }
+    }
+    if {[llength $order] != [llength $members]} {
+        error "cts: chain $chain lost registers in its new order"
+    }
+    puts $table [format "%-6s %-8s %9d %6d %8d %9d %8d %11.0f %11.0f" $chain $clock [llength $order] \
+        [dict size $groups] $domain_count $crossings $far_late [scan_length $members $in_xy] [scan_length $order $in_xy]]
+
+    # Stitched anew: the scan input feeds the first register, each register's
+    # QN the next one's SI, and the last QN the scan output
+    set old_nets {}
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [scan_qn_net $inst]
+    }
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old_out [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $previous
+    lappend old_nets $old_out
+    foreach net $old_nets {
+        scan_remove_dead $net
+    }
+
+    puts $report "chain $chain clock $clock length [llength $order]"
+    foreach inst $order {
+        puts $report "  [$inst getName]"
+    }
+}
+close $report
+close $table
+puts [exec cat $report_dir/cts_scan_order.rpt]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 

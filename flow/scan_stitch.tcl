@@ -90,7 +90,10 @@ foreach clock [dict keys $by_clock] {
 # The flops of a clock are cut into strips of equal count from west to east.
 # Each chain runs north through the west half of its strip and back south
 # through the east half, so it starts and ends near the south scan ports.
-set report [open $out_dir/scan_chains.rpt w]
+# This order stands only until the clock tree: the cts stage keeps each
+# chain's registers (scan_stitch.rpt) and orders them anew by leaf net and
+# gated clock, into scan_chains.rpt.
+set report [open $out_dir/scan_stitch.rpt w]
 dict for {clock chains} $scan_chains {
     if {![dict exists $by_clock $clock]} {
         error "scan_stitch: no scan flops on clock $clock"

@@ -56,7 +56,7 @@ model = ["macros/fakeregfile_64x64.v"]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "synthesis"
-reason = "scan flops are swapped in and their chains stitched by location after placement, so the base's final netlist already holds them"
+reason = "scan flops are swapped in and their chains stitched by location after placement and ordered by clock leaf after the clock tree, so the base's final netlist already holds them"
 
 # ------------------------------------------------------------------------------
 # Port drivers, loads and the ports that the locked budgets leave out
