@@ -8,6 +8,11 @@
 # one class; the script stops with an error if the classes do not add up to
 # the cell area that the database holds.
 #
+# The ECO revision names its cells as repair does, so they fall in the class
+# of their kind (hold, repair buffer, scan enable tree). Inverters and
+# load-enable cells are found only where they read a register's output
+# directly: behind a repair buffer they count as logic.
+#
 # Classes, taken in this order, the first that matches:
 #   tap            well taps
 #   clock_gate     clock gate cells of the clock gate wrapper
@@ -18,8 +23,7 @@
 #   port_buffer    buffers on a port net (input*, output*)
 #   repair_buffer  buffers and inverters that repair inserted for slew, load,
 #                  fanout, setup or ties (rebuffer*, load_slew*, split*,
-#                  wire*, max_*, tie*); eco* cells of the ECO go in a class
-#                  of their own, eco
+#                  wire*, max_*, tie*)
 #   flop           registers, at the size of the QN-only flop that synthesis
 #                  chose; the rest of the scan flop's area is scan_swap
 #   qn_inverter    inverters whose input a register's QN drives
@@ -141,7 +145,7 @@ while {[llength $front]} {
 # Classes
 # ------------------------------------------------------------------------------
 
-set classes {tap clock_gate clock_tree scan_enable hold port_buffer repair_buffer eco
+set classes {tap clock_gate clock_tree scan_enable hold port_buffer repair_buffer
              flop scan_swap qn_inverter load_enable logic}
 foreach class $classes {
     set cells($class) 0
@@ -176,8 +180,6 @@ foreach inst [$block getInsts] {
         lappend hold_insts $inst
     } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
         set class port_buffer
-    } elseif {[string match eco* $name]} {
-        set class eco
     } elseif {[regexp {^(rebuffer|load_slew|split|wire|max_|tie)} $name]} {
         set class repair_buffer
     } elseif {[is_flop $master]} {
