@@ -58,6 +58,12 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 31   first clean run      9e6140f   sign-off        +27.0    0.0      +3.5    1         0      13,869    85,458
 32   re-closed base       b4cbd34   sign-off        +26.7    0.0      +3.4    1         0      13,869    85,459
 33   split clock roots    6908bc3   sign-off        +43.9    0.0      +6.4    0         0      14,114    88,534
+34   area price 3         9f000c6+  route           +21.5    0.0      +8.2    --        --     13,788    --
+35   slack for area       9f000c6+  route           +22.0    0.0      +6.1    1         --     13,665    --
+36   scan order by leaf   9f000c6+  GDS             +25.9    0.0      +9.6    0         0      13,575    80,296
+37   scan order, 15 um    9f000c6+  route           +32.5    0.0      +7.9    1         --     13,289    --
+38   scan order, 40 um    8c5965a   sign-off        +41.3    0.0      +11.0   0         0      13,486    79,206
+39   clusters 25 um       9f000c6+  GDS             +22.0    0.0      +13.4   0         0      13,490    79,174
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -78,7 +84,12 @@ recorded sign-off run of both revisions, and runs E1 and E2 in ``08_eco.rst``
 are ECO revisions on it. Run 33 is the layout of the recorded runs of
 commits d8b0d3b, stopped when its ECO revision E4 failed the frozen check, and
 dad2ca0, whose ECO revision is E5 (``signoff.rst``). No flow script changed
-between commits 6908bc3 and dad2ca0.
+between commits 6908bc3 and dad2ca0. Runs 34, 35 and 37 give the slack and
+area of their clock tree stage; 35 and 37 stopped at the route stage on one
+edge over capacity, and 34 was stopped in its electrical stage. Runs 36, 38
+and 39 give the figures after finish. Run 38 is the layout of the recorded
+run of commit 8c5965a, which rebuilt it byte for byte, and E6 is its ECO
+revision (``09_area.rst``, ``signoff.rst``).
 
 Up to run 32 the overflow after repair was read from the congestion report of
 the last global route. When that route stores no markers, the router writes
@@ -103,6 +114,7 @@ Record                      Runs
 06_grid_and_electrical.rst  18, tag macro grid and electrical repair
 07_base_closure.rst         19 to 33, re-closure of the base
 08_eco.rst                  E1 to E5, the ECO revision on runs 32 and 33
+09_area.rst                 34 to 39 and E6, area recovery of the base
 signoff.rst                 the whole sign-off runs of both revisions, and the release run
 ==========================  ==============================================================
 
