@@ -249,3 +249,79 @@ the bench check of sign-off. ``make model`` runs the protocol models and
 ``make model-hazards`` their variants, outside CI. A finding marked not yet
 covered has no test or run yet, and a sign-off check named as not run has not
 been run on the design.
+
+5 Area recovery
+===============
+
+The ECO revision of release 1.0 missed the targets check's utilization window,
+and the plan to recover area in the base drew four findings (A1 to A4). The
+following table enters the miss and each finding with its fix.
+
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| No.  | Severity | Failing case                     | Fix, or reason for none            | Covered by                       |
++======+==========+==================================+====================================+==================================+
+| U1   | High     | The ECO revision of release 1.0  | Accepted. The base gives back area | Run record 09 (area by class of  |
+|      |          | (E5) ends at 55.0007%            | at its causes, counted by class    | runs 18, 33, 38 and their ECO    |
+|      |          | utilization, over the window of  | (make area-classes). The hold      | revisions). The targets check of |
+|      |          | 53 to 55% that the targets check | cells sat on scan links between    | the ECO revision in the recorded |
+|      |          | holds around the plan's 54%: the | clock gates' trees, so the chains  | run (runs/signoff.rst).          |
+|      |          | base (run 33) is at 54.98%, and  | are ordered anew after the clock   |                                  |
+|      |          | the ECO adds 9.1 um2 of cells on | tree by leaf net and gated clock   |                                  |
+|      |          | the frozen outline.              | (runs 36 to 38). The base falls to |                                  |
+|      |          |                                  | 53.56% and its ECO revision (E6)   |                                  |
+|      |          |                                  | to 53.57%.                         |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| A1   | High     | A hold cell taken from a macro   | Accepted. No hold cell was trimmed | ECO runs on runs 36 and 38 (run  |
+|      |          | input at +6.4 ps at FF leaves it | at its endpoint: the scan order    | record 09, section 4). The ECO   |
+|      |          | near +3 ps. The base still       | removes the need for hold cells on | sign-off run of the recorded run |
+|      |          | passes, but the ECO repairs      | most scan links, and repair still  | (cells added plus resized,       |
+|      |          | every endpoint under 9 ps at the | pads every endpoint to the base's  | moved).                          |
+|      |          | base uncertainty, so at about 18 | uncertainty plus its margin. The   |                                  |
+|      |          | cells an endpoint 100 trimmed    | exposure was recounted and the ECO |                                  |
+|      |          | endpoints spend the ECO's 2,000  | run on runs 36 and 38: no hold     |                                  |
+|      |          | cells, and the ECO revision's    | endpoint to repair at the ECO's    |                                  |
+|      |          | area does not fall.              | uncertainty on either, and on run  |                                  |
+|      |          |                                  | 38 403 pins and 46 nets over 120   |                                  |
+|      |          |                                  | ps, for 101 cells added, 97        |                                  |
+|      |          |                                  | resized and 41 moved (7.4 um2).    |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| A2   | Medium   | The plan set the muxes and the   | Accepted; no group gated.          | Area-by-class table and gated-   |
+|      |          | QN inverters side by side as one | Measured: 2,069 load-enable cells  | tree costs, run record 09        |
+|      |          | class. The inverter stays for    | (245.5 um2) in 167 groups read     | (sections 1 and 3.2). No layout  |
+|      |          | the register's own loads, so a   | their own register; a gated tree   | with new gates was made.         |
+|      |          | gate saves 0.117 um2 a bit and   | costs about 0.5 um2 over the gate  |                                  |
+|      |          | costs 0.262 um2, and gated       | for a compact group (run 38's 121  |                                  |
+|      |          | groups spread over the die cost  | gated trees). The 17 groups of 8   |                                  |
+|      |          | tree buffers: 33 split root nets | bits or more within 40 um would    |                                  |
+|      |          | brought 1,031 repair buffers     | return at most about 24 um2 (0.1%  |                                  |
+|      |          | (run 33).                        | of the core), the large groups     |                                  |
+|      |          |                                  | span 158 to 313 um, and the base   |                                  |
+|      |          |                                  | met its aim without them, so the   |                                  |
+|      |          |                                  | frozen RTL was not changed (Block  |                                  |
+|      |          |                                  | Specification, section 11.1).      |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| A3   | Medium   | The cheapest tree drops the 20   | Accepted. The tree keeps the 20 um | Sign-off clock pin edge at TT in |
+|      |          | um cluster bound and returns the | bound and the split roots of run   | the recorded run: 40.6 ps on the |
+|      |          | slowest clock pin to 77.7 ps at  | 33; clusters of 25 um (run 39)     | base (run 38), under 52 ps, and  |
+|      |          | SS, about 57 to 60 ps at TT      | gave no smaller tree (498.7 um2    | 43.4 ps on the ECO revision      |
+|      |          | against 60 ps. The ECO freezes   | for 493.0) and a slower pin (57.3  | (E6), against 60 ps.             |
+|      |          | the tree, and its TT edge rose 8 | ps at SS). The ECO locks the tree, |                                  |
+|      |          | ps over its base in E1, which    | and its edge at TT rose 2.8 ps     |                                  |
+|      |          | would fail sign-off with no      | over the base's.                   |                                  |
+|      |          | repair possible.                 |                                    |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| A4   | Medium   | The plan pointed hold recovery   | Rejected on measurement. Counted   | Hold cells per macro input and   |
+|      |          | at scan links and SRAM outputs.  | per macro input first: run 33 held | macro clock arrivals by macro,   |
+|      |          | SRAM outputs need none, while    | 38 hold cells on 29 of the 1,745   | run record 09 (section 3.1);     |
+|      |          | the 1,745 macro inputs need 50   | SRAM inputs and 9,655 (622 um2) on | Block Specification, section     |
+|      |          | ps each and the context channel  | scan inputs, so the scan links     | 8.2.                             |
+|      |          | holds about five hold cells per  | were the largest class. The SRAM   |                                  |
+|      |          | input, so chain reordering       | clocks arrive 29.0 to 55.8 ps      |                                  |
+|      |          | leaves the largest class         | early at SS for eleven SRAMs and   |                                  |
+|      |          | untouched.                       | 3.9 ps late for the context tag    |                                  |
+|      |          |                                  | macro; they were left as built,    |                                  |
+|      |          |                                  | and the setup paths into the       |                                  |
+|      |          |                                  | macros were not charged. Run 38    |                                  |
+|      |          |                                  | holds 25 hold cells on 14 SRAM     |                                  |
+|      |          |                                  | inputs.                            |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+

@@ -59,7 +59,10 @@ read arriving after that would be taken as data for a new read.
 The scan chains are ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz
 with both clocks at 10 ns. Each chain stays inside one clock domain. The number
 of chains in each domain is fixed at the first synthesis and recorded with
-its run.
+its run. The order of the registers in each chain is set after the clock tree,
+by leaf net and clock gate, and the flow writes it to ``scan_chains.rpt`` in
+the build folder, from ``scan_in`` to ``scan_out``; the ECO revision keeps
+the base's order.
 
 3 Port timing
 =============
@@ -115,9 +118,9 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.79 mW at SS, and its worst drop is 2.36% (14.8 mV) on VDD
-and 2.11% (13.3 mV) on VSS (run 33, recorded run of commit dad2ca0); the ECO
-revision gives the same figures to the digits shown. Both are estimates,
+revision takes 65.61 mW at SS, and its worst drop is 2.35% (14.8 mV) on VDD
+and 2.11% (13.3 mV) on VSS (run 38, recorded run of commit 8c5965a); the ECO
+revision takes 65.62 mW with the same drops. Both are estimates,
 because the SRAM power is only what their Liberty views and the 1.5 mW
 allowance give.
 
@@ -138,11 +141,11 @@ Item                                     Base              ECO revision
 Hold uncertainty                         5 ps              10 ps
 Maximum transition                       160 ps            120 ps
 Other constraints                        ``constraints/``  the base's, read by ``eco/``
-Cells added, resized, moved              \-                132, 93, 16 (ECO script, run E5)
-Hold buffer share of cell area           3.95%             3.96%
-Setup slack at SS, flow's extraction     +43.9 ps          +43.9 ps
-Hold slack at FF, flow's extraction      +6.4 ps at 5 ps   +4.2 ps at 10 ps
-Worst transition at SS, flow's figure    143.2 ps          108.0 ps
+Cells added, resized, moved              \-                101, 97, 41 (ECO script, run E6)
+Hold buffer share of cell area           1.58%             1.58%
+Setup slack at SS, flow's extraction     +41.3 ps          +41.4 ps
+Hold slack at FF, flow's extraction      +11.0 ps at 5 ps  +6.0 ps at 10 ps
+Worst transition at SS, flow's figure    142.9 ps          107.9 ps
 =======================================  ================  =====================================
 
 The changed cells are buffers, hold cells and resized or swapped cells, all

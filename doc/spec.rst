@@ -81,7 +81,14 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 has full scan and clock gating. Each clock domain has its own chains, so no
 chain crosses a domain and no lockup latch is needed. The 8 chains are shared
 between the domains in proportion to their flop counts after the first
-synthesis, and are balanced within each domain. Clock gates, synchronizers and
+synthesis, and are balanced within each domain. Each chain takes its
+registers from a strip of the first placement, and is ordered once the clock
+tree stands: the registers of one leaf net follow each other, nearest first,
+and the chain goes on to the nearest leaf group, with a price of 40 um of
+distance on leaving a clock gate's tree while that tree has groups left in
+the chain, and one on a group whose clock comes late. A shift link's capture
+clock then seldom comes later than its launch clock, and few links need a
+hold cell. Clock gates, synchronizers and
 SRAMs are instantiated only through wrappers, and the clock gate wrapper takes
 ``scan_en`` as its test enable.
 
@@ -503,18 +510,20 @@ Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 33 (run table), the re-closed base.
+following table gives its counts on run 38 (run table), the base of release
+1.1, against run 33, the base of release 1.0.
 
-===============================================  ==========
-Count                                            Run 33
-===============================================  ==========
-Synthesized cells                                55,475
-Registers among them                             21,699
-Cells after detailed placement, taps left out    73,687
-Cells on the routed database, taps and fill out  88,534
-Clock tree buffers                               3,499
-Hold cells (delay cells and hold buffers)        8,725
-===============================================  ==========
+===============================================  ==========  ==========
+Count                                            Run 33      Run 38
+===============================================  ==========  ==========
+Synthesized cells                                55,475      55,475
+Registers among them                             21,699      21,699
+Cells after detailed placement, taps left out    73,687      73,687
+Cells on the routed database, taps and fill out  88,534      79,206
+Clock tree buffers, SRAM clock taps included     3,511       3,511
+Hold cells (delay cells and hold buffers)        8,725       3,313
+Cell area, taps left out (um2)                   14,114.1    13,485.7
+===============================================  ==========  ==========
 
 Registers are 39% of the synthesized cells. The synthesized netlist holds them
 by unit as follows.
@@ -537,10 +546,38 @@ The count is set by the register bits. The 16 walk contexts hold about 510
 bits each (key, offset, remaining length, level, rights and the segment being
 formed), the fetch engine's FIFOs hold eight 263-bit beats and the requests,
 the egress queue holds ten segments, and the search pipeline holds the
-captured 1,024-bit line and its prefix and compare stages. Every register
-becomes a scan flop, and the kit's scan flop has an inverted output only, so
-about half of them take an inverter. Placement adds the scan enable tree and
-timing repair, and the clock tree and hold repair add the rest.
+captured 1,024-bit line and its prefix and compare stages.
+
+The cell area by class (``make area-classes``, run record 09) is as follows,
+in um2. The synthesized netlist is taken as the floorplan stage holds it.
+
+=====================================  ===========  ========  ========
+Class                                  Synthesized  Run 33    Run 38
+=====================================  ===========  ========  ========
+Registers (as QN-only flops)           6,328.1      6,328.1   6,328.1
+Scan flop growth over them             --           1,578.5   1,578.5
+Other logic                            3,037.0      3,093.5   3,090.6
+Repair buffers (slew, load, setup)     --           1,266.5   1,139.5
+Clock tree                             --           493.0     493.0
+Hold cells                             --           714.7     223.3
+Inverters reading a register output    267.9        227.4     222.6
+Load-enable cells                      245.5        224.9     221.7
+Scan enable tree                       --           155.6     156.7
+Clock gates (121)                      31.8         31.8      31.8
+Total, taps left out                   9,910.3      14,114.1  13,485.7
+=====================================  ===========  ========  ========
+
+Synthesis already chooses the QN-only flop (DFFHQNx1) for every register, and
+6,113 of its 8,755 inverters read a register's output, for 28% of the
+registers; the scan swap exchanges each flop for the scan flop (SDFHx1) one
+for one and adds no inverter. Load-enable cells are those that drive a
+register's D pin and read that register's own output, 2,069 cells in the
+synthesized netlist; of its 4,146 AO32x1 cells on D pins the others select
+between data. On the layouts, inverters and load-enable cells behind a repair
+buffer count as other logic. Placement adds the scan enable tree and timing
+repair, and the clock tree and hold repair add the rest. Run 38 differs from
+run 33 only in the order of the scan chains, set after the clock tree
+(section 3.1), which took 5,412 hold cells and 127 um2 of repair buffers out.
 
 With ``ENTRIES_PER_STEP`` at 4 the count did not fall: 55,442 synthesized
 cells against 55,356 at 8, and 70,834 placed cells against 70,800, while the
@@ -844,7 +881,21 @@ write-data paths what it gives the read paths. The clock tree is frozen in the
 ECO, so the skew is set against the ECO's 10 ps of hold uncertainty from the
 start, not the base's 5 ps. The delay cells that remain are counted at the
 first clock tree and must leave the hold buffer share under 8% in both
-revisions. The skew chosen and the share reached are to be measured.
+revisions.
+
+As measured, the plan's early arrival of the SRAM clock pins is 30 ps at SS
+on the mean of the register tree. Each SRAM's clock tap is fed from the tree
+net within 120 um whose arrival comes nearest the plan, and the nets lie apart
+in steps of one buffer, so the clock tree stage reached 29.0 to 55.8 ps early
+at SS (6.9 to 33.5 ps at FF) for eleven of the twelve SRAMs on runs 33 and 38.
+The context tag macro found no tree net early enough within reach, and its
+clock arrives 3.9 ps after the register mean at SS (0.9 ps at FF). With that
+skew, 25 hold cells stand on 14 of the 1,745 macro inputs on run 38 (38 on 29
+inputs on run 33): 13 at context data macro 1, 11 at the context tag macro and
+1 at list data macro 2. The hold buffer share is 1.58% of cell area in both
+revisions (run 38 and E6), and the ECO found no hold endpoint to repair. Since
+the macro inputs hold so few hold cells, the skew was not raised further and
+the address and write-data setup paths were not charged.
 
 9 ECO plan
 ==========
@@ -880,7 +931,9 @@ On run 33 that leaves no endpoint with hold slack under 5 ps and 49 nets over
 120 ps, all of the scan enable tree, so 49 ECO cells are predicted (run 32: 15
 endpoints and 3 nets, counted then with the scan ports held constant, which
 hid that tree). That is far under about 1,000, so the base takes no ECO
-margin (run record 07). The useful skew on
+margin (run record 07). On run 38, the base of release 1.1, the count is again
+no endpoint under 5 ps and 46 nets, so 46 ECO cells are predicted (run record
+09). The useful skew on
 the SRAM clocks stays set against 10 ps, because the tree is frozen.
 
 9.2 The ECO
@@ -901,7 +954,8 @@ upsized, and a round ends only when no pin is over the aim. The held cells
 ECO, since repair otherwise legalizes them around the buffers it inserts, and
 the script stops if any of them has changed. On run 33 the ECO
 (E5) added 132 cells, resized 93 and moved 16 by its own count (run record
-08).
+08), and on run 38 (E6) it added 101, resized 97 and moved 41, for 7.4 um2
+(run record 09).
 
 The clock tree is frozen in the ECO, so the base builds it to the ECO's
 120 ps. Each net of the largest clock buffer that spans more than 180 um of
@@ -943,11 +997,12 @@ The known risks and the planned answers are as follows.
 11 Status
 =========
 
-Release 1.0 of both revisions is commit 5cf03c2: the sign-off command's
-release run on a clean checkout of it ended with SIGNOFF PASS for the base
-(run 33) and for the ECO revision (run E5), with nothing pending. The
-project's own targets check fails on the ECO revision's utilization (section
-11.2), and that miss is listed in the README.
+Release 1.1 of both revisions is signed off on run 38 and its ECO revision
+E6: the recorded run of commit 8c5965a ended with SIGNOFF PASS for both, and
+every own check passed on both, the ECO revision's targets check included
+(53.57% utilization). The README names the release run and its commit.
+Release 1.0 (commit 5cf03c2, run 33 and E5) is the previous release; its ECO
+revision missed the targets check's utilization window at 55.0007%.
 
 11.1 RTL freeze
 ---------------
@@ -990,38 +1045,43 @@ The outline did not move. The change adds 7.1 um2 of cell area, about 0.02%
 of the core, and the core stays 297.0 x 148.5 um. The layouts from run 23 on
 (run table) are of the changed RTL.
 
+The area recovery of release 1.1 changed no RTL. Its reason was the targets
+check's miss on the ECO revision of release 1.0 (55.0007% against 53 to 55%)
+and the area table of section 4.11. Gating the clock of load-enable register
+groups through the clock gate wrapper, in place of their hold muxes, was
+weighed group by group from measured costs (run record 09, section 3.2): the
+groups of 8 bits or more within 40 um would return at most about 24 um2,
+0.1% of the core, and the large groups span 158 to 313 um, where a gated tree
+costs buffers and repair. The order of the scan chains (section 3.1), a flow
+change, brought the base from 54.98% to 53.56%, and no group was changed. A
+gate added later would follow the scan and reset rules of the existing
+gates: the wrapper takes ``scan_en`` as its test enable.
+
 11.2 Measured figures
 ---------------------
 
 The following figures were measured on the changed RTL, with the run that
-gave each (run table). Run 33 is the re-closed base, and run E5 its ECO
-revision.
+gave each (run table). Run 38 is the base of release 1.1 and run E6 its ECO
+revision; run 33 and E5 are those of release 1.0.
 
 ======================================  =========================  ======
 Figure                                  Value                      Run
 ======================================  =========================  ======
-Synthesized cell count                  55,475 (21,699 registers)  33
-Placed cell count, taps left out        73,687                     33
-Routed cell count and area              88,534, 14,114 um2         33
-Core outline at RTL freeze              297.0 x 148.5 um           33
-Utilization on the routed database      54.98% base, 55.00% ECO    33, E5
-Hold buffer share of cell area          3.95% base, 3.96% ECO      33, E5
-SLVT share of cells                     8.61%                      33
+Synthesized cell count                  55,475 (21,699 registers)  38
+Placed cell count, taps left out        73,687                     38
+Routed cell count and area              79,206, 13,486 um2         38
+Routed cell count and area, ECO         79,307, 13,493 um2         E6
+Core outline at RTL freeze              297.0 x 148.5 um           38
+Utilization on the routed database      53.56% base, 53.57% ECO    38, E6
+Utilization, release 1.0                54.98% base, 55.00% ECO    33, E5
+Hold buffer share of cell area          1.58% base, 1.58% ECO      38, E6
+SLVT share of cells                     9.10% base, 9.14% ECO      38, E6
 ``walk_segments_per_kcycle`` and bound  707 against 790            bench
-Static IR drop per rail, base           2.36% VDD, 2.11% VSS       33
-ECO cells added, resized and moved      132, 93 and 16 (script)    E5
+Static IR drop per rail, base           2.35% VDD, 2.11% VSS       38
+Power at SS, mixed workload             65.61 mW base, 65.62 ECO   38, E6
+Power at SS, release 1.0                65.79 mW both              33, E5
+ECO cells added, resized and moved      101, 97 and 41 (script)    E6
 ======================================  =========================  ======
 
-The ECO revision's utilization is 55.0007%, just over the window of 53 to
-55% that the project's targets check holds around the plan's 54%, because the
-ECO adds 9.1 um2 of cells on the frozen outline. That check fails on the ECO
-revision, and the miss is listed in the README.
-
-The planned early arrival of the SRAM clock pins was 30 ps at SS. On run 33
-the clock tree stage reached 29.0 to 55.8 ps at SS (6.9 to 33.5 ps at FF) for
-eleven of the twelve SRAMs, because each SRAM's clock tap is fed from the tree
-net within 120 um whose arrival comes nearest the plan, and the nets lie apart
-in steps of one buffer. The context tag macro found no tree net early enough
-within reach, and its clock arrives 3.9 ps after the register mean at SS
-(0.9 ps at FF). Its hold and setup are inside sign-off's slack of both
-revisions. On run 32 the range was 20.8 to 46.2 ps at SS.
+The SRAM clock arrivals reached are given in section 8.2. On run 32 the
+range was 20.8 to 46.2 ps at SS.

@@ -195,9 +195,10 @@ layout with new gates was made.
 --------------
 
 The tree of runs 33 and 38 is the same, with the slowest clock pin at 52.8 ps
-at SS in the flow. The recorded sign-off run gives the edge at TT of both
-revisions (``signoff.rst``). A larger cluster bound (run 39) did not make the
-tree smaller.
+at SS in the flow. In the recorded sign-off run the clock pin edge at TT is
+40.6 ps on run 38 and 43.4 ps on E6, against the base's bound of 52 ps and
+the limit of 60 ps (``signoff.rst``). A larger cluster bound (run 39) did not
+make the tree smaller.
 
 3.4 Sizing
 ----------
@@ -231,10 +232,25 @@ hold share, ECO targets, ECO scan shift) passed on runs 38 and E6 with
 ``make own-checks``. Run 36's ECO revision was made only for its counts,
 and its area was not read (the dashes).
 
+Power at SS on the workload run and the routed cell count, from sign-off's
+recorded runs (``signoff.rst``), before and after:
+
+=========================  ==========  ==========  ==========  ==========
+Figure                     Run 33      E5          Run 38      E6
+=========================  ==========  ==========  ==========  ==========
+Power at SS, mW            65.79       65.79       65.61       65.62
+Cells, taps and fill out   88,534      88,666      79,206      79,307
+Cell area, um2             14,114.1    14,123.2    13,485.7    13,493.0
+Utilization                54.98%      55.0007%    53.56%      53.57%
+=========================  ==========  ==========  ==========  ==========
+
 5. Not checked
 ==============
 
 Runs 34 to 39 were judged by the flow's reports and by ``make area-classes``;
-run 38 also by the own checks and by sign-off's check of slack and electrical
-rules. No layout was made with new clock gates (section 3.2).
+run 38 and E6 also by the own checks, and by the whole recorded sign-off run
+of commit 8c5965a, which rebuilt both byte for byte and passed
+(``signoff.rst``). A sign-off check of slack and electrical rules started on
+run 38 before the recorded run was stopped unread, to leave memory to the
+recorded run. No layout was made with new clock gates (section 3.2).
 

@@ -118,12 +118,14 @@ Record                      Runs
 signoff.rst                 the whole sign-off runs of both revisions, and the release run
 ==========================  ==============================================================
 
-The pictures of run 33, from the recorded run of commit dad2ca0, are
+The pictures of run 38, from the recorded run of commit 8c5965a, are
 ``placement.png`` (placed cells and macros, the grey boxes the egress region),
 ``layout.png`` (routed, supply nets and M5 to M9 left out) and
 ``congestion.png`` (gcell edges over capacity after global routing, in orange,
 over the macros in green), and ``layout_eco.png`` is the routed ECO revision
-E5 of the same run. ``placement_run18.png`` and ``congestion_run18.png`` are
+E6 of the same run. Run 38's placement and congestion pictures came out the
+same byte for byte as run 33's: the placement did not change, and neither
+global route has an edge over capacity. ``placement_run18.png`` and ``congestion_run18.png`` are
 run 18's placement, with the egress region that kept the south-east empty, and
 its congestion map, taken unchanged from the commit that recorded run 18.
 ``flow/picture.tcl`` and ``flow/congestion_map.py`` made them, through ``make

@@ -3,20 +3,20 @@
 .. ==============================================================================
 
 ======================================================
-Sign-off: recorded runs of both revisions on run 33
+Sign-off: recorded runs of both revisions on run 38
 ======================================================
 
 ``make -j 3 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` ran on a clean
-checkout of commit dad2ca0 with an empty build folder. It rebuilt synthesis
-and every layout stage of the base to GDS (run 33), then the ECO revision on a
-copy of it (run E5), the hand-off views and pictures of both, and ran the
+checkout of commit 8c5965a with an empty build folder. It rebuilt synthesis
+and every layout stage of the base to GDS (run 38), then the ECO revision on a
+copy of it (run E6), the hand-off views and pictures of both, and ran the
 sign-off command whole on ``signoff/mkr.toml`` and ``signoff/mkr_eco.toml``
 side by side, each with ``-j 4 --record``, and then the project's own checks.
-The base's final DEF equals byte for byte that of the run of commit d8b0d3b
-(section 7). The layouts and views took 8 minutes, the two sign-off runs 78
-minutes side by side, and the whole target 100 minutes. Both sign-off runs
-ended with SIGNOFF PASS. The target exited with an error, because one own
-check failed on the ECO revision (section 4).
+The final DEFs of both revisions equal byte for byte those of runs 38 and E6
+of the area runs (run record 09). The layouts and views took 5 minutes, the
+two sign-off runs 56 minutes side by side, and the whole target 61 minutes.
+Both sign-off runs ended with SIGNOFF PASS, every own check passed, and the
+target exited with 0.
 
 1. Base revision
 ================
@@ -27,43 +27,43 @@ The following lines are quoted from the base run's output, without its notes.
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 43 s
-   PASS  design       14 of 14 items passed, 44 s
-   PASS  structure    7 of 7 items passed, 54 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  design       14 of 14 items passed, 40 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    8 of 8 items passed, 178 s
-   PASS  lvs          7 of 7 items passed, 431 s
-   PASS  equiv        6 of 6 items passed, 748 s
-   PASS  placement    4 of 4 items passed, 1077 s
-   PASS  parasitics   3 of 3 items passed, 1273 s
-   PASS  electrical   13 of 13 items passed, 1273 s
-   PASS  slack        45 of 45 items passed, 1279 s
-   PASS  corners      11 of 11 items passed, 1279 s
-   PASS  grid         7 of 7 items passed, 1316 s
-   PASS  bench        16 of 16 items passed, 1913 s
-   PASS  rtl          6 of 6 items passed, 1914 s
-   PASS  coverage     3 of 3 items passed, 2008 s
-   PASS  power        4 of 4 items passed, 2631 s
-   PASS  macros       23 of 23 items passed, 2855 s
-   PASS  ir           2 of 2 items passed, 3262 s
-   PASS  exceptions   3 of 3 items passed, 3692 s
-   PASS  constrained  19 of 19 items passed, 3692 s
-   PASS  clocks       16 of 16 items passed, 3692 s
-   PASS  sdc          23 of 23 items passed, 3693 s
-   PASS  routing      6 of 6 items passed, 3776 s
-   PASS  gatesim      24 of 24 items passed, 3895 s
-   PASS  drc          3 of 3 items passed, 4198 s
-   PASS  mutants      2 of 2 items passed, 4297 s
+   PASS  crossings    8 of 8 items passed, 116 s
+   PASS  lvs          7 of 7 items passed, 434 s
+   PASS  equiv        6 of 6 items passed, 641 s
+   PASS  grid         7 of 7 items passed, 655 s
+   PASS  placement    4 of 4 items passed, 870 s
+   PASS  bench        16 of 16 items passed, 904 s
+   PASS  parasitics   3 of 3 items passed, 1081 s
+   PASS  electrical   13 of 13 items passed, 1081 s
+   PASS  slack        45 of 45 items passed, 1084 s
+   PASS  corners      11 of 11 items passed, 1084 s
+   PASS  power        4 of 4 items passed, 1102 s
+   PASS  rtl          6 of 6 items passed, 1243 s
+   PASS  ir           2 of 2 items passed, 1826 s
+   PASS  coverage     3 of 3 items passed, 1835 s
+   PASS  routing      6 of 6 items passed, 2354 s
+   PASS  macros       23 of 23 items passed, 2474 s
+   PASS  gatesim      24 of 24 items passed, 2517 s
+   PASS  exceptions   3 of 3 items passed, 2619 s
+   PASS  constrained  19 of 19 items passed, 2619 s
+   PASS  clocks       16 of 16 items passed, 2619 s
+   PASS  sdc          23 of 23 items passed, 2620 s
+   PASS  drc          3 of 3 items passed, 2853 s
+   PASS  mutants      2 of 2 items passed, 2934 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        5 of 5 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    figures: bench_direct_latency_cycles=7 bench_segments_per_kcycle=1000 bench_walk_step_cycles=5
             bench_walk_segments_per_kcycle=707 bench_walk_segments_bound_per_kcycle=790
-            synth_cells=55463 die_area_um2=45315 core_area_um2=44104 cell_area_um2=14114
-            wire_length_um=9.7424e+05 power_mw=65.788 period_ns=1.111 setup_slack_ns=0.053247
-            hold_slack_ns=0.006459 timed_endpoints=90575 exceptions=14 excepted_endpoints=3882
+            synth_cells=55463 die_area_um2=45315 core_area_um2=44104 cell_area_um2=13486
+            wire_length_um=9.1793e+05 power_mw=65.612 period_ns=1.111 setup_slack_ns=0.054654
+            hold_slack_ns=0.010756 timed_endpoints=90575 exceptions=14 excepted_endpoints=3882
             max_delays_ns=11.111
    SIGNOFF PASS mkr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -75,283 +75,279 @@ The following lines are quoted from the ECO run's output, without its notes.
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         1 of 1 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  size         2 of 2 items passed, 140 s
-   PASS  structure    7 of 7 items passed, 144 s
-   PASS  design       14 of 14 items passed, 150 s
-   PASS  equiv        6 of 6 items passed, 224 s
-   PASS  placement    4 of 4 items passed, 266 s
-   PASS  frozen       6 of 6 items passed, 400 s
-   PASS  lvs          7 of 7 items passed, 567 s
-   PASS  grid         7 of 7 items passed, 773 s
-   PASS  crossings    8 of 8 items passed, 792 s
-   PASS  rtl          6 of 6 items passed, 1403 s
-   PASS  coverage     3 of 3 items passed, 1885 s
-   PASS  bench        16 of 16 items passed, 1945 s
-   PASS  electrical   13 of 13 items passed, 2077 s
-   PASS  parasitics   3 of 3 items passed, 2080 s
-   PASS  slack        45 of 45 items passed, 2087 s
-   PASS  corners      11 of 11 items passed, 2087 s
-   PASS  power        4 of 4 items passed, 2207 s
-   PASS  macros       23 of 23 items passed, 3052 s
-   PASS  ir           2 of 2 items passed, 3252 s
-   PASS  routing      6 of 6 items passed, 3796 s
-   PASS  exceptions   3 of 3 items passed, 3905 s
-   PASS  constrained  19 of 19 items passed, 3905 s
-   PASS  clocks       16 of 16 items passed, 3906 s
-   PASS  sdc          23 of 23 items passed, 3906 s
-   PASS  gatesim      24 of 24 items passed, 4057 s
-   PASS  drc          3 of 3 items passed, 4568 s
-   PASS  mutants      2 of 2 items passed, 4647 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  placement    4 of 4 items passed, 185 s
+   PASS  frozen       6 of 6 items passed, 249 s
+   PASS  lvs          7 of 7 items passed, 402 s
+   PASS  rtl          6 of 6 items passed, 1058 s
+   PASS  crossings    8 of 8 items passed, 1064 s
+   PASS  grid         7 of 7 items passed, 1103 s
+   PASS  power        4 of 4 items passed, 1307 s
+   PASS  coverage     3 of 3 items passed, 1308 s
+   PASS  bench        16 of 16 items passed, 1339 s
+   PASS  parasitics   3 of 3 items passed, 1460 s
+   PASS  electrical   13 of 13 items passed, 1460 s
+   PASS  slack        45 of 45 items passed, 1463 s
+   PASS  corners      11 of 11 items passed, 1463 s
+   PASS  ir           2 of 2 items passed, 1592 s
+   PASS  routing      6 of 6 items passed, 2465 s
+   PASS  macros       23 of 23 items passed, 2772 s
+   PASS  exceptions   3 of 3 items passed, 2794 s
+   PASS  clocks       16 of 16 items passed, 2795 s
+   PASS  constrained  19 of 19 items passed, 2795 s
+   PASS  sdc          23 of 23 items passed, 2796 s
+   PASS  gatesim      24 of 24 items passed, 2870 s
+   PASS  drc          3 of 3 items passed, 3186 s
+   PASS  mutants      2 of 2 items passed, 3264 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        7 of 7 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    figures: bench_direct_latency_cycles=7 bench_segments_per_kcycle=1000 bench_walk_step_cycles=5
             bench_walk_segments_per_kcycle=707 bench_walk_segments_bound_per_kcycle=790
-            synth_cells=88534 die_area_um2=45315 core_area_um2=44104 cell_area_um2=14123
-            wire_length_um=9.7619e+05 power_mw=65.792 period_ns=1.111 setup_slack_ns=0.053247
-            hold_slack_ns=0.002217 timed_endpoints=90575 exceptions=14 excepted_endpoints=3882
-            max_delays_ns=11.111 cells_added_resized=225
+            synth_cells=79206 die_area_um2=45315 core_area_um2=44104 cell_area_um2=13493
+            wire_length_um=9.2032e+05 power_mw=65.617 period_ns=1.111 setup_slack_ns=0.054825
+            hold_slack_ns=0.005758 timed_endpoints=90575 exceptions=14 excepted_endpoints=3882
+            max_delays_ns=11.111 cells_added_resized=198
    SIGNOFF PASS mkr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 3. Figures
 ==========
 
 The following table gives the reports' figures of both runs, with those of
-the first recorded run (run 32 and E1, commit b4cbd34) beside them. Times are
-in ps unless marked.
+the recorded run of release 1.0 (run 33 and E5, commit dad2ca0) beside them.
+Times are in ps unless marked.
 
 =====================================  ============  ============  ============  ============
-Figure                                 Base, run 33  ECO, E5       Base, run 32  ECO, E1
+Figure                                 Base, run 38  ECO, E6       Base, run 33  ECO, E5
 =====================================  ============  ============  ============  ============
-Setup slack, worst of every corner     +53.2         +53.2         +46.5         +46.5
-Hold slack at SS                       +25.9         +19.6         +12.7         +17.9
-Hold slack at TT                       +16.4         +12.3         +10.1         +6.9
-Hold slack at FF                       +6.5          +2.2          +1.8          -1.3
-Worst slew at SS (limit 160, 120)      146.6         111.2         140.9         125.9
-Clock pin edge at TT (limit 60)        38.1          38.4          38.7          46.7
-Power at SS, mixed workload, mW        65.79         65.79         65.7          65.7
-IR drop, VDD and VSS                   2.36%, 2.11%  2.36%, 2.11%  2.35%, 2.11%  2.35%, 2.11%
-Cells added plus resized, moved        --            225, 16       --            204, 10
-Signal nets, wire length (um)          91,273,       91,405,       --            --
-                                       974,244       976,188
+Setup slack, worst of every corner     +54.7         +54.8         +53.2         +53.2
+Hold slack at SS                       +26.3         +21.3         +25.9         +19.6
+Hold slack at TT                       +17.9         +12.9         +16.4         +12.3
+Hold slack at FF                       +10.8         +5.8          +6.5          +2.2
+Worst slew at SS (limit 160, 120)      137.7         108.7         146.6         111.2
+Clock pin edge at TT (limit 60)        40.6          43.4          38.1          38.4
+Power at SS, mixed workload, mW        65.61         65.62         65.79         65.79
+IR drop, VDD and VSS                   2.35%, 2.11%  2.35%, 2.11%  2.36%, 2.11%  2.36%, 2.11%
+Cell area, um2                         13,485.7      13,493.0      14,114.1      14,123.2
+Cells, taps and fill left out          79,206        79,307        88,534        88,666
+Cells added plus resized, moved        --            198, 41       --            225, 16
+Loaded signal nets                     81,856        81,957        --            --
+Wire length, um                        917,933       920,320       974,244       976,188
 DRC and routing violations             0             0             0             0
-Verdict                                PASS          PASS          PASS          FAIL (slack)
+Verdict                                PASS          PASS          PASS          PASS
 =====================================  ============  ============  ============  ============
 
-Hold slack is the same in ``func`` and ``shift``. The worst slew of the base
-is on the scan enable pin of an egress register, which ``func`` holds
-constant; in the ECO revision it is on a scan input of the fetch stage's
-response FIFO. The ECO's cell counts are sign-off's, 225 added or resized and
-16 moved, and agree with the script's 132 added, 93 resized and 16 moved.
+Hold slack is the same in ``func`` and ``shift``; the worst hold path at FF
+of both revisions is a scan link inside the search unit's capture line, and
+at SS and TT a scan link from the lookup arbiter into the walker. The worst
+setup path lies inside the search unit. The worst slew of the base is on a
+repair buffer's input; the ECO revision's is on another. The ECO's cell
+counts are sign-off's, 198 added or resized and 41 moved, and agree with the
+script's 101 added, 97 resized and 41 moved. The clock pin edge at TT of the
+ECO revision is 2.8 ps over its base's, with the tree locked; finding A3 of
+the Design Review (section 5) holds the base to 52 ps for such a rise.
 
 4. Own checks
 =============
 
-The recorded target ran the own checks after both sign-off runs: on the base
-the targets check (utilization 54.98%, SLVT 8.61%, hold cells 3.95%, no
-endpoint under 5 ps of hold, 49 nets over 120 ps, 49 predicted ECO cells),
-scan shift (8 of 8 chains) and the four-state reset run (no control output
-unknown after reset); on the ECO revision the frozen macros and registers
-(21,832 cells compared), the hold share (3.96%, under 8%), the ECO constraint
-values (10 ps hold uncertainty, 120 ps transition, every other line as in the
-base) and scan shift (8 of 8 chains), which passed, and the targets check,
-which failed:
+The recorded target ran the own checks after both sign-off runs, and all
+passed. On the base: the targets check (utilization 53.56%, SLVT 9.10%, hold
+cells 1.58% of cell area, no endpoint under the ECO's hold raise, 46 nets
+over 120 ps, 46 predicted ECO cells), scan shift (8 of 8 chains) and the
+four-state reset run (no control output unknown after reset). On the ECO
+revision: the ECO constraint values (10 ps hold uncertainty, 120 ps
+transition, every other line as in the base), the frozen macros and
+registers (21,832 cells compared), the hold share (1.58%, under 8%), the
+targets check and scan shift (8 of 8 chains). The ECO revision's targets
+lines:
 
 .. code-block:: text
 
-   utilization_pct                     55.00      54 +- 1  FAIL
-   standard_cells                      88666            -  PASS
-   slvt_cells_pct                       8.63        <= 32  PASS
-   hold_cell_area_pct                   3.96          < 8  PASS
-   check_targets: FAIL utilization_pct 55.00
-
-The ECO revision holds 14,123.2 um2 of cells, 184.1 um2 of taps and
-9,950.5 um2 of macros in the 44,104.5 um2 core: 55.0007%. The ECO added
-9.1 um2 of cells on the frozen outline of a base at 54.98%, and the window of
-the check, 53 to 55% around the plan's 54%, is the one that it holds the base
-to. The check is kept as it is, and the miss is listed in the README. Its
-other figures passed.
+   cell_area_um2                     13493.0            -  PASS
+   utilization_pct                     53.57      54 +- 1  PASS
+   standard_cells                      79307            -  PASS
+   slvt_cells_pct                       9.14        <= 32  PASS
+   hold_cell_area_pct                   1.58          < 8  PASS
 
 5. Paths by group
 =================
 
 The ten worst endpoints of each group of the block's timing risks, in
-``func``, from the timing reports of the hand-off views of run 33 in the
+``func``, from the timing reports of the hand-off views of run 38 in the
 recorded run (``build/mkr/views/timing_func_slow.rpt`` and
 ``timing_func_fast.rpt``, read by ``scripts/path_groups.py``). These are the
-flow's timing on the extracted SPEF of run 33 with the base constraints, not
+flow's timing on the extracted SPEF of run 38 with the base constraints, not
 sign-off's, which reads its own extraction. Sign-off's worst setup path
-(+53.2 ps) lies inside the search unit, in none of these groups. The crossings carry ``set_false_path -hold``, so they
-have no hold path.
+(+54.7 ps) lies inside the search unit, in none of these groups. The crossings
+carry ``set_false_path -hold``, so they have no hold path. The address and
+write-data paths into the SRAMs (``ce_in``, ``addr_in``, ``wd_in``) are among
+the macro read stages.
 
 .. code-block:: text
 
    Setup in func at SS, slack in ps
      macro read stages (from the SRAMs):
-         100.3  u_list_cache.port_index[2]$_DFF_P_/D
-         100.4  u_list_cache.port_index[0]$_DFF_P_/D
-         100.6  u_list_cache.port_index[4]$_DFF_P_/D
-         101.6  u_list_cache.port_index[3]$_DFF_P_/D
-         103.2  u_list_cache.port_index[5]$_DFF_P_/D
-         103.3  u_list_cache.port_index[1]$_DFF_P_/D
-         143.3  u_ctx_cache.g_data[2].u_data.u_macro/ce_in
-         145.3  u_ctx_cache.g_data[3].u_data.u_macro/addr_in[0]
-         154.7  u_list_cache.port_data_enable[0]$_DFF_P_/D
-         157.4  u_ctx_cache.u_tag.u_macro/wd_in[12]
+          81.3  u_list_cache.port_index[1]$_DFF_P_/D
+         102.9  u_list_cache.port_index[2]$_DFF_P_/D
+         103.7  u_list_cache.port_index[4]$_DFF_P_/D
+         104.9  u_list_cache.port_index[5]$_DFF_P_/D
+         108.2  u_list_cache.port_index[0]$_DFF_P_/D
+         109.1  u_list_cache.port_index[3]$_DFF_P_/D
+         131.9  u_ctx_cache.g_data[2].u_data.u_macro/ce_in
+         150.9  u_ctx_cache.g_data[0].u_data.u_macro/ce_in
+         165.0  u_list_cache.port_tag_enable$_DFF_P_/D
+         167.5  u_list_cache.port_data_enable[0]$_DFF_P_/D
      direct path, into the mid-die stage:
-         485.1  u_egress.middle_valid$_DFF_P_/D
-         535.9  u_egress.middle[154]$_DFF_P_/D
-         540.4  u_egress.middle[119]$_DFF_P_/D
-         548.4  u_egress.middle[72]$_DFF_P_/D
-         556.5  u_egress.middle[112]$_DFF_P_/D
-         562.7  u_egress.middle[117]$_DFF_P_/D
-         563.9  u_egress.middle[51]$_DFF_P_/D
-         569.9  u_egress.middle[93]$_DFF_P_/D
-         573.6  u_egress.middle[78]$_DFF_P_/D
-         578.9  u_egress.middle[134]$_DFF_P_/D
+         454.5  u_egress.middle_valid$_DFF_P_/D
+         543.6  u_egress.middle[119]$_DFF_P_/D
+         551.5  u_egress.middle[154]$_DFF_P_/D
+         554.3  u_egress.middle[78]$_DFF_P_/D
+         565.2  u_egress.middle[72]$_DFF_P_/D
+         565.7  u_egress.middle[51]$_DFF_P_/D
+         570.0  u_egress.middle[93]$_DFF_P_/D
+         575.5  u_egress.middle[58]$_DFF_P_/D
+         576.6  u_egress.middle[112]$_DFF_P_/D
+         580.4  u_egress.middle[134]$_DFF_P_/D
      direct path, from the mid-die stage:
-         163.0  u_walker.emit_segment[67]$_DFFE_PP_/D
-         167.3  u_walker.emit_segment[27]$_DFFE_PP_/D
-         170.5  u_walker.emit_segment[90]$_DFFE_PP_/D
-         172.5  u_walker.emit_segment[22]$_DFFE_PP_/D
-         176.2  u_walker.emit_segment[50]$_DFFE_PP_/D
-         177.4  u_walker.emit_segment[34]$_DFFE_PP_/D
-         177.7  u_walker.emit_segment[83]$_DFFE_PP_/D
-         177.7  u_walker.emit_segment[41]$_DFFE_PP_/D
-         177.8  u_walker.emit_segment[14]$_DFFE_PP_/D
-         178.8  u_walker.emit_segment[72]$_DFFE_PP_/D
+         159.7  u_walker.emit_segment[22]$_DFFE_PP_/D
+         163.5  u_walker.emit_segment[82]$_DFFE_PP_/D
+         164.2  u_walker.emit_segment[0]$_DFFE_PP_/D
+         164.5  u_walker.emit_segment[28]$_DFFE_PP_/D
+         165.2  u_walker.emit_segment[36]$_DFFE_PP_/D
+         166.7  u_walker.emit_segment[42]$_DFFE_PP_/D
+         167.3  u_walker.emit_segment[74]$_DFFE_PP_/D
+         167.5  u_walker.emit_segment[87]$_DFFE_PP_/D
+         169.0  u_walker.emit_segment[85]$_DFFE_PP_/D
+         170.6  u_walker.emit_segment[32]$_DFFE_PP_/D
      crossings, core to fabric:
-         442.2  u_fetch.araddr_q[26]$_DFFE_PP_/D
-         444.3  u_fetch.araddr_q[34]$_DFFE_PP_/D
-         445.0  u_fetch.araddr_q[31]$_DFFE_PP_/D
-         446.0  u_fetch.araddr_q[18]$_DFFE_PP_/D
-         447.1  u_fetch.araddr_q[17]$_DFFE_PP_/D
-         447.3  u_fetch.araddr_q[8]$_DFFE_PP_/D
-         447.4  u_fetch.araddr_q[22]$_DFFE_PP_/D
-         447.8  u_fetch.araddr_q[32]$_DFFE_PP_/D
-         447.9  u_fetch.araddr_q[23]$_DFFE_PP_/D
-         448.7  u_fetch.arline_q$_DFFE_PP_/D
+         451.5  u_fetch.araddr_q[4]$_DFFE_PP_/D
+         455.1  u_fetch.araddr_q[31]$_DFFE_PP_/D
+         455.8  u_fetch.araddr_q[26]$_DFFE_PP_/D
+         456.4  u_fetch.araddr_q[34]$_DFFE_PP_/D
+         458.5  u_fetch.araddr_q[18]$_DFFE_PP_/D
+         459.4  u_fetch.araddr_q[32]$_DFFE_PP_/D
+         459.6  u_fetch.araddr_q[22]$_DFFE_PP_/D
+         459.8  u_fetch.araddr_q[17]$_DFFE_PP_/D
+         460.2  u_fetch.araddr_q[35]$_DFFE_PP_/D
+         460.3  u_fetch.araddr_q[1]$_DFFE_PP_/D
      crossings, fabric to core:
-         240.1  u_walker.emit_status[11][1]$_DFFE_PP_/D
-         242.5  u_walker.emit_status[5][1]$_DFFE_PP_/D
-         243.4  u_walker.form[1][0]$_DFFE_PP_/D
-         243.5  u_walker.emit_status[3][1]$_DFFE_PP_/D
-         245.6  u_walker.form[14][1]$_DFFE_PP_/D
-         245.8  u_walker.form[14][0]$_DFFE_PP_/D
-         247.9  u_walker.form[5][0]$_DFFE_PP_/D
-         250.3  u_walker.emit_status[13][1]$_DFFE_PP_/D
-         253.2  u_walker.form[3][1]$_DFFE_PP_/D
-         253.3  u_walker.form[3][0]$_DFFE_PP_/D
+         258.6  u_walker.emit_status[11][1]$_DFFE_PP_/D
+         264.2  u_walker.emit_status[3][1]$_DFFE_PP_/D
+         270.4  u_walker.state[13][0]$_DFFE_PP_/D
+         272.4  u_walker.form[10][0]$_DFFE_PP_/D
+         273.2  u_walker.state[12][2]$_DFFE_PP_/D
+         273.7  u_walker.emit_status[12][1]$_DFFE_PP_/D
+         273.7  u_walker.form[12][1]$_DFFE_PP_/D
+         273.8  u_walker.form[1][0]$_DFFE_PP_/D
+         273.9  u_walker.form[3][1]$_DFFE_PP_/D
+         273.9  u_walker.form[3][0]$_DFFE_PP_/D
      port paths, from inputs:
-          92.7  u_egress.count[2]$_DFFE_PP_/D
-          94.5  u_egress.g_entry[6].u_entry_gate.u_icg/ENA
-          96.0  u_egress.g_entry[2].u_entry_gate.u_icg/ENA
-         100.2  u_egress.g_entry[3].u_entry_gate.u_icg/ENA
-         101.9  u_egress.g_entry[5].u_entry_gate.u_icg/ENA
-         102.4  u_egress.g_entry[4].u_entry_gate.u_icg/ENA
-         104.4  u_egress.g_entry[8].u_entry_gate.u_icg/ENA
-         107.0  u_egress.g_entry[9].u_entry_gate.u_icg/ENA
-         108.7  u_egress.g_entry[0].u_entry_gate.u_icg/ENA
-         109.2  u_egress.g_entry[1].u_entry_gate.u_icg/ENA
+          92.6  u_egress.g_entry[2].u_entry_gate.u_icg/ENA
+          96.2  u_egress.g_entry[6].u_entry_gate.u_icg/ENA
+          99.4  u_egress.g_entry[3].u_entry_gate.u_icg/ENA
+         100.0  u_egress.count[2]$_DFFE_PP_/D
+         101.1  u_egress.g_entry[4].u_entry_gate.u_icg/ENA
+         101.5  u_egress.g_entry[5].u_entry_gate.u_icg/ENA
+         105.1  u_egress.g_entry[8].u_entry_gate.u_icg/ENA
+         106.7  u_egress.g_entry[0].u_entry_gate.u_icg/ENA
+         106.9  u_egress.g_entry[1].u_entry_gate.u_icg/ENA
+         107.3  u_egress.g_entry[9].u_entry_gate.u_icg/ENA
      port paths, to outputs:
-         115.8  fab_rready
-         125.1  seg_data[121]
-         180.8  seg_valid
-         181.1  seg_data[111]
-         187.8  seg_data[127]
-         194.9  seg_data[116]
-         197.2  req_ready
-         198.8  fab_arvalid
-         217.3  seg_data[115]
-         223.6  seg_data[122]
+         106.5  seg_data[120]
+         111.8  seg_data[121]
+         124.8  seg_data[143]
+         128.0  seg_data[123]
+         141.1  seg_data[125]
+         157.5  seg_data[111]
+         160.3  seg_valid
+         169.5  seg_data[159]
+         170.3  seg_data[158]
+         188.9  seg_data[127]
 
    Hold in func at FF, slack in ps
      macro read stages (from the SRAMs):
-         138.2  u_ctx_cache.context_count[12]$_DFF_P_/D
-         138.7  u_ctx_cache.context_count[11]$_DFF_P_/D
-         139.0  u_ctx_cache.context_count[7]$_DFF_P_/D
-         139.5  u_ctx_cache.context_count[3]$_DFF_P_/D
-         139.5  u_ctx_cache.context_line[32]$_DFF_P_/D
-         139.6  u_ctx_cache.context_count[5]$_DFF_P_/D
-         139.9  u_ctx_cache.context_count[2]$_DFF_P_/D
-         140.1  u_ctx_cache.context_count[0]$_DFF_P_/D
-         140.3  u_ctx_cache.context_count[4]$_DFF_P_/D
-         140.4  u_ctx_cache.context_count[10]$_DFF_P_/D
+         136.3  u_ctx_cache.context_count[12]$_DFF_P_/D
+         136.4  u_ctx_cache.context_count[11]$_DFF_P_/D
+         136.7  u_ctx_cache.context_count[7]$_DFF_P_/D
+         137.5  u_ctx_cache.context_line[32]$_DFF_P_/D
+         137.8  u_ctx_cache.context_count[5]$_DFF_P_/D
+         138.1  u_ctx_cache.context_count[3]$_DFF_P_/D
+         138.4  u_ctx_cache.context_count[2]$_DFF_P_/D
+         138.7  u_ctx_cache.context_count[8]$_DFF_P_/D
+         139.1  u_ctx_cache.context_count[4]$_DFF_P_/D
+         139.2  u_ctx_cache.context_count[10]$_DFF_P_/D
      direct path, into the mid-die stage:
-          15.9  u_egress.middle[154]$_DFF_P_/SI
-          16.7  u_egress.middle[99]$_DFF_P_/SI
-          18.1  u_egress.middle[69]$_DFF_P_/SI
-          18.1  u_egress.middle[155]$_DFF_P_/SI
-          18.1  u_egress.middle[139]$_DFF_P_/SI
-          19.0  u_egress.middle[24]$_DFF_P_/SI
-          19.3  u_egress.middle[79]$_DFF_P_/SI
-          20.5  u_egress.middle[70]$_DFF_P_/SI
-          20.6  u_egress.middle[66]$_DFF_P_/SI
-          20.7  u_egress.middle[27]$_DFF_P_/SI
+          19.0  u_egress.middle[80]$_DFF_P_/SI
+          19.5  u_egress.middle[83]$_DFF_P_/SI
+          20.1  u_egress.middle[108]$_DFF_P_/SI
+          21.3  u_egress.middle[23]$_DFF_P_/SI
+          23.2  u_egress.middle[97]$_DFF_P_/SI
+          24.2  u_egress.middle[150]$_DFF_P_/SI
+          24.5  u_egress.middle[73]$_DFF_P_/SI
+          24.5  u_egress.middle[119]$_DFF_P_/SI
+          24.6  u_egress.middle[155]$_DFF_P_/SI
+          24.7  u_egress.middle[82]$_DFF_P_/SI
      direct path, from the mid-die stage:
-          10.5  u_egress.g_entry[5].value[159]$_DFF_P_/SI
-          12.2  u_egress.g_entry[1].value[144]$_DFF_P_/SI
-          13.4  u_egress.g_entry[0].value[127]$_DFF_P_/SI
-          16.2  u_egress.g_entry[2].value[101]$_DFF_P_/SI
-          16.5  u_egress.g_entry[9].value[123]$_DFF_P_/SI
-          16.9  u_egress.g_entry[7].value[129]$_DFF_P_/SI
-          17.2  u_egress.g_entry[0].value[73]$_DFF_P_/SI
-          17.5  u_egress.g_entry[8].value[44]$_DFF_P_/SI
-          17.6  u_egress.g_entry[5].value[21]$_DFF_P_/SI
-          17.8  u_egress.g_entry[9].value[42]$_DFF_P_/SI
+          16.1  u_egress.g_entry[5].value[128]$_DFF_P_/SI
+          19.0  u_egress.middle[80]$_DFF_P_/SI
+          19.5  u_egress.middle[83]$_DFF_P_/SI
+          21.3  u_egress.middle[23]$_DFF_P_/SI
+          23.2  u_egress.middle[97]$_DFF_P_/SI
+          24.3  u_egress.seg_data[136]$_DFFE_PP_/SI
+          24.5  u_egress.middle[73]$_DFF_P_/SI
+          24.6  u_egress.middle[155]$_DFF_P_/SI
+          24.7  u_egress.middle[82]$_DFF_P_/SI
+          24.9  u_egress.middle[130]$_DFF_P_/SI
      crossings, core to fabric: no path in the report
      crossings, fabric to core: no path in the report
      port paths, from inputs:
-          11.4  u_fetch.r_data_q[34]$_DFF_P_/D
-          11.4  u_fetch.r_data_q[199]$_DFF_P_/D
-          11.9  u_fetch.r_data_q[30]$_DFF_P_/D
-          12.0  u_fetch.r_data_q[43]$_DFF_P_/D
-          12.3  u_fetch.r_data_q[123]$_DFF_P_/D
-          12.3  u_fetch.r_data_q[201]$_DFF_P_/D
-          12.3  u_fetch.r_data_q[126]$_DFF_P_/D
-          12.4  u_fetch.r_data_q[206]$_DFF_P_/D
-          12.4  u_fetch.r_data_q[211]$_DFF_P_/D
-          12.5  u_fetch.r_data_q[124]$_DFF_P_/D
+          14.8  u_fetch.r_data_q[137]$_DFF_P_/D
+          15.0  u_fetch.r_data_q[162]$_DFF_P_/D
+          15.2  u_fetch.r_data_q[138]$_DFF_P_/D
+          15.2  u_fetch.r_data_q[119]$_DFF_P_/D
+          15.6  u_fetch.r_data_q[167]$_DFF_P_/D
+          15.7  u_fetch.r_data_q[166]$_DFF_P_/D
+          15.8  u_fetch.r_data_q[168]$_DFF_P_/D
+          15.9  u_fetch.r_data_q[169]$_DFF_P_/D
+          16.0  u_fetch.r_data_q[61]$_DFF_P_/D
+          16.4  u_fetch.r_data_q[175]$_DFF_P_/D
      port paths, to outputs:
-          30.1  scan_out[4]
-          33.5  scan_out[3]
-          34.2  fab_araddr[8]
-          36.6  seg_data[13]
-          36.8  fab_araddr[6]
-          37.0  seg_data[48]
-          37.1  seg_data[18]
-          37.9  seg_data[50]
-          38.4  scan_out[5]
-          38.8  seg_data[45]
-
+          33.2  fab_araddr[6]
+          36.9  seg_data[50]
+          37.3  seg_data[48]
+          37.7  seg_data[18]
+          37.7  seg_data[14]
+          38.0  seg_data[33]
+          38.5  seg_data[10]
+          38.8  seg_data[27]
+          38.8  seg_data[25]
+          38.8  fab_araddr[5]
 
 6. Release run
 ==============
 
-``make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran on a clean
-checkout of commit 5cf03c2, which holds the figures above in
-``runs/signoff.csv``, with an empty build folder. It rebuilt both revisions,
-whose final DEFs are the same byte for byte as those of the recorded run, and
-took 90 minutes. Both runs applied the release bars, compared every figure
-with the record and ended with SIGNOFF PASS. The following lines are quoted
-from the two outputs.
-
-.. code-block:: text
-
-   PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF PASS mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS mkr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The own checks after them gave the same results as in section 4: all passed
-but the ECO revision's targets check, which failed on its utilization of
-55.00%, and the target exited with an error for it.
+To be run on the commit that holds these figures.
 
 7. Earlier runs
 ===============
+
+Release 1.0 (commit 5cf03c2) was signed off on run 33 and E5. Its recorded
+run, ``make -j 3 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` on a clean
+checkout of commit dad2ca0, took 100 minutes and ended with SIGNOFF PASS for
+both revisions (28 and 29 checks); its figures are in section 3. Its own
+checks all passed but the ECO revision's targets check, which failed on the
+utilization of 55.0007% against the window of 53 to 55%, so that target
+exited with an error. Its release run on a clean checkout of commit 5cf03c2
+rebuilt both revisions byte for byte, took 90 minutes, passed the record
+check (20 of 20 and 21 of 21 items) and ended with SIGNOFF PASS for both
+(29 and 30 checks), with the same own-check miss.
+
 
 The recorded run of commit d8b0d3b built the same base, whose final DEF is the
 same byte for byte, and the ECO revision E4 on it. Its ECO run failed the
