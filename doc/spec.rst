@@ -1000,7 +1000,9 @@ The known risks and the planned answers are as follows.
 Release 1.1 of both revisions is signed off on run 38 and its ECO revision
 E6: the recorded run of commit 8c5965a ended with SIGNOFF PASS for both, and
 every own check passed on both, the ECO revision's targets check included
-(53.57% utilization). The README names the release run and its commit.
+(53.57% utilization). Release 1.1 is commit 193df5c, whose release run on a
+clean checkout ended with SIGNOFF PASS for both and a zero exit of ``make
+signoff``.
 Release 1.0 (commit 5cf03c2, run 33 and E5) is the previous release; its ECO
 revision missed the targets check's utilization window at 55.0007%.
 

@@ -332,7 +332,21 @@ the macro read stages.
 6. Release run
 ==============
 
-To be run on the commit that holds these figures.
+``make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran on a clean
+checkout of commit 193df5c, which holds the figures above in
+``runs/signoff.csv``, with an empty build folder. It rebuilt both revisions,
+whose final DEFs are the same byte for byte as those of the recorded run, and
+took 60 minutes. Both runs applied the release bars, compared every figure
+with the record and ended with SIGNOFF PASS. The own checks after them all
+passed again, and the target exited with 0. The following lines are quoted
+from the two outputs.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mkr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 7. Earlier runs
 ===============
