@@ -13,6 +13,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 
 .DEFAULT_GOAL := ci
 

@@ -233,6 +233,9 @@ Code  Status        Cause
                     continuation beat
 ====  ============  ===========================================================
 
+A request that fails both the rights and the domain check gets RIGHTS from
+the base and ECO revisions and PD from the metal revision (section 6.1).
+
 Any status other than OK and CONFIG_DONE ends its request. The error segment is
 the last segment of the request (last = 1). Its first flag is 1 only when no
 earlier segment of the request was sent. Segments with status OK that were sent
@@ -324,16 +327,43 @@ the line, with entry 2k in ``fab_rdata[127:0]`` and entry 2k + 1 in
 
 The request's key is at level 1. A sub-request at level L has a key K, an
 offset and a length, and takes its rights and protection domain from the
-request. The block looks up the context C of K and runs the checks below in
-this order. The first check that fails ends the request with its status.
+request. The block looks up the context C of K and runs the following checks.
 
-1. Valid: C.valid must be 1 (KEY_INVALID).
-2. Rights: C must grant all requested rights (RIGHTS).
-3. Domain: the request's domain must equal C's domain (PD).
-4. Bounds: the length must not be 0, the offset must not be below C.base, and
-   offset + length must not exceed C.base + C.range length, both sums taken in
-   65 bits (BOUNDS).
-5. Depth: an indirect C at level 5 fails (DEPTH).
+=======  ==========================================  ===========
+Check    Passes when                                 Fails with
+=======  ==========================================  ===========
+Valid    C.valid is 1                                KEY_INVALID
+Rights   C grants all requested rights               RIGHTS
+Domain   the request's domain equals C's domain      PD
+Bounds   the length is not 0, the offset is not      BOUNDS
+         below C.base, and offset + length does
+         not exceed C.base + C.range length, both
+         sums taken in 65 bits
+Depth    C is direct, or L is at most 4              DEPTH
+=======  ==========================================  ===========
+
+The first check that fails ends the request with its status. The order of the
+checks depends on the revision, as the following table gives.
+
+=====  ==============================  =====================
+Order  Base (``mkr``) and ECO          Metal revision
+       revision (``mkr_eco``)          (``mkr_metal``)
+=====  ==============================  =====================
+1      Valid                           Valid
+2      Rights                          Domain
+3      Domain                          Rights
+4      Bounds                          Bounds
+5      Depth                           Depth
+=====  ==============================  =====================
+
+In the base order a request of another protection domain learns which rights
+the key grants, because it gets RIGHTS when it asks for a right that the key
+lacks and PD when the key grants all that it asks. In the metal revision's
+order every request of another domain gets PD, whatever rights it asks for.
+The two orders differ only where both the domain and a right fail, which the
+base and ECO revisions answer RIGHTS (3) and the metal revision PD (4). The
+order is the same at every level, for direct keys and for every key of a walk,
+and an invalid key answers KEY_INVALID in every revision.
 
 A direct C yields one segment (K, offset, length) with status OK. An indirect C
 at level 1 to 4 is resolved by walking its list. Before any of this, a resolve
