@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/netlist.tcl
-load_stage place
+load_stage spares
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

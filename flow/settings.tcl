@@ -125,6 +125,38 @@ set place_pad         1
 set area_per_period   20
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One group's kinds and counts, x1 or stronger because a spare can't be sized
+# once the masks are made. The weakest of them (OAI22x1) reaches the ECO's
+# 108 ps aim at SS into 6.35 fF, which leaves about 26 um of wire beside three
+# loads, so every standard cell lies within 20 um of a group.
+set spare_kinds {
+    INVx1_ASAP7_75t_R   2
+    BUFx2_ASAP7_75t_R   1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  2
+    AND2x2_ASAP7_75t_R  1
+    OR2x2_ASAP7_75t_R   1
+    AOI21x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R  1
+    XNOR2x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R  1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie   TIELOx1_ASAP7_75t_R
+set spare_pitch 20.0
+set spare_reach 20.0
+# Least distance of a group from a macro's halo, where the macros' pins and
+# hold buffers crowd the channels (run 40: a group 6 um from the east context
+# column's pins left two gcell edges over capacity)
+set spare_macro_gap 12.0
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
