@@ -185,10 +185,14 @@ $(FLOW_OUT)/pictures/placement.png: $(FLOW_OUT)/picture_placement.sum $(FLOW_OUT
 	    || { tail -20 $(FLOW_LOGS)/picture_placement.log; exit 1; }
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
-# The overflow of the global route stage, over the macros of the placement
+# Track use by gcell and the overflow markers of the global route stage, with
+# the macros of the placement
 $(FLOW_OUT)/pictures/congestion.png: $(FLOW_OUT)/global_route.odb flow/congestion_map.py
 	@mkdir -p $(@D)
-	@python3 flow/congestion_map.py $(FLOW_OUT)/reports/global_route_congestion.rpt $(FLOW_OUT)/3_place.def $@
+	@rm -f $@
+	@python3 flow/congestion_map.py $(FLOW_OUT)/reports/global_route_gcells.rpt \
+	    $(FLOW_OUT)/reports/global_route_segments.txt $(FLOW_OUT)/reports/global_route_congestion.rpt \
+	    $(FLOW_OUT)/3_place.def $@
 
 .PHONY: gds layout picture picture-placement picture-congestion
 gds layout: $(FLOW_OUT)/6_final.gds

@@ -118,6 +118,55 @@ puts $channel "overflow_gcell_edges $overflow"
 close $channel
 puts "global_route: $overflow gcell edges over capacity after repair"
 
+# ------------------------------------------------------------------------------
+# Gcell usage
+# ------------------------------------------------------------------------------
+
+# The gcell grid counts tracks taken by blockages and by the layer adjustments
+# as used. The segments give the wires alone, so the congestion map can tell
+# the two apart.
+write_global_route_segments $report_dir/global_route_segments.txt
+
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+    error "global_route: the route left no gcell grid"
+}
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] bottom_layer top_layer
+set grid_layers {}
+for {set level [[$tech findLayer $bottom_layer] getRoutingLevel]} \
+    {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
+    lappend grid_layers [$tech findRoutingLayer $level]
+}
+set die [$block getDieArea]
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+
+set channel [open $report_dir/global_route_gcells.rpt w]
+puts $channel "units [$block getDefUnits]"
+puts $channel "x_edges [$grid getGridX] [$die xMax]"
+puts $channel "y_edges [$grid getGridY] [$die yMax]"
+set names {}
+set heading {x y}
+foreach layer $grid_layers {
+    lappend names [$layer getName]:[$layer getDirection]
+    lappend heading [$layer getName]_capacity [$layer getName]_usage
+}
+puts $channel "layers $names"
+puts $channel "gcells $columns $rows"
+puts $channel $heading
+for {set y 0} {$y < $rows} {incr y} {
+    for {set x 0} {$x < $columns} {incr x} {
+        set line [list $x $y]
+        foreach layer $grid_layers {
+            lappend line [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]
+        }
+        puts $channel $line
+    }
+}
+close $channel
+puts "global_route: usage of $columns x $rows gcells on [llength $grid_layers] layers written"
+
 set antennas [check_antennas -report_file $report_dir/route_antenna_global.rpt]
 puts "global_route: $antennas antenna violations on global routes"
 
