@@ -116,7 +116,8 @@ eco-frozen-check-bad: $(ECO_OUT)/6_final.odb $(FLOW_OUT)/6_final.odb
 	    CHECK_EDIT=tests/cases/eco_frozen_bad_edit.tcl)
 
 ECO_HOLD_ENV := CHECK_DATABASE=$(ECO_OUT)/6_final.odb \
-    CHECK_HOLD_LISTS="$(FLOW_OUT)/reports/cts_hold_cells.txt $(FLOW_OUT)/reports/route_hold_cells.txt $(ECO_REPORTS)/eco_hold_cells.txt"
+    CHECK_HOLD_LISTS="$(FLOW_OUT)/reports/cts_hold_cells.txt $(FLOW_OUT)/reports/route_hold_cells.txt $(ECO_REPORTS)/eco_hold_cells.txt" \
+    CHECK_HOLD_REMOVED=$(FLOW_OUT)/reports/route_hold_removed.txt
 
 # Hold cell share of the ECO revision's cell area
 eco-hold-check: $(ECO_OUT)/6_final.odb

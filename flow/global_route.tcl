@@ -71,6 +71,18 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# Setup repair may remove a hold cell of the tree stage that lies on a late
+# path. Those are listed, so that the hold lists stay complete.
+set removed [open $report_dir/route_hold_removed.txt w]
+set channel [open $report_dir/cts_hold_cells.txt]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] && [$block findInst [lindex $line 0]] eq "NULL"} {
+        puts $removed $line
+    }
+}
+close $channel
+close $removed
+
 # Hold cells are freed for the rest of the stage, whose repairs alone use them
 set before {}
 foreach inst [$block getInsts] {

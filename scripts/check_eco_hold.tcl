@@ -9,6 +9,7 @@ proc setting {name default} {
 }
 set database_path [setting CHECK_DATABASE   build/mkr_eco/6_final.odb]
 set hold_lists    [setting CHECK_HOLD_LISTS ""]
+set removed_lists [setting CHECK_HOLD_REMOVED ""]
 
 # ------------------------------------------------------------------------------
 # Hold cell lists of the base stages and of the ECO
@@ -93,8 +94,23 @@ if {!$cells} {
     puts "check_eco_hold: FAIL no standard cells in $database_path"
     exit 1
 }
-# A listed name that the database lacks means lists of another run
-set absent [expr {[dict size $listed] - [dict size $found]}]
+# A listed name that the database lacks, and that no repair removed, means
+# lists of another run
+set removed 0
+foreach file $removed_lists {
+    if {![file exists $file]} {
+        puts "check_eco_hold: FAIL no list of removed hold cells $file"
+        exit 1
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] && [dict exists $listed [lindex $line 0]] && ![dict exists $found [lindex $line 0]]} {
+            incr removed
+        }
+    }
+    close $channel
+}
+set absent [expr {[dict size $listed] - [dict size $found] - $removed}]
 if {$absent} {
     puts "check_eco_hold: FAIL $absent listed hold cells are not in $database_path"
     incr failures

@@ -88,6 +88,7 @@ proc area {master} {
 
 # Hold repair lists the buffers that it added, one instance and master a line
 set hold_names   {}
+set hold_removed 0
 set hold_problem ""
 foreach file [list $flow_report/cts_hold_cells.txt $flow_report/route_hold_cells.txt] {
     if {![file exists $file]} {
@@ -109,6 +110,20 @@ foreach file [list $flow_report/cts_hold_cells.txt $flow_report/route_hold_cells
     if {$hold_problem ne ""} break
 }
 
+# Hold cells of the tree stage that setup repair removed later
+set removed_list $flow_report/route_hold_removed.txt
+if {$hold_problem eq "" && ![file exists $removed_list]} {
+    set hold_problem "no list of removed hold cells $removed_list"
+} elseif {$hold_problem eq ""} {
+    set channel [open $removed_list]
+    foreach line [split [read $channel] "\n"] {
+        if {[llength $line] && [dict exists $hold_names [lindex $line 0]]} {
+            incr hold_removed
+        }
+    }
+    close $channel
+}
+
 set cells         0
 set slvt_cells    0
 set cell_area     0.0
@@ -116,6 +131,10 @@ set tap_area      0.0
 set macro_area    0.0
 set hold_count    0
 set hold_area     0.0
+set spare_cells   0
+set spare_area    0.0
+set spare_groups  {}
+set placed_cells  {}
 set found_names   {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -132,6 +151,15 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + [area $master]}]
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [area $master]}]
+        dict lappend spare_groups $group $centre
+    } else {
+        lappend placed_cells $centre
+    }
     if {[string match *_SL $name]} {
         incr slvt_cells
     }
@@ -169,6 +197,41 @@ if {$cells == 0 || $core_area <= 0} {
 
     set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
     record standard_cells     $cells      -  1
+    # Spares serve no function until a metal change uses them, so the count
+    # compared with the size estimate leaves them out
+    record function_cells     [expr {$cells - $spare_cells}] -  1
+    record spare_cells        $spare_cells -  1
+    record spare_groups       [dict size $spare_groups] -  1
+    set spare_pct [expr {100.0 * $spare_area / $cell_area}]
+    record spare_area_um2     [format %.1f $spare_area] -  1
+    record spare_area_pct     [format %.2f $spare_pct] "1 to 2" [expr {$spare_pct >= 1.0 && $spare_pct <= 2.0}]
+    if {[dict size $spare_groups]} {
+        set centres {}
+        dict for {group members} $spare_groups {
+            set x 0
+            set y 0
+            foreach member $members {
+                incr x [lindex $member 0]
+                incr y [lindex $member 1]
+            }
+            lappend centres [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        }
+        set farthest 0
+        foreach cell $placed_cells {
+            lassign $cell x y
+            set nearest [expr {1 << 40}]
+            foreach {group_x group_y} $centres {
+                set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+            }
+        }
+        record spare_distance_um  [format %.1f [expr {double($farthest) / $dbu}]] -  1
+    }
     record slvt_cells         $slvt_cells -  1
     record slvt_cells_pct     [format %.2f $slvt_pct] [format "<= %.0f" $slvt_limit] \
         [expr {$slvt_pct <= $slvt_limit}]
@@ -177,8 +240,10 @@ if {$cells == 0 || $core_area <= 0} {
         missing {hold_cells hold_cell_area_pct} $hold_problem
     } else {
         set hold_pct [expr {100.0 * $hold_area / $cell_area}]
-        # A listed name that the database lacks means lists of another run
-        set absent [expr {[dict size $hold_names] - [dict size $found_names]}]
+        # A listed name that the database lacks, and that no repair removed,
+        # means lists of another run
+        set absent [expr {[dict size $hold_names] - [dict size $found_names] - $hold_removed}]
+        record hold_cells_removed $hold_removed -  1
         record hold_cells_listed  [dict size $hold_names] -  1
         record hold_listed_absent $absent 0 [expr {$absent == 0}]
         record hold_cells         $hold_count -  1
