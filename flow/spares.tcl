@@ -148,6 +148,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_master  [$db findMaster $spare_tie]
 set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# A group inside a placement region joins the region's group, since the
+# legalizer keeps every other cell out of it
+proc region_group_at {x y} {
+    global block
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return NULL
+}
+
 set report [open $out_dir/spares.rpt w]
 set area 0.0
 set spare_cells 0
@@ -213,6 +227,12 @@ foreach site $sites {
         incr spare_cells
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set region_group [region_group_at $x $y]
+    if {$region_group ne "NULL"} {
+        foreach inst $members {
+            $region_group addInst $inst
+        }
     }
     puts $report [format "%-10s %10.3f %10.3f %3d" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
         [llength $members]]
