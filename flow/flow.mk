@@ -194,6 +194,14 @@ $(FLOW_OUT)/pictures/congestion.png: $(FLOW_OUT)/global_route.odb flow/congestio
 	    $(FLOW_OUT)/reports/global_route_segments.txt $(FLOW_OUT)/reports/global_route_congestion.rpt \
 	    $(FLOW_OUT)/3_place.def $@
 
+# Spare groups marked on the placement
+CELL_MAP_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+
+$(FLOW_OUT)/pictures/spares.png: $(FLOW_OUT)/detail_place.odb flow/cell_map.py
+	@mkdir -p $(@D)
+	@python3 flow/cell_map.py --def $(FLOW_OUT)/3_place.def --lef $(CELL_MAP_LEFS) --mark '^spare_' --out $@
+
 .PHONY: gds layout picture picture-placement picture-congestion
 gds layout: $(FLOW_OUT)/6_final.gds
 picture: $(FLOW_OUT)/pictures/layout.png

@@ -130,8 +130,8 @@ reason = "the fabric reset reaches the fabric registers through the asynchronous
 [frozen]
 start  = "build/mkr_eco/6_final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = []
-reason = "a metal-only change on the ECO revision: spare cells take the patch, and only the nets whose pins changed are routed again"
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "a metal-only change on the ECO revision: spare cells take the patch, and only the nets whose pins changed are routed again, on M1 to M4"
 
 [[goal]]
 figure = "cells_changed"

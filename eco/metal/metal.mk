@@ -170,6 +170,13 @@ $(METAL_OUT)/6_final.gds: $(METAL_OUT)/gds.sum $(METAL_OUT)/6_final.odb
 	    -rd empty='$(GDS_EMPTY)' 2>&1 | tee $(METAL_LOGS)/gds.log > /dev/null \
 	    || { tail -20 $(METAL_LOGS)/gds.log; rm -f $@; exit 1; }
 
+# The patch's cells and the wiring of the changed nets
+$(METAL_OUT)/pictures/patch.png: $(METAL_OUT)/6_final.def flow/cell_map.py
+	@mkdir -p $(@D)
+	@python3 flow/cell_map.py --def $(METAL_OUT)/6_final.def --lef $(CELL_MAP_LEFS) \
+	    --mark "^($$(paste -sd'|' $(METAL_OUT)/patch_cells.txt))$$" --nets $(METAL_OUT)/changed_nets.txt \
+	    --scale 60 --out $@
+
 METAL_VIEW_FILES := $(call view_files,$(METAL_OUT))
 $(eval $(call view_rules,$(METAL_OUT),eco/mkr_eco_func.sdc,eco/mkr_eco_shift.sdc,$(METAL_OUT)/finish.sum))
 $(METAL_VIEW_FILES): $(METAL_OUT)/6_final.odb
@@ -213,3 +220,31 @@ metal-compare-bad: $(METAL_OUT)/6_final.def
 	    fi
 
 metal-checks-bad: metal-bench-bad metal-patch-bad metal-compare-bad
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The ECO revision's own checks, held on the metal revision: constraint
+# values, frozen macros and flops against the base, hold share, targets and
+# scan shift
+.PHONY: metal-own-checks metal-frozen-check metal-hold-check metal-targets metal-scan-shift
+metal-own-checks: eco-sdc-check metal-frozen-check metal-hold-check metal-targets metal-scan-shift
+
+metal-frozen-check: $(METAL_OUT)/6_final.odb $(FLOW_OUT)/6_final.odb
+	@mkdir -p $(METAL_REPORTS)
+	$(call eco_check,frozen_base,scripts/check_eco_frozen.tcl,CHECK_DATABASE=$(FLOW_OUT)/6_final.odb \
+	    CHECK_TABLE=$(ECO_REPORTS)/frozen_base.txt)
+	$(call eco_check,metal_frozen_check,scripts/check_eco_frozen.tcl,CHECK_DATABASE=$(METAL_OUT)/6_final.odb \
+	    CHECK_TABLE=$(METAL_REPORTS)/frozen_metal.txt CHECK_REFERENCE=$(ECO_REPORTS)/frozen_base.txt)
+
+metal-hold-check: $(METAL_OUT)/6_final.odb
+	$(call eco_check,metal_hold_check,scripts/check_eco_hold.tcl,$(subst $(ECO_OUT)/6_final.odb,$(METAL_OUT)/6_final.odb,$(ECO_HOLD_ENV)))
+
+metal-targets: $(METAL_OUT)/6_final.odb
+	@$(SUBMAKE) targets TARGETS_DATABASE=$(METAL_OUT)/6_final.odb TARGETS_REPORTS=$(FLOW_OUT)/reports \
+	    TARGETS_RESULT=$(METAL_REPORTS)/targets.rpt
+
+metal-scan-shift: $(METAL_OUT)/6_final.v
+	@$(SUBMAKE) scan-shift SCAN_NETLIST=$(METAL_OUT)/6_final.v SCAN_CHAINS=$(FLOW_OUT)/scan_chains.rpt \
+	    SCAN_SHIFT_OUT=$(METAL_OUT)/scan_shift

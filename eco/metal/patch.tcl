@@ -20,7 +20,7 @@ set slew_aim     108.0
 set spare_search [expr {[info exists ::env(METAL_SPARE_SEARCH)] ? $::env(METAL_SPARE_SEARCH) : 40.0}]
 # Nets wired above this layer are not joined, since their new wiring would
 # change the clock and supply masks
-set patch_top_layer M5
+set patch_top_layer M4
 set spare_masters {
     INV   INVx1_ASAP7_75t_R
     AND2  AND2x2_ASAP7_75t_R
@@ -471,6 +471,12 @@ foreach name [lsort [dict keys $changed_nets]] {
     puts $report "  $name"
 }
 close $report
+
+set channel [open $out_dir/patch_cells.txt w]
+foreach inst $cells {
+    puts $channel [$inst getName]
+}
+close $channel
 
 set channel [open $out_dir/changed_nets.txt w]
 dict for {name changed} $changed_nets {
