@@ -48,7 +48,7 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: function xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
+ci: function metal-bench metal-bench-bad xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # ECO revision: views and picture

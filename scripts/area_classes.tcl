@@ -145,7 +145,7 @@ while {[llength $front]} {
 # Classes
 # ------------------------------------------------------------------------------
 
-set classes {tap clock_gate clock_tree scan_enable hold port_buffer repair_buffer
+set classes {tap spare clock_gate clock_tree scan_enable hold port_buffer repair_buffer
              flop scan_swap qn_inverter load_enable logic}
 foreach class $classes {
     set cells($class) 0
@@ -169,6 +169,8 @@ foreach inst [$block getInsts] {
 
     if {[string match TAPCELL* $mname]} {
         set class tap
+    } elseif {[string match spare_* $name]} {
+        set class spare
     } elseif {[string match ICG* $mname]} {
         set class clock_gate
     } elseif {$out ne "NULL" && [$out getSigType] eq "CLOCK"} {
