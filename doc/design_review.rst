@@ -325,3 +325,73 @@ following table enters the miss and each finding with its fix.
 |      |          |                                  | holds 25 hold cells on 14 SRAM     |                                  |
 |      |          |                                  | inputs.                            |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
+
+6 Spare cells and the metal-only change
+=======================================
+
+The plan for release 1.2 puts spare cells into the base and carries one late
+change of the specification, the domain check ahead of the rights check,
+through a metal-only change of the ECO revision. Its review drew five
+findings (B1 to B5). The following table enters each with its fix.
+
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| No.  | Severity | Failing case                     | Fix, or reason for none            | Covered by                       |
++======+==========+==================================+====================================+==================================+
+| B1   | High     | Spare scan flops kept out of the | Accepted. The spare flop is a scan | The floorplan and scan check of  |
+|      |          | chains fail the floorplan and    | flop (SDFHx1) with D tied low, on  | CI; scan shift through all 8     |
+|      |          | scan check in CI and the scan    | the ungated clk at a leaf of its   | chains on the base, the ECO      |
+|      |          | shift check, which fail on any   | tree, stitched into the chains as  | revision and the metal revision  |
+|      |          | scan flop outside a chain. A     | every other flop and not held from | (own checks of make signoff).    |
+|      |          | plain flop as the spare has no   | the tree builder (Block            |                                  |
+|      |          | scan pins, so once used it       | Specification, section 9.3). The   |                                  |
+|      |          | breaks full scan. A spare flop   | 119 spare flops lie on the seven   |                                  |
+|      |          | held from the tree builder stops | clk chains of 2,760 or 2,761       |                                  |
+|      |          | it.                              | flops.                             |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| B2   | High     | The frozen check only compares   | Accepted. Only the nets whose pins | The metal revision's frozen and  |
+|      |          | the result with its start. The   | changed are routed, in a session   | slack checks in sign-off; the    |
+|      |          | router moves neighbours and      | from the DEF that holds every      | wire comparison and the FF hold  |
+|      |          | clock trunks, and a reroute can  | other net as special wiring, and   | report of its build (run record  |
+|      |          | move hold by several ps, while   | their wiring is spliced into the   | 11).                             |
+|      |          | the metal revision can add no    | ECO revision's DEF. Every other    |                                  |
+|      |          | cell and the ECO revision holds  | wire, every clock net and the      |                                  |
+|      |          | only a few ps of hold at FF.     | supplies are compared with the ECO |                                  |
+|      |          |                                  | revision's, and the build stops on |                                  |
+|      |          |                                  | any difference (seen on a clock    |                                  |
+|      |          |                                  | wire moved by one track). The      |                                  |
+|      |          |                                  | script times hold at FF before     |                                  |
+|      |          |                                  | sign-off, and the frozen table     |                                  |
+|      |          |                                  | names M5 to M9 and V4 to V8.       |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| B3   | Medium   | Spares cannot be sized in a      | Accepted. Every spare gate is x1   | The metal revision's electrical  |
+|      |          | metal-only change. At SS a       | or stronger, and the weakest       | check in sign-off; the patch     |
+|      |          | NOR2xp33 rises in about 290 ps   | reaches 108 ps into 6.35 fF, which | report with the slew of the used |
+|      |          | and a NAND2xp5 in about 140 ps   | gives the groups' reach of 20 um.  | spare (run record 11).           |
+|      |          | into 28 um of wire and three     | The patch script times the         |                                  |
+|      |          | loads (6.2 fF), against 120 ps.  | estimated slew at SS of every net  |                                  |
+|      |          |                                  | that the patch joins and takes a   |                                  |
+|      |          |                                  | group only under 108 ps, else the  |                                  |
+|      |          |                                  | next one, and stops when none      |                                  |
+|      |          |                                  | within 40 um serves (seen with the |                                  |
+|      |          |                                  | search cut to 2 um).               |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| B4   | Medium   | If one patch changes both the    | Accepted. The testbench and        | The patched status run; make     |
+|      |          | RTL and the reference model, an  | reference model patch is a file of | metal-bench-bad, in CI, in which |
+|      |          | error made in both passes: a     | its own, written from the revised  | the status run fails on the      |
+|      |          | patch that puts the domain check | datasheet section 6.1 apart from   | unpatched RTL and on the patch   |
+|      |          | ahead of the valid check answers | the RTL patch and without reading  | that puts the domain check ahead |
+|      |          | PD for an invalid key of another | it. Its 15 cases, each sent twice, | of the valid check.              |
+|      |          | domain, and every planned case   | are in the status run, and include |                                  |
+|      |          | still passes. The testbench also | an invalid key of another domain   |                                  |
+|      |          | has its 12 runs already.         | at levels 1, 2, 3 and 5.           |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+| B5   | Medium   | One whole sign-off run took 36   | Accepted. make signoff runs the    | The record of the recorded run,  |
+|      |          | GB at 90,000 cells on this kind  | base and the ECO revision side by  | with the peaks and times (run    |
+|      |          | of machine, and release 1.1      | side at 4 jobs each, and the metal | record signoff).                 |
+|      |          | stopped another check to leave   | revision after them. Each run's    |                                  |
+|      |          | memory to its two runs. Three    | peak memory was measured alone     |                                  |
+|      |          | runs side by side run out of     | first.                             |                                  |
+|      |          | memory, and a stopped check      |                                    |                                  |
+|      |          | fails the recorded run.          |                                    |                                  |
++------+----------+----------------------------------+------------------------------------+----------------------------------+
+

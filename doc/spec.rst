@@ -196,6 +196,9 @@ Edge   Stage             Work in the cycle before the edge         Placed
 7      Transfer          ``seg_valid`` high, ``seg_ready`` high    Port
 =====  ================  ========================================  ===========================
 
+The order of the checks depends on the revision (Interface Datasheet, section
+6.1): the metal revision puts the domain check ahead of the rights check.
+
 The path spans the die west to east, so the checks and the mid-die register
 are placed along that line. ``seg_ready`` stops only the egress. Requests that
 need a walk leave this path at the checks stage for the walk admission queue
@@ -962,6 +965,100 @@ The clock tree is frozen in the ECO, so the base builds it to the ECO's
 half-perimeter gets a second driver of the same cell beside the first, which
 takes half of the loads: on run 32 one such root net, from a gated clock to
 five tree buffers, read 125.9 ps in sign-off. Run 33 split 33 nets.
+
+9.3 Spare cells
+---------------
+
+The base carries spare cells, so that a fault found after the masks are made
+can be mended by a change of metal and via masks alone. The spares are placed
+in groups once global placement has spread the logic (``flow/spares.tcl``),
+ahead of scan stitching. Each group holds the following 18 cells, all RVT, so
+that the SLVT share does not grow.
+
+=================  =======  ==============================================
+Cell               Count    Use
+=================  =======  ==============================================
+INVx1              2        Inversion, and inverted inputs of other gates
+BUFx2              1        A long or heavily loaded connection
+NAND2x1, NOR2x1    2 each   Most small control fixes
+AND2x2, OR2x2      1 each   Gating or merging of a condition
+AOI21x1, OAI21x1   1 each   Three-input and-or fixes
+AOI22x1, OAI22x1   1 each   Four-input and-or fixes, a two-way select
+XOR2x1, XNOR2x1    1 each   Parity, compares, inversion under control
+SDFHx1             1        A register, scan flop
+TIEHIx1            1        A constant 1
+TIELOx1            1        Holds every spare input low
+=================  =======  ==============================================
+
+A spare cannot be sized once it is used, so every gate is x1 or stronger. At
+SS a NOR2xp33 rises in about 290 ps into 28 um of wire and three loads
+(6.2 fF), against the ECO's 120 ps. Of the chosen cells the weakest, OAI22x1,
+reaches the ECO's aim of 108 ps (120 ps less 10%) at an input slew of 40 ps
+into 6.35 fF. Three loads take about 1.8 fF, which leaves about 4.5 fF for
+wire, or 26 um at the signal estimate of 0.173 fF per um. A spare therefore
+serves logic within about 20 um of its group, and the groups are spaced so
+that every standard cell lies within 20 um of a group's centre (Manhattan).
+Groups sit at the points of a grid of 19.8 x 18.6 um that fall off the macros
+and their halos, and then at the cell farthest from every group until none is
+farther than 20 um. A group keeps 12 um from a macro's side, where the
+macros' pins and hold buffers crowd the channels, and takes the middle of a
+channel narrower than 24 um. A group that falls in the egress region joins
+its group, since the legalizer keeps other cells out of the region. The base
+holds 119 groups, 2,142 cells and 239.4 um2, 1.73% of its standard-cell area,
+and no standard cell lies farther than 19.4 um from a group on the routed
+database (run 44).
+
+Every spare input is tied low through the group's TIELOx1, and every gate
+output is left open. The gates, the ties and the tie nets are held from
+repair and sizing. The spare flop is a scan flop with D tied low, clocked from
+the ungated ``clk`` at a leaf of its tree, and is stitched into the chains
+like every other flop, so that a used spare keeps full scan and the floorplan
+and scan shift checks cover it. It is not held from the tree builder, which
+stops on a held sink. The spares are left out of the count of cells that
+serve the function (section 4.11).
+
+9.4 Metal-only changes
+----------------------
+
+A change found after the masks are made is taken into the metal revision
+``mkr_metal``, built on the ECO revision. The frozen design's RTL and scripts
+stay as they are. The change is a patch to a copy of the RTL and testbench
+(``eco/metal/rtl.patch``, ``eco/metal/bench.patch``), and the revision is
+made by a script on the ECO revision's database, with its own sign-off
+configuration (``signoff/mkr_metal.toml``). The steps are as follows.
+
+1. The patched RTL is synthesized anew. Its next-state functions are compared
+   with those of the ECO revision's netlist on random vectors, which gives the
+   registers that the change alters.
+2. Within the cone of those registers, a patch of one gate, with inverters on
+   its inputs if needed, is searched that makes the old logic equal to the
+   new. A satisfiability solver proves each fit over the cone, and its
+   counterexamples join the vectors.
+3. Of the proved patches, the one with the fewest cells is taken, and among
+   those the one whose nets keep the most setup slack and are wired no higher
+   than M4. The slack of the altered endpoints is read first.
+4. The patch takes the nearest spare group that holds the cells, if its
+   estimated slew at SS stays under 108 ps; a farther group is tried
+   otherwise, up to 40 um. The script stops when no group within reach can
+   serve. No cell is added, removed, moved or sized, and a gate freed by the
+   change keeps its place with its inputs tied low.
+5. Only the nets whose pins changed are routed again, on M2 to M4, in a
+   session that holds every other net as fixed wiring, and their wiring is
+   spliced into the ECO revision's DEF. Every other wire, the clock nets and
+   the supplies are compared with the ECO revision's before the revision is
+   built, timed and signed off.
+
+The metal revision has the ECO's targets, so its constraints are the ECO's.
+Its sign-off proves the final netlist against the patched RTL as synthesized
+anew and against the patched RTL, runs the patched testbench, and holds the
+base layers, the clock tree, ports, pins, pin order, outline, M5 to M9 and V4
+to V8 unchanged.
+
+The first change of this kind puts the domain check ahead of the rights check
+(Interface Datasheet, section 6.1). It alters the status bits of the key
+context cache's result register only where both checks fail. The patch is one
+AND2x2 spare that ANDs the rights failure with the domain match, in group
+``spare_90``, 6.8 um from the nets that it joins (run record 11).
 
 10 Risks
 ========

@@ -212,7 +212,7 @@ metal-compare-bad: $(METAL_OUT)/6_final.def
 	@python3 eco/metal/compare_wires.py --reference $(ECO_OUT)/6_final.def --result $(METAL_OUT)/moved_wire.def \
 	    --nets $(METAL_OUT)/changed_nets.txt --lef $(METAL_TECH_LEF) > $(METAL_REPORTS)/compare_wires_bad.rpt; \
 	    status=$$?; \
-	    grep -E "FAIL|differ" $(METAL_REPORTS)/compare_wires_bad.rpt | head -3; \
+	    grep -E "clock nets|held nets|^compare_wires: (PASS|FAIL)" $(METAL_REPORTS)/compare_wires_bad.rpt; \
 	    if [ $$status -ne 0 ]; then \
 	        echo "check: the wire comparison failed on a moved wire, as it must"; \
 	    else \
