@@ -61,8 +61,9 @@ with both clocks at 10 ns. Each chain stays inside one clock domain. The number
 of chains in each domain is fixed at the first synthesis and recorded with
 its run. The order of the registers in each chain is set after the clock tree,
 by leaf net and clock gate, and the flow writes it to ``scan_chains.rpt`` in
-the build folder, from ``scan_in`` to ``scan_out``; the ECO revision keeps
-the base's order.
+the build folder, from ``scan_in`` to ``scan_out``. The ECO and metal
+revisions keep the base's order. The 119 spare flops are in the chains like
+every other flop.
 
 3 Port timing
 =============
@@ -127,43 +128,66 @@ allowance give.
 6 Revisions
 ===========
 
-Both revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
+Three revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
 the final netlist, SPEF, the SDC of each mode and timing reports, in folders
-of their own (README, section 2). The base revision tapes out first. The ECO
-revision, for the next stepping, is a script on the routed base database with
-no RTL change, so its ports, pins, pin order, macros, registers and clock
-tree are those of the base, and its abstract has the same pins. Its netlist
-is proved equivalent to the base's. The revisions differ as follows.
+of their own (README, section 2).
 
-=======================================  ================  =====================================
-Item                                     Base              ECO revision
-=======================================  ================  =====================================
-Hold uncertainty                         5 ps              10 ps
-Maximum transition                       160 ps            120 ps
-Other constraints                        ``constraints/``  the base's, read by ``eco/``
-Cells added, resized, moved              \-                101, 97, 41 (ECO script, run E6)
-Hold buffer share of cell area           1.58%             1.58%
-Setup slack at SS, flow's extraction     +41.3 ps          +41.4 ps
-Hold slack at FF, flow's extraction      +11.0 ps at 5 ps  +6.0 ps at 10 ps
-Worst transition at SS, flow's figure    142.9 ps          107.9 ps
-=======================================  ================  =====================================
+====================  ==============================  ==================================
+Revision              Goes to                         Made from
+====================  ==============================  ==================================
+Base, ``mkr``         The first tapeout               The RTL, by the flow
+ECO, ``mkr_eco``      The next stepping               A script on the routed base, with
+                                                      no RTL change
+Metal, ``mkr_metal``  A stepping that changes metal   A metal-only change of the ECO
+                      and via masks alone             revision, with the check order of
+                                                      the Interface Datasheet, section
+                                                      6.1
+====================  ==============================  ==================================
 
-The changed cells are buffers, hold cells and resized or swapped cells, all
-of standard masters. A top level that was timed against the base's Liberty
-must be timed again with the ECO revision's, because arcs through the changed
-cells move by a few picoseconds.
+The ECO and metal revisions keep the base's ports, pins, pin order, macros,
+registers and clock tree, so their abstracts have the same pins. The ECO
+revision's netlist is proved equivalent to the base's. The metal revision
+changes only metal and via masks (M1 to M4, V1 to V3) over the ECO revision's
+base layers, and differs at the ports in one status alone: a request that
+fails both the rights and the domain check is answered PD (4) where the base
+and ECO revisions answer RIGHTS (3). Every other answer, and every latency and
+rate, is the same. A top level that checks statuses must follow the
+revision's check order.
+
+The revisions differ as follows. The figures are the flow's own, at its
+extraction, for runs 44, E7 and M1.
+
+=======================================  ================  ================  ================
+Item                                     Base              ECO revision      Metal revision
+=======================================  ================  ================  ================
+Hold uncertainty                         5 ps              10 ps             10 ps
+Maximum transition                       160 ps            120 ps            120 ps
+Constraints                              ``constraints/``  ``eco/``          ``eco/``
+Check order after valid                  rights, domain    rights, domain    domain, rights
+Cells added, resized, moved              \-                83, 89, 17        0, 0, 0
+Spare cells, of which used               2,142, none       2,142, none       2,142, 1
+Hold buffer share of cell area           2.01%             2.01%             2.01%
+Setup slack at SS                        +27.2 ps          +27.1 ps          +27.1 ps
+Hold slack at FF                         +9.7 ps at 5 ps   +4.7 ps at 10 ps  +4.7 ps at 10 ps
+=======================================  ================  ================  ================
+
+The ECO's changed cells are buffers, hold cells and resized or swapped cells,
+all of standard masters. The metal revision uses one spare AND2x2 and routes
+four nets again. A top level that was timed against one revision's Liberty
+must be timed again with another's, because arcs through the changed cells
+move by a few picoseconds.
 
 6.1 What the models leave out
 -----------------------------
 
-The Liberty models of both revisions are written from the extracted wires of
+The Liberty models of every revision are written from the extracted wires of
 the final layout, one corner a run, and leave out the block's own port
 drivers, so the top level's drivers and loads apply. They leave out
 exceptions that name a ``-to`` point, which in this block are only the bounds
 between ``clk`` and ``clk_fab`` on internal paths, and the SRAMs' timing,
 which is typical at every corner, so arcs through the macros are estimates.
-The ECO revision's transition limit of 120 ps is met inside the block, on the
-clock tree too, which the base builds to that limit because the ECO keeps it.
+The ECO and metal revisions' transition limit of 120 ps is met inside the
+block, on the clock tree too, which the base builds to that limit because the ECO keeps it.
 The models give only the port arcs, so a transition inside the block is not
 seen at the top level.
 

@@ -513,20 +513,24 @@ Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 38 (run table), the base of release
-1.1, against run 33, the base of release 1.0.
+following table gives its counts on run 44 (run table), the base of release
+1.2 with its spare cells, against run 38, the base of release 1.1, and run
+33, the base of release 1.0. The spares serve no function until a metal change
+uses them, so the count compared with the estimate leaves them out.
 
-===============================================  ==========  ==========
-Count                                            Run 33      Run 38
-===============================================  ==========  ==========
-Synthesized cells                                55,475      55,475
-Registers among them                             21,699      21,699
-Cells after detailed placement, taps left out    73,687      73,687
-Cells on the routed database, taps and fill out  88,534      79,206
-Clock tree buffers, SRAM clock taps included     3,511       3,511
-Hold cells (delay cells and hold buffers)        8,725       3,313
-Cell area, taps left out (um2)                   14,114.1    13,485.7
-===============================================  ==========  ==========
+===============================================  ==========  ==========  ==========
+Count                                            Run 33      Run 38      Run 44
+===============================================  ==========  ==========  ==========
+Synthesized cells                                55,475      55,475      55,475
+Registers among them                             21,699      21,699      21,699
+Cells after detailed placement, taps left out    73,687      73,687      75,868
+Cells on the routed database, taps and fill out  88,534      79,206      82,858
+Spare cells among them                           --          --          2,142
+Cells that serve the function                    88,534      79,206      80,716
+Clock tree buffers, SRAM clock taps included     3,511       3,511       3,685
+Hold cells (delay cells and hold buffers)        8,725       3,313       4,204
+Cell area, taps left out (um2)                   14,114.1    13,485.7    13,873.9
+===============================================  ==========  ==========  ==========
 
 Registers are 39% of the synthesized cells. The synthesized netlist holds them
 by unit as follows.
@@ -551,24 +555,25 @@ formed), the fetch engine's FIFOs hold eight 263-bit beats and the requests,
 the egress queue holds ten segments, and the search pipeline holds the
 captured 1,024-bit line and its prefix and compare stages.
 
-The cell area by class (``make area-classes``, run record 09) is as follows,
-in um2. The synthesized netlist is taken as the floorplan stage holds it.
+The cell area by class (``make area-classes``, run records 09 and 10) is as
+follows, in um2. The synthesized netlist is taken as the floorplan stage holds it.
 
-=====================================  ===========  ========  ========
-Class                                  Synthesized  Run 33    Run 38
-=====================================  ===========  ========  ========
-Registers (as QN-only flops)           6,328.1      6,328.1   6,328.1
-Scan flop growth over them             --           1,578.5   1,578.5
-Other logic                            3,037.0      3,093.5   3,090.6
-Repair buffers (slew, load, setup)     --           1,266.5   1,139.5
-Clock tree                             --           493.0     493.0
-Hold cells                             --           714.7     223.3
-Inverters reading a register output    267.9        227.4     222.6
-Load-enable cells                      245.5        224.9     221.7
-Scan enable tree                       --           155.6     156.7
-Clock gates (121)                      31.8         31.8      31.8
-Total, taps left out                   9,910.3      14,114.1  13,485.7
-=====================================  ===========  ========  ========
+=====================================  ===========  ========  ========  ========
+Class                                  Synthesized  Run 33    Run 38    Run 44
+=====================================  ===========  ========  ========  ========
+Registers (as QN-only flops)           6,328.1      6,328.1   6,328.1   6,328.1
+Scan flop growth over them             --           1,578.5   1,578.5   1,578.5
+Other logic                            3,037.0      3,093.5   3,090.6   3,105.7
+Repair buffers (slew, load, setup)     --           1,266.5   1,139.5   1,185.4
+Clock tree                             --           493.0     493.0     516.9
+Hold cells                             --           714.7     223.3     297.3
+Spare cells                            --           --        --        239.4
+Inverters reading a register output    267.9        227.4     222.6     221.9
+Load-enable cells                      245.5        224.9     221.7     211.5
+Scan enable tree                       --           155.6     156.7     157.4
+Clock gates (121)                      31.8         31.8      31.8      31.8
+Total, taps left out                   9,910.3      14,114.1  13,485.7  13,873.9
+=====================================  ===========  ========  ========  ========
 
 Synthesis already chooses the QN-only flop (DFFHQNx1) for every register, and
 6,113 of its 8,755 inverters read a register's output, for 28% of the

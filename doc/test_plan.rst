@@ -227,7 +227,21 @@ first column names no run is not yet part of a bench run.
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
-They answer no single finding.
+They answer no single finding. The status run's request at level 1 that asks
+for a right the key lacks (right 2 on a key that grants 5) was seen answered
+KEY_INVALID, because the run marks that key invalid in host memory before its
+queued requests are taken, so the run as locked holds no RIGHTS answer at
+level 1. It was left as it is, since the testbench is locked.
+
+The metal revision's testbench patch (``eco/metal/bench.patch``) follows the
+check order of that revision and adds 15 cases to the status run, each sent
+twice, once while the contexts are fetched and once while they are cached. At
+each of a direct key at level 1, an indirect key at level 1, a direct key at
+level 2, an indirect key at level 3 and a direct key at level 5, a request of
+another domain that asks for a right the key lacks must get PD, the same
+request in the key's own domain RIGHTS, and an invalid key of another domain
+KEY_INVALID. Each answer is checked for its status, key, offset, length,
+first and last flags and domain, and each case for its count of segments.
 
 2.1 Walker segments behind direct answers
 -----------------------------------------
@@ -341,6 +355,26 @@ following table gives.
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | Sign-off crossing check          | The clock domains meet only  | No crossing outside those of the Block       | R6, S4         |
 |                                  | at the listed crossings      | Specification (section 3.3)                  |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| Patched status run on the        | The metal revision's cases   | The status run fails on both, on the new     | B4             |
+| unpatched RTL and on a patch     | tell the two check orders    | cases                                        |                |
+| with the domain check ahead of   | apart                        |                                              |                |
+| the valid check (make metal-     |                              |                                              |                |
+| bench-bad, in CI)                |                              |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| Metal patch with its spare       | The patch stops when no      | The script stops with no spare group within  | B3             |
+| search cut to 2 um (make metal-  | spare within reach serves    | reach                                        |                |
+| patch-bad)                       |                              |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| Wire comparison of the metal     | Only the changed nets were   | Every other net, every clock net and the     | B2             |
+| revision with the ECO revision,  | routed again                 | supplies are the ECO revision's; the moved   |                |
+| and on a copy with one clock     |                              | wire fails                                   |                |
+| wire moved (make metal-compare-  |                              |                                              |                |
+| bad)                             |                              |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+| Scan shift on the base, ECO and  | The spare flops shift in     | All 8 chains shift their pattern on each     | B1             |
+| metal revisions (own checks of   | their chains                 | revision                                     |                |
+| make signoff)                    |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 
 

@@ -64,6 +64,11 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 37   scan order, 15 um    9f000c6+  route           +32.5    0.0      +7.9    1         --     13,289    --
 38   scan order, 40 um    8c5965a   sign-off        +41.3    0.0      +11.0   0         0      13,486    79,206
 39   clusters 25 um       9f000c6+  GDS             +22.0    0.0      +13.4   0         0      13,490    79,174
+40   spare groups         a236f01+  global route    --       --       --      2         --     --        --
+41   spares in two rows   a236f01+  global route    --       --       --      2         --     --        --
+42   spares off macros    a236f01+  global route    --       --       --      1         --     --        --
+43   spares 12 um away    80e5e6a   GDS             --       --       --      0         0      13,821    81,914
+44   spares in egress     1acf458   GDS             +27.2    0.0      +9.7    0         0      13,874    82,858
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -89,7 +94,13 @@ area of their clock tree stage; 35 and 37 stopped at the route stage on one
 edge over capacity, and 34 was stopped in its electrical stage. Runs 36, 38
 and 39 give the figures after finish. Run 38 is the layout of the recorded
 run of commit 8c5965a, which rebuilt it byte for byte, and E6 is its ECO
-revision (``09_area.rst``, ``signoff.rst``).
+revision (``09_area.rst``, ``signoff.rst``). Runs 40 to 42 stopped at the
+route stage on edges over capacity, and their slack was not read. Run 43's
+slack was not read either; it passed the whole sign-off run of the base
+alone, which measured its memory (``signoff.rst``). Run 44 gives the figures
+after finish, E7 is its ECO revision and M1 the metal revision on E7
+(``10_spares.rst``, ``11_metal.rst``). From run 40 on, the cells and area
+hold the 2,142 spare cells and their 239.4 um2.
 
 Up to run 32 the overflow after repair was read from the congestion report of
 the last global route. When that route stores no markers, the router writes
@@ -115,6 +126,8 @@ Record                      Runs
 07_base_closure.rst         19 to 33, re-closure of the base
 08_eco.rst                  E1 to E5, the ECO revision on runs 32 and 33
 09_area.rst                 34 to 39 and E6, area recovery of the base
+10_spares.rst               40 to 44 and E7, spare cells in the base
+11_metal.rst                M1, the metal-only change of the check order
 signoff.rst                 the whole sign-off runs of both revisions, and the release run
 ==========================  ==============================================================
 
