@@ -37,23 +37,7 @@ write_verilog -remove_cells [get_lib_cells $filler_cells] $out_dir/6_final.v
 # Timing at the ECO's targets
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-set done {}
-foreach lib [concat $slow_libs $fast_libs] {
-    if {[dict exists $done $lib]} continue
-    read_liberty $lib
-    dict set done $lib 1
-}
-source $platform/setRC.tcl
-foreach mode {func shift} {
-    set_mode $mode
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-}
-foreach mode {func shift} {
-    read_sdc -mode $mode $repo_dir/eco/mkr_eco_$mode.sdc
-}
-set_scene func_slow
+source [file join [file dirname [info script]] scenes.tcl]
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef

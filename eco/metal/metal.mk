@@ -121,7 +121,7 @@ $(METAL_OUT)/patches.txt: $(METAL_OUT)/patches.sum $(METAL_OUT)/1_synth.v $(ECO_
 	@mv $@.new $@
 
 # Spares joined on the ECO revision, the changed nets left without wiring
-$(eval $(call metal_sum,patch,$(METAL_OUT)/patches.sum $(SETTINGS) eco/metal/patch.tcl $(ECO_SDC)))
+$(eval $(call metal_sum,patch,$(METAL_OUT)/patches.sum $(SETTINGS) eco/metal/patch.tcl eco/metal/scenes.tcl $(ECO_SDC)))
 
 $(METAL_OUT)/patched.def: $(METAL_OUT)/patch.sum $(METAL_OUT)/patches.txt $(ECO_OUT)/6_final.odb
 	@echo "metal: patch"
@@ -150,7 +150,7 @@ $(METAL_OUT)/6_final.def: $(METAL_OUT)/route.sum $(METAL_OUT)/patched.def
 	@mv $@.new $@
 
 # Database, checks, extraction and timing at the ECO's targets
-$(eval $(call metal_sum,finish,$(METAL_OUT)/route.sum $(SETTINGS) eco/metal/finish.tcl \
+$(eval $(call metal_sum,finish,$(METAL_OUT)/route.sum $(SETTINGS) eco/metal/finish.tcl eco/metal/scenes.tcl \
     $(LAYOUT_HOOKS)/wiring_check.tcl $(ECO_SDC)))
 
 $(METAL_OUT)/6_final.odb: $(METAL_OUT)/finish.sum $(METAL_OUT)/6_final.def
