@@ -119,11 +119,11 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.61 mW at SS, and its worst drop is 2.35% (14.8 mV) on VDD
-and 2.11% (13.3 mV) on VSS (run 38, recorded run of commit 8c5965a); the ECO
-revision takes 65.62 mW with the same drops. Both are estimates,
-because the SRAM power is only what their Liberty views and the 1.5 mW
-allowance give.
+revision takes 65.87 mW at SS, and its worst drop is 2.35% (14.8 mV) on VDD
+and 2.11% (13.3 mV) on VSS (run 44, recorded run of commit 0207132); the ECO
+and metal revisions take 65.88 mW with the same drops. The spare cells draw
+leakage alone, since their inputs are tied. All are estimates, because the
+SRAM power is only what their Liberty views and the 1.5 mW allowance give.
 
 6 Revisions
 ===========

@@ -1099,14 +1099,12 @@ The known risks and the planned answers are as follows.
 11 Status
 =========
 
-Release 1.1 of both revisions is signed off on run 38 and its ECO revision
-E6: the recorded run of commit 8c5965a ended with SIGNOFF PASS for both, and
-every own check passed on both, the ECO revision's targets check included
-(53.57% utilization). Release 1.1 is commit 193df5c, whose release run on a
-clean checkout ended with SIGNOFF PASS for both and a zero exit of ``make
-signoff``.
-Release 1.0 (commit 5cf03c2, run 33 and E5) is the previous release; its ECO
-revision missed the targets check's utilization window at 55.0007%.
+The base, ECO and metal revisions of release 1.2 passed sign-off on run 44,
+its ECO revision E7 and the metal revision M1: the recorded run of commit
+0207132 ended with SIGNOFF PASS for all three, and every own check passed on
+each (runs/signoff.rst). The release run of release 1.2 has not been made,
+so release 1.1 (commit 193df5c, run 38 and E6) is the current release.
+Release 1.0 (commit 5cf03c2, run 33 and E5) came before it.
 
 11.1 RTL freeze
 ---------------
@@ -1165,27 +1163,29 @@ gates: the wrapper takes ``scan_en`` as its test enable.
 ---------------------
 
 The following figures were measured on the changed RTL, with the run that
-gave each (run table). Run 38 is the base of release 1.1 and run E6 its ECO
-revision; run 33 and E5 are those of release 1.0.
+gave each (run table). Run 44 is the base of release 1.2, E7 its ECO revision
+and M1 the metal revision; run 38 and E6 are those of release 1.1.
 
-======================================  =========================  ======
-Figure                                  Value                      Run
-======================================  =========================  ======
-Synthesized cell count                  55,475 (21,699 registers)  38
-Placed cell count, taps left out        73,687                     38
-Routed cell count and area              79,206, 13,486 um2         38
-Routed cell count and area, ECO         79,307, 13,493 um2         E6
-Core outline at RTL freeze              297.0 x 148.5 um           38
-Utilization on the routed database      53.56% base, 53.57% ECO    38, E6
-Utilization, release 1.0                54.98% base, 55.00% ECO    33, E5
-Hold buffer share of cell area          1.58% base, 1.58% ECO      38, E6
-SLVT share of cells                     9.10% base, 9.14% ECO      38, E6
-``walk_segments_per_kcycle`` and bound  707 against 790            bench
-Static IR drop per rail, base           2.35% VDD, 2.11% VSS       38
-Power at SS, mixed workload             65.61 mW base, 65.62 ECO   38, E6
-Power at SS, release 1.0                65.79 mW both              33, E5
-ECO cells added, resized and moved      101, 97 and 41 (script)    E6
-======================================  =========================  ======
+======================================  ==================================  ==========
+Figure                                  Value                               Run
+======================================  ==================================  ==========
+Synthesized cell count                  55,475 (21,699 registers)           44
+Placed cell count, taps left out        75,868, of which 2,142 spares       44
+Routed cell count and area              82,858, 13,874 um2                  44
+Routed cells that serve the function    80,716 base, 80,799 ECO and metal   44, E7, M1
+Spare cells, groups and area            2,142 in 119 groups, 239.4 um2      44
+Core outline at RTL freeze              297.0 x 148.5 um                    44
+Utilization on the routed database      54.44% base, 54.45% ECO and metal   44, E7, M1
+Utilization, release 1.1                53.56% base, 53.57% ECO             38, E6
+Hold buffer share of cell area          2.01% in every revision             44, E7, M1
+``walk_segments_per_kcycle`` and bound  707 against 790                     bench
+Static IR drop per rail, base           2.35% VDD, 2.11% VSS                44
+Power at SS, mixed workload             65.87 mW base, 65.88 ECO and metal  44, E7, M1
+Power at SS, release 1.1                65.61 mW base, 65.62 ECO            38, E6
+ECO cells added, resized and moved      83, 89 and 17 (script)              E7
+Metal revision's changes                1 spare used, 4 nets routed again   M1
+                                        on M1 to M4 and V1 to V3
+======================================  ==================================  ==========
 
 The SRAM clock arrivals reached are given in section 8.2. On run 32 the
 range was 20.8 to 46.2 ps at SS.
