@@ -93,6 +93,12 @@ modes. The ECO revision's own checks pass on M1: constraint values, frozen
 macros and flops against the base, hold share 2.01%, targets, and scan shift
 through all 8 chains.
 
+In the recorded run of commit 0207132 the metal revision's sign-off ended
+with SIGNOFF PASS and 29 checks: its frozen check passed 16 of 16 items, with
+0 cells added, removed, resized or moved and 4 nets routed again, setup was
++37.3 ps and hold +4.3 ps at FF, and the worst slew 118.7 ps, as on E7
+(``signoff.rst``).
+
 The checks written for this revision were each seen to fail on a faulty
 input: the patch stops when no spare group lies within reach (search cut to
 2 um), the wire comparison fails on a clock wire moved by one track, and the

@@ -131,15 +131,18 @@ Record                      Runs
 signoff.rst                 the whole sign-off runs of both revisions, and the release run
 ==========================  ==============================================================
 
-The pictures of run 38, from the recorded run of commit 8c5965a, are
-``placement.png`` (placed cells and macros, the grey boxes the egress region),
-``layout.png`` (routed, supply nets and M5 to M9 left out) and
-``congestion.png`` (gcell edges over capacity after global routing, in orange,
-over the macros in green), and ``layout_eco.png`` is the routed ECO revision
-E6 of the same run. Run 38's placement and congestion pictures came out the
-same byte for byte as run 33's: the placement did not change, and neither
-global route has an edge over capacity. ``placement_run18.png`` and ``congestion_run18.png`` are
+The pictures of run 44, from the recorded run of commit 0207132, are
+``placement.png`` (placed cells and macros), ``spares.png`` (the spare groups
+in red on the placement, macros in grey), ``layout.png`` (routed, supply nets
+and M5 to M9 left out) and ``congestion.png`` (the global route's use of the
+free tracks by gcell, in the worse direction, from blue at 50% to red at
+100%, with rings on any edge over capacity, of which run 44 has none);
+``layout_eco.png`` is the routed ECO revision E7 and ``patch.png`` the metal
+revision's spare (red) and changed nets by layer, M1 blue, M2 green, M3
+yellow and M4 pink. ``placement_run18.png`` and ``congestion_run18.png`` are
 run 18's placement, with the egress region that kept the south-east empty, and
-its congestion map, taken unchanged from the commit that recorded run 18.
-``flow/picture.tcl`` and ``flow/congestion_map.py`` made them, through ``make
-picture picture-placement picture-congestion`` and ``make signoff``.
+its congestion map of edges over capacity, taken unchanged from the commit
+that recorded run 18.
+
+``flow/picture.tcl``, ``flow/congestion_map.py`` and ``flow/cell_map.py`` made
+them, through ``make signoff``.
