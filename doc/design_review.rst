@@ -386,12 +386,15 @@ findings (B1 to B5). The following table enters each with its fix.
 |      |          | has its 12 runs already.         | at levels 1, 2, 3 and 5.           |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | B5   | Medium   | One whole sign-off run took 36   | Accepted. make signoff runs the    | The record of the recorded run,  |
-|      |          | GB at 90,000 cells on this kind  | base and the ECO revision side by  | with the peaks and times (run    |
-|      |          | of machine, and release 1.1      | side at 4 jobs each, and the metal | record signoff).                 |
-|      |          | stopped another check to leave   | revision after them. Each run's    |                                  |
-|      |          | memory to its two runs. Three    | peak memory was measured alone     |                                  |
-|      |          | runs side by side run out of     | first.                             |                                  |
-|      |          | memory, and a stopped check      |                                    |                                  |
-|      |          | fails the recorded run.          |                                    |                                  |
+|      |          | GB at 90,000 cells on this kind  | base and the ECO revision side by  | with the peaks and times of      |
+|      |          | of machine, and release 1.1      | side at 4 jobs each, and the metal | every run (run record signoff,   |
+|      |          | stopped another check to leave   | revision after them. The base's    | section 5): two runs side by     |
+|      |          | memory to its two runs. Three    | peak memory was measured alone     | side took at most 38.9 GB.       |
+|      |          | runs side by side run out of     | first (21.2 GB), and the ECO and   |                                  |
+|      |          | memory, and a stopped check      | metal revisions' side by side      |                                  |
+|      |          | fails the recorded run.          | (24.1 and 24.3 GB), each from its  |                                  |
+|      |          |                                  | own processes, to save an hour;    |                                  |
+|      |          |                                  | neither was measured alone before  |                                  |
+|      |          |                                  | the recorded run.                  |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 
