@@ -941,8 +941,9 @@ endpoints and 3 nets, counted then with the scan ports held constant, which
 hid that tree). That is far under about 1,000, so the base takes no ECO
 margin (run record 07). On run 38, the base of release 1.1, the count is again
 no endpoint under 5 ps and 46 nets, so 46 ECO cells are predicted (run record
-09). The useful skew on
-the SRAM clocks stays set against 10 ps, because the tree is frozen.
+09), and on run 44, the base of release 1.2 with its spares, no endpoint and
+49 nets, for 49 predicted ECO cells. The useful skew on the SRAM clocks stays
+set against 10 ps, because the tree is frozen.
 
 9.2 The ECO
 -----------

@@ -245,7 +245,7 @@ The recorded target ran the own checks after the three sign-off runs, and all
 passed. On the base: the targets check (utilization 54.44%, SLVT 9.89%, hold
 cells 2.01% of cell area, spares 1.73% of cell area and within 19.4 um of
 every cell, 80,716 cells that serve the function, no endpoint under the ECO's
-hold raise, 0 predicted ECO cells), scan shift (8 of 8 chains) and the
+hold raise, 49 nets over 120 ps and 49 predicted ECO cells), scan shift (8 of 8 chains) and the
 four-state reset run (no control output unknown after reset). On the ECO
 revision: the ECO constraint values, the frozen macros and registers (21,951
 cells compared), the hold share (2.01%), the targets check (54.45%, SLVT
