@@ -963,8 +963,9 @@ upsized, and a round ends only when no pin is over the aim. The held cells
 ECO, since repair otherwise legalizes them around the buffers it inserts, and
 the script stops if any of them has changed. On run 33 the ECO
 (E5) added 132 cells, resized 93 and moved 16 by its own count (run record
-08), and on run 38 (E6) it added 101, resized 97 and moved 41, for 7.4 um2
-(run record 09).
+08), on run 38 (E6) it added 101, resized 97 and moved 41, for 7.4 um2
+(run record 09), and on run 44 (E7) it added 83, resized 89 and moved 17, for
+6.0 um2 (run record 10).
 
 The clock tree is frozen in the ECO, so the base builds it to the ECO's
 120 ps. Each net of the largest clock buffer that spans more than 180 um of
