@@ -56,7 +56,10 @@ slack. The first patch was taken. Its AND2x2 is ``spare_90_AND2x2_0`` at
 (63.99, 88.42) um, 6.8 um from the centre of the pins it joins, north of the
 west context column. On estimated wires its slowest pin, the spare's B input,
 reads 57.4 ps at SS against the aim of 108 ps. Three loads moved from
-``net33703`` to the spare's output, and no gate was freed.
+``net33703`` to the spare's output, and no gate was freed. The script's
+patches always keep the old net as an input of the new gate, so a patch of
+this form leaves no gate without a load; the step that ties the inputs of a
+freed gate has not acted on any gate in a run, and is untested.
 
 2. Routing
 ==========
