@@ -394,7 +394,11 @@ findings (B1 to B5). The following table enters each with its fix.
 |      |          | memory, and a stopped check      | metal revisions' side by side      |                                  |
 |      |          | fails the recorded run.          | (24.1 and 24.3 GB), each from its  |                                  |
 |      |          |                                  | own processes, to save an hour;    |                                  |
-|      |          |                                  | neither was measured alone before  |                                  |
-|      |          |                                  | the recorded run.                  |                                  |
+|      |          |                                  | neither was measured alone before  | The release run of release 1.2   |
+|      |          |                                  | the recorded run. The release run  | (same section): the pair at most |
+|      |          |                                  | of release 1.2 ran the metal       | 36.1 GB, the metal revision      |
+|      |          |                                  | revision alone (23.0 GB); the ECO  | alone 23.0 GB.                   |
+|      |          |                                  | revision has not been measured     |                                  |
+|      |          |                                  | alone.                             |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 

@@ -1104,9 +1104,11 @@ The known risks and the planned answers are as follows.
 The base, ECO and metal revisions of release 1.2 passed sign-off on run 44,
 its ECO revision E7 and the metal revision M1: the recorded run of commit
 0207132 ended with SIGNOFF PASS for all three, and every own check passed on
-each (runs/signoff.rst). The release run of release 1.2 has not been made,
-so release 1.1 (commit 193df5c, run 38 and E6) is the current release.
-Release 1.0 (commit 5cf03c2, run 33 and E5) came before it.
+each (runs/signoff.rst). Release 1.2 is commit 71c1ce7, and its release run
+on a clean checkout of that commit ended with SIGNOFF PASS for all three, the
+record check passing and every own check passing. Release 1.1 (commit
+193df5c, run 38 and E6) and release 1.0 (commit 5cf03c2, run 33 and E5) came
+before it.
 
 11.1 RTL freeze
 ---------------

@@ -128,7 +128,7 @@ Record                      Runs
 09_area.rst                 34 to 39 and E6, area recovery of the base
 10_spares.rst               40 to 44 and E7, spare cells in the base
 11_metal.rst                M1, the metal-only change of the check order
-signoff.rst                 the whole sign-off runs of both revisions, and the release run
+signoff.rst                 the whole sign-off runs of the three revisions, and the release run
 ==========================  ==============================================================
 
 The pictures of run 44, from the recorded run of commit 0207132, are

@@ -232,7 +232,17 @@ Metal, M1, before                  24.3        55             ECO run
 Base, run 44, recorded             21.0        57             ECO run
 ECO, E7, recorded                  25.3        61             base run
 Metal, M1, recorded                22.7        49             CI preview
+Base, run 44, release              19.4        93             ECO run
+ECO, E7, release                   21.6        105            base run
+Metal, M1, release                 23.0        114            nothing
 =================================  ==========  =============  ==============
+
+In the release run the per-run sampling of the base and ECO runs began 10
+minutes after they started, so their two peaks leave out those minutes; the
+sampling of the whole target, from its start, gave the pair at most 36.1 GB,
+12 minutes after they started. The metal revision ran alone in the release
+run, so its 23.0 GB is a figure measured alone, with the release bars. The
+ECO revision has not been measured alone.
 
 Two runs side by side took at most 38.9 GB of the machine's 47 GB in the
 recorded run and 42.2 GB before it, so three would not fit, and ``make
@@ -423,7 +433,34 @@ revisions' reports are in their own ``views/`` folders.
 8. Release run
 ==============
 
-The release run of release 1.2 has not been made yet.
+``make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`` ran on a clean
+checkout of commit 71c1ce7, release 1.2, with an empty build folder, on a
+machine whose build cache had been emptied. It rebuilt synthesis, the three
+layouts, their views and pictures in 19 minutes, ran the base and ECO
+sign-off side by side (93 and 105 minutes), then the metal revision alone
+(114 minutes), then the own checks. The whole target took 242 minutes and
+exited with 0. Each run took longer than in the recorded run (57, 61 and 49
+minutes); the cause was not traced.
+
+Each revision ended with SIGNOFF PASS: the base with 29 checks, the ECO and
+metal revisions with 30 each, one more than in the recorded run, the record
+check, which compared each run's figures with ``signoff.csv`` and passed 20
+of 20, 21 of 21 and 21 of 21 items. Every own check passed on each revision,
+as in section 6. The six pictures that the run drew (the base's placement,
+spares, congestion and layout, the ECO revision's layout and the metal
+revision's patch) are byte-identical to those committed from the recorded
+run. The recorded run's DEFs were not kept on this machine, so the DEFs
+themselves were not compared. The console lines:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mkr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mkr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mkr_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make exit 0 seconds 14492
 
 9. Earlier runs
 ===============
