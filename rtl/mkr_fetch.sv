@@ -237,9 +237,9 @@ module mkr_fetch (
     end
   end
 
-  // Request FIFO write
+  // Request FIFO write, enabled from registers alone as on the fabric side
   assign fetch_req_ready = core_run && core_space;
-  assign request_push    = fetch_req_valid && fetch_req_ready && rst_core_n;
+  assign request_push    = fetch_req_valid && fetch_req_ready;
   assign request_word    = {fetch_req_line, fetch_req_id, fetch_req_addr};
 
   always_ff @(posedge clk) begin
@@ -254,7 +254,7 @@ module mkr_fetch (
 
   // Response FIFO read
   assign fetch_rsp_valid = core_run && !response_empty;
-  assign response_pop    = fetch_rsp_valid && fetch_rsp_ready && rst_core_n;
+  assign response_pop    = fetch_rsp_valid && fetch_rsp_ready;
   assign fetch_rsp_data  = response_head[262:7];
   assign fetch_rsp_id    = response_head[6:3];
   assign fetch_rsp_resp  = response_head[2:1];
@@ -335,14 +335,17 @@ module mkr_fetch (
     end
   end
 
-  // Pointers held in reset, cleared on entry to the flush
-  assign fabric_clear = rst_fab_sync_n && !fabric_open_next && !fabric_hold_next;
+  // Pointers held in reset and cleared in the flush. No reset clears the FIFO
+  // pointers and entries, so their enables come from registers alone: a term
+  // of the asynchronously asserted reset would reach a pointer and the entry
+  // clock gates at different times.
+  assign fabric_clear = !fabric_open && !fabric_hold;
 
   // Read address register
   assign head_addr   = request_head[39:0];
   assign head_id     = request_head[43:40];
   assign head_line   = request_head[44];
-  assign request_pop = fabric_open && !core_request_sync && !core_reset_sync && rst_fab_sync_n && !request_empty && !busy[head_id] && (!arvalid_q || fab_arready);
+  assign request_pop = fabric_open && !core_request_sync && !core_reset_sync && !request_empty && !busy[head_id] && (!arvalid_q || fab_arready);
 
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_sync_n) begin
@@ -403,7 +406,7 @@ module mkr_fetch (
   end
 
   // Beats are written only while open, and dropped during a flush
-  assign response_write = r_valid_q && fabric_open && rst_fab_sync_n;
+  assign response_write = r_valid_q && fabric_open;
   assign response_word  = {r_data_q, r_id_q, r_resp_q, r_last_q};
 
   // Credit for ready: the beat in the register, the beat accepted now and the

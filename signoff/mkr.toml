@@ -116,4 +116,4 @@ reason = "FIFO words, written before the Gray write pointer that makes them visi
 [[crossing]]
 scheme = "other"
 from   = ["rst_fab_n"]
-reason = "the fabric reset reaches the fabric registers through the asynchronous clear of its synchronizer's second stage, which asserts their synchronous reset at once as the interface datasheet requires; its release is synchronized"
+reason = "the fabric reset clears its synchronizer's second stage asynchronously, which puts the fabric registers into their synchronous reset at once, and gates fab_arvalid and fab_rready at the ports, as the interface datasheet requires; each register that it reaches is reset at the next edge whatever it captures, the FIFO pointers and entries, which no reset clears, take their enables from registers alone, and the release is synchronized"
