@@ -162,6 +162,7 @@ module mkr
   logic [WALK_W-1:0]   context_fill_walk;
   logic                context_done_valid;
   logic [WALK_W-1:0]   context_done_walk;
+  logic                context_hold;
   logic                walker_idle;
   logic                block_idle;
   logic                sweeping;
@@ -219,7 +220,7 @@ module mkr
     .rst_n           (rst_core_n),
     .reserve_next    (reserve_next),
     .reserve_later   (reserve_later),
-    .fill_request    (context_fill_request),
+    .fill_request    (context_fill_request & ~context_hold),
     .walker_request  (walker_request),
     .ingress_open    (ingress_open),
     .sweeping        (sweeping),
@@ -380,6 +381,7 @@ module mkr
     .context_fill_walk  (context_fill_walk),
     .context_done_valid (context_done_valid),
     .context_done_walk  (context_done_walk),
+    .context_hold       (context_hold),
     .idle               (walker_idle)
   );
 

@@ -254,10 +254,15 @@ module mkr_ctx_cache
     end
   end
 
+  logic [OFFSET_W:0] stage0_sum;
+
+  assign stage0_sum = {1'b0, stage0.offset} + {33'd0, stage0.offset_add};
+
   always_ff @(posedge clk) begin
     stage1            <= stage0;
-    stage1.offset     <= stage0.offset + {32'd0, stage0.offset_add};
+    stage1.offset     <= stage0_sum[OFFSET_W-1:0];
     stage1.offset_add <= '0;
+    stage1.wrapped    <= stage0.wrapped | stage0_sum[OFFSET_W];
     stage1_read       <= stage0_read;
   end
 
@@ -400,7 +405,7 @@ module mkr_ctx_cache
       check_status = ST_PD;
     end else if ((stage3.rights & ~context_rights) != '0) begin
       check_status = ST_RIGHTS;
-    end else if (stage3.length == '0 || below_base || beyond_limit) begin
+    end else if (stage3.length == '0 || stage3.wrapped || below_base || beyond_limit) begin
       check_status = ST_BOUNDS;
     end else if (context_indirect && stage3.level > 3'(MAX_LEVEL)) begin
       check_status = ST_DEPTH;
@@ -435,6 +440,7 @@ module mkr_ctx_cache
     result.pd          <= stage3.pd;
     result.key         <= stage3.key;
     result.offset      <= stage3.offset;
+    result.wrapped     <= stage3.wrapped;
     result.length      <= stage3.length;
     result.relative    <= relative[OFFSET_W-1:0];
     result.list_line   <= context_line;

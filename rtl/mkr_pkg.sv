@@ -75,7 +75,8 @@ package mkr_pkg;
   // ---------------------------------------------------------------------------
 
   // The offset is the sum of offset and offset_add, so the walker can hand
-  // over the entry offset before its in-entry part has been added.
+  // over the entry offset before its in-entry part has been added. wrapped
+  // marks a sum that passed 2^64, which fails the bounds check.
   typedef struct packed {
     logic                from_walker;
     logic [WALK_W-1:0]   walk;
@@ -88,6 +89,7 @@ package mkr_pkg;
     logic [KEY_W-1:0]    key;
     logic [OFFSET_W-1:0] offset;
     logic [LENGTH_W-1:0] offset_add;
+    logic                wrapped;
     logic [LENGTH_W-1:0] length;
   } lookup_t;
 
@@ -109,6 +111,7 @@ package mkr_pkg;
     logic [PD_W-1:0]     pd;
     logic [KEY_W-1:0]    key;
     logic [OFFSET_W-1:0] offset;
+    logic                wrapped;
     logic [LENGTH_W-1:0] length;
     logic [OFFSET_W-1:0] relative;
     logic [LINE_W-1:0]   list_line;
@@ -150,7 +153,8 @@ package mkr_pkg;
   // ---------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [8:0]          spare;
+    logic [6:0]          spare;
+    logic [1:0]          place;
     logic [LEVEL_W-1:0]  level;
     logic [KEY_W-1:0]    list_key;
     logic [LINE_W-1:0]   line;

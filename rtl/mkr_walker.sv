@@ -79,6 +79,7 @@ module mkr_walker
   output logic [WALK_W-1:0]   context_fill_walk,
   input  logic                context_done_valid,
   input  logic [WALK_W-1:0]   context_done_walk,
+  output logic                context_hold,
 
   output logic                idle
 );
@@ -109,6 +110,7 @@ module mkr_walker
   typedef struct packed {
     logic [KEY_W-1:0]    key;
     logic [OFFSET_W-1:0] offset;
+    logic                wrapped;
     logic [LENGTH_W-1:0] length;
     logic [LEVEL_W-1:0]  level;
   } sub_request_t;
@@ -130,6 +132,11 @@ module mkr_walker
     logic [LENGTH_W-1:0] length;
   } presented_t;
 
+  // where the presented range of a walk's current list is kept
+  localparam logic [1:0] PLACE_OWN    = 2'd0;
+  localparam logic [1:0] PLACE_STORE0 = 2'd1;
+  localparam logic [1:0] PLACE_STORE1 = 2'd2;
+
   // fields of an error segment sent from the walk state
   localparam logic [1:0] FORM_SUB       = 2'd0;
   localparam logic [1:0] FORM_LIST_END  = 2'd1;
@@ -150,12 +157,16 @@ module mkr_walker
   logic [WALKS-1:0]        drained_next;
   logic [WALKS-1:0]        ended;
   logic [WALKS-1:0]        ended_next;
+  logic [WALKS-1:0]        mark;
+  logic [WALKS-1:0]        mark_next;
   logic [1:0]              form [WALKS];
   logic [1:0]              form_next [WALKS];
   logic [2:0]              depth [WALKS];
   logic [2:0]              depth_next [WALKS];
   logic [STATUS_W-1:0]     emit_status [WALKS];
   logic [STATUS_W-1:0]     emit_status_next [WALKS];
+  logic [1:0]              place [WALKS];
+  logic [1:0]              place_next [WALKS];
 
   // gated banks
   request_t                request [WALKS];
@@ -308,6 +319,20 @@ module mkr_walker
   assign result_kill    = result_walker & ~(result_direct & emit_free);
   assign result_last    = result_error | (drained[result_walk] & (depth[result_walk] == 3'd0));
 
+  // range store
+  logic              store_busy;
+  logic [WALK_W-1:0] store_owner;
+  logic              store_needed;
+  logic              store_free;
+  logic              store_refused;
+  logic              store_take;
+  logic              store_release;
+  logic              reserve_active;
+  logic [WALK_W-1:0] reserve_walk;
+  logic              reserve_clear;
+  logic [1:0]        child_place;
+  presented_t        store_half [2];
+
   // ---------------------------------------------------------------------------
   // Slot decision
   // ---------------------------------------------------------------------------
@@ -321,7 +346,7 @@ module mkr_walker
   assign step_killed   = result_kill & (result_walk == step_walk);
   assign step_live     = step_valid & ~step_miss & ~step_killed;
   assign step_continue = step_live & ~step_list_end & ~step_done;
-  assign push_go       = result_walker & result_descend & ~drained[result_walk];
+  assign push_go       = result_walker & result_descend & ~drained[result_walk] & ~store_refused;
 
   // A slot emptied by a kill stays empty for one turn, to keep the result
   // decode off the acquisition path. A push borrows the list read port of
@@ -415,8 +440,35 @@ module mkr_walker
     end
   end
 
+  // After a walk's own context fill, no other fill or invalidate takes the
+  // lookup port until that walk's retry is granted, and its retry goes
+  // first. Fills of other keys of the set could otherwise replace the
+  // context before the retry reads it, again and again.
+  logic              hold_active;
+  logic [WALK_W-1:0] hold_walk;
+  logic              hold_start;
+
+  assign hold_start   = context_done_valid & (state[context_done_walk] == W_WAIT_FETCH);
+  assign context_hold = context_done_valid | hold_active;
+
   always_ff @(posedge clk) begin
-    retry_pick <= retry_walk;
+    if (!rst_n) begin
+      hold_active <= 1'b0;
+    end else if (hold_start) begin
+      hold_active <= 1'b1;
+    end else if ((retry_go && retry_pick == hold_walk) || !lookup_mask[hold_walk]) begin
+      hold_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_start) begin
+      hold_walk <= context_done_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_pick <= hold_active ? hold_walk : retry_walk;
   end
 
   assign retry_go  = lookup_grant_ahead & retry_ready & lookup_mask[retry_pick] & ~(step_live & step_found);
@@ -447,7 +499,13 @@ module mkr_walker
   assign service_owner   = owner[service_walk];
   assign service_status  = emit_status[service_walk];
   assign service_form    = form[service_walk];
-  assign service_presented = presented[service_walk];
+  always_comb begin
+    case (place[service_walk])
+      PLACE_STORE0: service_presented = store_half[0];
+      PLACE_STORE1: service_presented = store_half[1];
+      default:      service_presented = presented[service_walk];
+    endcase
+  end
 
   // ---------------------------------------------------------------------------
   // Lookups: the slot's own cycle, or a granted retry
@@ -482,6 +540,7 @@ module mkr_walker
     retry_lookup.tag         = service_request.tag;
     retry_lookup.key         = service_sub.key;
     retry_lookup.offset      = service_sub.offset;
+    retry_lookup.wrapped     = service_sub.wrapped;
     retry_lookup.length      = service_sub.length;
   end
 
@@ -611,6 +670,7 @@ module mkr_walker
   always_comb begin
     push_record              = '0;
     push_record.level        = port_owner.level;
+    push_record.place        = place[result_walk];
     push_record.list_key     = port_owner.key;
     push_record.line         = port_list.line;
     push_record.pos          = port_list.pos;
@@ -676,8 +736,8 @@ module mkr_walker
   sub_request_t sub_value;
   logic [WALK_W-1:0] sub_walk;
 
-  assign descend_go    = result_walker & result_descend;
-  assign sub_save      = result_walker & (result_miss | result_retry);
+  assign descend_go    = result_walker & result_descend & ~store_refused;
+  assign sub_save      = result_walker & (result_miss | result_retry | store_refused);
   assign pop_done      = pop_wait_any & ~descend_go;
   assign present_done  = present_wait_any & ~descend_go;
   assign alloc_go      = admit_valid & alloc_any & ~descend_go & ~pop_done & ~sub_save & ~present_done;
@@ -737,15 +797,17 @@ module mkr_walker
     if (sub_save) begin
       sub_walk         = result_walk;
       sub_value.key    = result.key;
-      sub_value.offset = result.offset;
-      sub_value.length = result.length;
-      sub_value.level  = result.level;
+      sub_value.offset  = result.offset;
+      sub_value.wrapped = result.wrapped;
+      sub_value.length  = result.length;
+      sub_value.level   = result.level;
     end else begin
       sub_walk         = alloc_walk;
       sub_value.key    = admit_entry.key;
-      sub_value.offset = admit_entry.offset;
-      sub_value.length = admit_entry.length;
-      sub_value.level  = 3'd1;
+      sub_value.offset  = admit_entry.offset;
+      sub_value.wrapped = 1'b0;
+      sub_value.length  = admit_entry.length;
+      sub_value.level   = 3'd1;
     end
   end
 
@@ -779,7 +841,8 @@ module mkr_walker
     assign step_hit  = step_live & (step_walk == WALK_W'(w));
     assign other_hit = other_list_go & (other_walk == WALK_W'(w));
     assign sub_hit   = (sub_save | alloc_go) & (sub_walk == WALK_W'(w));
-    assign present_hit = (descend_go | present_done | alloc_go) & (presented_walk == WALK_W'(w));
+    assign present_hit = ((descend_go & (child_place == PLACE_OWN)) | present_done | alloc_go) &
+                         (presented_walk == WALK_W'(w));
     assign alloc_hit = alloc_go & (alloc_walk == WALK_W'(w));
 
     mkr_clock_gate u_list_gate (
@@ -832,6 +895,92 @@ module mkr_walker
   end
 
   // ---------------------------------------------------------------------------
+  // Range store
+  // ---------------------------------------------------------------------------
+
+  // A walk keeps the presented range of its current list in its own bank, and
+  // level 1's range also in its fourth stack word. A parent below level 1
+  // that is pushed keeps its range in the bank, and the child's range goes to
+  // the shared range store, whose two halves take levels 3 and 4. One walk
+  // holds the store at a time. A descent that needs it while another walk
+  // holds it is refused, and the entry's lookup is made again later. The
+  // first refused walk reserves the store, so that every walk gets it.
+  assign store_needed  = result_walker & result_descend & ~drained[result_walk] &
+                         (owner[result_walk].level != 3'd1) & (place[result_walk] == PLACE_OWN);
+  assign store_free    = ~store_busy & (~reserve_active | (reserve_walk == result_walk));
+  assign store_refused = store_needed & ~store_free;
+  assign store_take    = store_needed & store_free;
+  assign store_release = store_busy & ((state[store_owner] == W_END) | (state[store_owner] == W_FREE) |
+                         (pop_done & (pop_wait_walk == store_owner) & (pop_record.place == PLACE_OWN)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_busy <= 1'b0;
+    end else if (store_take) begin
+      store_busy <= 1'b1;
+    end else if (store_release) begin
+      store_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_take) begin
+      store_owner <= result_walk;
+    end
+  end
+
+  assign reserve_clear = reserve_active &
+                         ((result_walker & (result_walk == reserve_walk) & ~result_miss & ~store_refused) |
+                          (state[reserve_walk] == W_EMIT) | (state[reserve_walk] == W_END) |
+                          (state[reserve_walk] == W_FREE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_active <= 1'b0;
+    end else if (store_refused && !reserve_active) begin
+      reserve_active <= 1'b1;
+    end else if (reserve_clear) begin
+      reserve_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_refused && !reserve_active) begin
+      reserve_walk <= result_walk;
+    end
+  end
+
+  // A pushed parent at level 1 keeps its range in the stack, and a parent
+  // that is not pushed is not returned to, so its place is taken over.
+  always_comb begin
+    if (!push_go) begin
+      child_place = place[result_walk];
+    end else if (owner[result_walk].level == 3'd1) begin
+      child_place = PLACE_OWN;
+    end else if (place[result_walk] == PLACE_OWN) begin
+      child_place = PLACE_STORE0;
+    end else begin
+      child_place = PLACE_STORE1;
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_store
+    logic store_clk;
+
+    mkr_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (descend_go & (child_place == 2'(h + 1))),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      store_half[h].offset <= result.offset;
+      store_half[h].length <= result.length;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Fetches
   // ---------------------------------------------------------------------------
 
@@ -861,7 +1010,7 @@ module mkr_walker
       fetch_held <= 1'b0;
     end else if (fetch_turn) begin
       fetch_held <= 1'b1;
-    end else if (fetch_go || fetch_merge || fetch_drop) begin
+    end else if (fetch_go || fetch_merge || fetch_defer || fetch_drop) begin
       fetch_held <= 1'b0;
     end
   end
@@ -878,11 +1027,27 @@ module mkr_walker
   assign fetch_state      = state[fetch_held_walk];
   assign fetch_still      = fetch_held & ~outstanding[fetch_held_walk] &
                             (fetch_state == (fetch_is_line ? W_FETCH_LINE : W_FETCH_CONTEXT));
+  // A finished fill marks the walks that it wakes. No fill of that index
+  // starts until each marked walk has taken a slot and read the line, since
+  // the first beat of the next fill clears the line's valid bit. The fill's
+  // completion covers the cycle before the marks are set.
+  logic [WALKS-1:0] mark_hit;
+  logic             line_held;
+  logic             fetch_defer;
+
+  always_comb begin
+    for (int w = 0; w < WALKS; w++) begin
+      mark_hit[w] = mark[w] & (state[w] == W_LIST) & (list[w].line[5:0] == fetch_line[5:0]);
+    end
+  end
+
+  assign line_held        = (mark_hit != '0) | (line_done_valid & (line_done_index == fetch_line[5:0]));
   assign fetch_drop       = fetch_held & ~fetch_still;
   assign line_query_index = fetch_line[5:0];
   assign fetch_slot_free  = ~fetch_req_valid | fetch_req_ready;
   assign fetch_merge      = fetch_still & fetch_is_line & line_query_busy & ~fetch_lost;
-  assign fetch_go         = fetch_still & ~(fetch_is_line & line_query_busy) & fetch_slot_free & ~fetch_lost;
+  assign fetch_defer      = fetch_still & fetch_is_line & ~line_query_busy & line_held & ~fetch_lost;
+  assign fetch_go         = fetch_still & ~(fetch_is_line & (line_query_busy | line_held)) & fetch_slot_free & ~fetch_lost;
   assign fetch_address    = fetch_is_line ? {fetch_line, 7'd0} : context_base + {3'd0, fetch_key, 5'd0};
 
   always_ff @(posedge clk) begin
@@ -938,6 +1103,8 @@ module mkr_walker
       form_next[w]         = form[w];
       drained_next[w]      = drained[w];
       ended_next[w]        = ended[w];
+      place_next[w]        = place[w];
+      mark_next[w]         = mark[w] & ~(acquire_go & (acquire_pick == walk_id));
 
       // lookup in flight; a step may start the next one as a result ends
       pending_next[w] = (pending[w] & ~is_result) | (is_step & step_found) |
@@ -954,10 +1121,18 @@ module mkr_walker
       end
 
       // admission
+      // an empty list ends at once, without a read
       if (alloc_go && alloc_walk == walk_id) begin
-        state_next[w]      = admit_entry.indirect ? W_LIST : W_FETCH_CONTEXT;
+        if (!admit_entry.indirect) begin
+          state_next[w] = W_FETCH_CONTEXT;
+        end else if (admit_entry.count == '0) begin
+          state_next[w] = W_CONTINUE;
+        end else begin
+          state_next[w] = W_LIST;
+        end
         first_sent_next[w] = 1'b0;
         depth_next[w]      = 3'd0;
+        place_next[w]      = PLACE_OWN;
       end
 
       // slot acquired
@@ -989,11 +1164,14 @@ module mkr_walker
           end
         end else if (result_error && result_emit) begin
           state_next[w] = W_END;
+        end else if (result_descend && store_refused) begin
+          state_next[w] = W_LOOKUP;
         end else if (result_descend) begin
           if (push_go) begin
             depth_next[w] = depth[w] + 3'd1;
           end
-          state_next[w] = W_LIST;
+          place_next[w] = child_place;
+          state_next[w] = (result.count == '0) ? W_CONTINUE : W_LIST;
         end else begin
           state_next[w] = result_miss ? W_FETCH_CONTEXT : W_LOOKUP;
         end
@@ -1019,6 +1197,7 @@ module mkr_walker
       end
       if (pop_done && pop_wait_walk == walk_id) begin
         state_next[w] = (pop_record.level == 3'd1) ? W_PRESENT : W_CONTINUE;
+        place_next[w] = pop_record.place;
       end
       if (present_go && present_pick == walk_id) begin
         state_next[w] = W_PRESENT_WAIT;
@@ -1060,11 +1239,13 @@ module mkr_walker
             state_next[w]       = W_EMIT;
           end else begin
             state_next[w] = W_LIST;
+            mark_next[w]  = 1'b1;
           end
         end
       end
       if (line_done_valid && state[w] == W_WAIT_LINE && list[w].line[5:0] == line_done_index) begin
         state_next[w] = W_LIST;
+        mark_next[w]  = 1'b1;
       end
 
       // fabric lost: every walk that waits on a read ends
@@ -1103,6 +1284,7 @@ module mkr_walker
         depth[w]       <= 3'd0;
         emit_status[w] <= ST_OK;
         form[w]        <= FORM_SUB;
+        place[w]       <= PLACE_OWN;
       end
       pending     <= '0;
       outstanding <= '0;
@@ -1110,6 +1292,7 @@ module mkr_walker
       first_sent  <= '0;
       drained     <= '0;
       ended       <= '0;
+      mark        <= '0;
 
     end else begin
       for (int w = 0; w < WALKS; w++) begin
@@ -1117,6 +1300,7 @@ module mkr_walker
         depth[w]       <= depth_next[w];
         emit_status[w] <= emit_status_next[w];
         form[w]        <= form_next[w];
+        place[w]       <= place_next[w];
       end
       pending     <= pending_next;
       outstanding <= outstanding_next;
@@ -1124,6 +1308,7 @@ module mkr_walker
       first_sent  <= first_sent_next;
       drained     <= drained_next;
       ended       <= ended_next;
+      mark        <= mark_next;
 
     end
   end
