@@ -16,9 +16,9 @@ transport at the west edge, sends segments to its address translation at the
 east edge, and reads contexts and lists from host memory through its own AXI4
 read master at the north edge. Clocks, resets and scan enter at the south
 edge. The block is hardened flat in ASAP7, with 12 SRAM macros, in a core of
-about 262 x 131 um (first estimate, fixed at RTL freeze). Its ports and
-behaviour are given in the MKR Key Resolver Interface Datasheet, and its
-internals in the Block Specification.
+297.0 x 148.5 um, fixed at RTL freeze. Its ports and behaviour are given in
+the MKR Key Resolver Interface Datasheet, and its internals in the Block
+Specification.
 
 2 Clocks and resets
 ===================

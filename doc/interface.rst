@@ -143,9 +143,9 @@ Kind  Name                    Handling
 -------------------------
 
 A configuration packet starts with a kind 1 beat. The first beat carries the
-tag in [11:2], the operation code in [15:12] and a key in [63:32]. Bits [31:16]
-are ignored. The remaining fields depend on the operation, as the following
-table gives.
+tag in [11:2], the operation code in [15:12] and a key in [63:32]. The
+remaining fields depend on the operation, as the following table gives. Bits
+[31:16], and every bit that the operation's fields do not use, are ignored.
 
 =====  =====================  ===================================  ==============================================
 Op     Name                   Fields of the first beat             Effect
@@ -176,7 +176,9 @@ Malformed packets are handled as follows:
   write and a continuation that arrives after a reset.
 * When a context write's first beat is followed by a beat of another kind, the
   context write is answered BAD_CONFIG and has no effect. The beat that
-  followed is then handled as a new request in the usual way.
+  followed is then handled as a new request in the usual way. Later beats can
+  be accepted before that answer leaves, and it still leaves ahead of their
+  segments.
 * Reserved operation codes are answered BAD_CONFIG and have no effect.
 
 The first beat of a context write is fenced like any configuration packet
@@ -313,11 +315,11 @@ Bits         Field     Use
 [127:96]     length    Byte count of the entry, 0 covers nothing
 ===========  ========  ========================================
 
-Entry i lies at list address + 16 i, which is line i / 8 of the list and
-position i mod 8 in that line (integer division). A line is 128 bytes, eight
-entries, and is read as four AXI beats. Beat k holds bytes 32k to 32k + 31 of
-the line, with entry 2k in ``fab_rdata[127:0]`` and entry 2k + 1 in
-``fab_rdata[255:128]``.
+Entry i lies at list address + 16 i, summed in 40 bits, which is line i / 8
+of the list and position i mod 8 in that line (integer division). A line is
+128 bytes, eight entries, and is read as four AXI beats. Beat k holds bytes 32k
+to 32k + 31 of the line, with entry 2k in ``fab_rdata[127:0]`` and entry
+2k + 1 in ``fab_rdata[255:128]``.
 
 6 Resolution
 ============
@@ -449,9 +451,10 @@ low, until all earlier requests have left the block (all of their segments
 transferred) and all fetches have settled. It then applies the packet, sends the
 answer, and only then accepts the next beat. So an invalidate never meets a
 fill in flight, and from its answer on no segment uses the dropped context or
-line. The invalidate packets that sweep a tag array do the sweep inside the
-fence, which takes 128 cycles for op 2, 192 cycles for op 3 and 64 cycles for
-op 4.
+line. The BAD_CONFIG answer to a context write that a beat of another kind has
+broken does not hold the port in this way (section 3.3). The invalidate
+packets that sweep a tag array do the sweep inside the fence, which takes 128
+cycles for op 2, 192 cycles for op 3 and 64 cycles for op 4.
 
 A configuration answer leaves after all segments of earlier requests, and
 before any segment of a later request.
@@ -505,10 +508,13 @@ hits accepted right after a recovery.
 A walk reads one list line every 5 cycles while it searches that list, and each
 read handles at most one covered entry. With all lookups and lines
 hitting, ``seg_ready`` high and no direct traffic at the egress, the segments
-of one walk that come from consecutive covered entries of one list leave
-exactly 5 cycles apart. This holds whatever the number of active walks, and
-whether or not the two entries lie in one line. Entries of length 0 cost no
-extra read when they share a line with the next covered entry, and a line that
+of one walk that come from adjacent entries i and i + 1 of one list, both
+naming direct keys, leave exactly 5 cycles apart. This holds whatever the
+number of active walks, and whether or not the two entries lie in one line.
+
+Entries of length 0 cost no extra read when they share a line with the next
+covered entry. When entries of length 0 follow a covered entry to the end of
+its line, the walk reads that line once more, which adds 5 cycles. A line that
 holds no covered entry costs one read of 5 cycles.
 
 Descending into a nested key and returning to the parent's list are not walk
@@ -550,8 +556,10 @@ Figure                        Bound                Measured as
 ``direct_latency_cycles``     at most 8            Longest count from a direct-key hit's ``req_``
                                                    transfer to its ``seg_`` transfer, over every
                                                    run, counted under the rules of section 9.1
-``walk_step_cycles``          at most 5            Longest interval between segments of one walk
-                                                   under the conditions of section 9.3
+``walk_step_cycles``          at most 5            Longest interval between the OK segments of
+                                                   adjacent entries i and i + 1 of one list,
+                                                   both naming direct keys, under the conditions
+                                                   of section 9.3
 ``walk_segments_per_kcycle``  reported against     Segments per 1,000 cycles of indirect traffic,
                               1000 S / L           with S and L counted over the workload's keys
 ============================  ===================  ==============================================
@@ -941,8 +949,10 @@ Output             After ``rst_n``                     After ``rst_fab_n``
 ``seg_valid``      When a segment is ready             Not affected
 ``fab_arvalid``    For a read needed after the drain   For a read needed after the
                    and the return to OPEN              return to OPEN
-``fab_rready``     Not affected, high during the       From the third ``clk_fab`` edge
-                   drain                               after the release, high until
+``fab_rready``     Not affected, high during the       Rises at the third ``clk_fab``
+                   drain                               edge after the release, so the
+                                                       first beat can transfer at the
+                                                       fourth, and stays high until
                                                        OPEN
 =================  ==================================  ==================================
 

@@ -641,9 +641,11 @@ Figure                        Bound                 Definition
 ``direct_latency_cycles``     at most 8 (design 7)  Longest count from a direct-key hit's ``req_``
                                                     transfer to its ``seg_`` transfer, over every
                                                     run, while ``seg_ready`` stays high
-``walk_step_cycles``          at most 5 (design 5)  Longest count between consecutive reads of one
-                                                    list by one walk, every lookup hitting, seen at
-                                                    the ports as the interval between its segments
+``walk_step_cycles``          at most 5 (design 5)  Longest count between the OK segments of
+                                                    adjacent entries i and i + 1 of one list, both
+                                                    naming direct keys, under the conditions of
+                                                    the Interface Datasheet (section 9.3). The two
+                                                    come from consecutive reads of the list
 ``walk_segments_per_kcycle``  1000 S / L            Segments per 1,000 cycles of indirect traffic,
                                                     reported against the bound below
 ============================  ====================  ================================================

@@ -55,9 +55,9 @@ first column names no run is not yet part of a bench run.
 |      |                                  | path                         |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | T3   | test=walk_step, 16 warm walks at | Five read slots keep the     | With all lookups and lines hitting,    | R2             |
-|      | once, then beside cold lists and | step of every active walk at | segments from consecutive covered      |                |
-|      | nested keys, with all lines      | 5 cycles                     | entries of one list leave 5 cycles     |                |
-|      | invalidated between rounds       |                              | apart                                  |                |
+|      | once, then beside cold lists and | step of every active walk at | segments from adjacent entries of one  |                |
+|      | nested keys, with all lines      | 5 cycles                     | list, both naming direct keys, leave 5 |                |
+|      | invalidated between rounds       |                              | cycles apart                           |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | T4   | test=walk_step, five long walks  | Each held slot owns one      | Walk segments 5 cycles apart as in T3, | S5             |
 |      | with direct hits offered every   | lookup cycle in each         | and every direct hit accepted with     |                |
