@@ -118,3 +118,73 @@ xprop-bad: $(XPROP_OUT)/bad/rtl.done $(MACRO_MODELS) scripts/xprop_tb.sv
 	else \
 	    echo "xprop: the check did not fail on the RTL without the reset ($$(head -1 $(XPROP_OUT)/bad/result))"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Fabric reset of the fetch engine
+# ------------------------------------------------------------------------------
+
+FETCH_RESET_OUT     := $(FLOW_OUT)/fetch_reset
+FETCH_RESET_FETCH   ?= rtl/mkr_fetch.sv
+FETCH_RESET_RTL     := rtl/mkr_async_fifo.sv rtl/mkr_clock_gate.sv rtl/mkr_reset_sync.sv rtl/mkr_sync.sv
+FETCH_RESET_DELAY   := tests/cases/fetch_reset_pointer_delay.patch
+FETCH_RESET_EDIT    := tests/cases/fetch_reset_raw_term.sed
+FETCH_RESET_TB      := scripts/fetch_reset_tb.sv
+FETCH_RESET_SECONDS ?= 120
+FETCH_RESET_CELLS    = $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v)
+FETCH_RESET_SUMMARY := ^fetch_reset: [0-9]+ resets at [0-9]+ offsets from [0-9]+ to [0-9]+ ps, [0-9]+ beats popped,
+FETCH_RESET_LINES   := ^fetch_reset: (PASS|lost flag within [0-9]+ core cycles of an assertion, RUN again within [0-9]+ core cycles of a release)$$
+
+# The fetch engine runs alone, with a copy of the FIFO whose pointer flops take
+# the write enable 20 ps after the entry clock gates. The cell models stay
+# without delays. FETCH_RESET_FETCH names another copy of the fetch engine.
+# $(call fetch_reset_run,NAME,EDIT)
+define fetch_reset_run
+	@rm -rf $(FETCH_RESET_OUT)/$(1) && mkdir -p $(FETCH_RESET_OUT)/$(1)/rtl
+	@if [ -z "$(FETCH_RESET_CELLS)" ]; then echo "fetch reset: no clock gate model in $(CELL_MODELS)"; exit 1; fi
+	@echo "fetch reset: $(FETCH_RESET_FETCH)$(if $(2), edited by $(2))"
+	@cp $(FETCH_RESET_FETCH) $(FETCH_RESET_OUT)/$(1)/rtl/mkr_fetch.sv
+	@cp $(FETCH_RESET_RTL) $(FETCH_RESET_OUT)/$(1)/rtl/
+	@patch -s -p1 -d $(FETCH_RESET_OUT)/$(1) --no-backup-if-mismatch < $(FETCH_RESET_DELAY)
+	$(if $(2),@sed -f $(2) $(FETCH_RESET_OUT)/$(1)/rtl/mkr_fetch.sv > $(FETCH_RESET_OUT)/$(1)/mkr_fetch_edited.sv; \
+	    if cmp -s $(FETCH_RESET_OUT)/$(1)/rtl/mkr_fetch.sv $(FETCH_RESET_OUT)/$(1)/mkr_fetch_edited.sv; then \
+	        echo "fetch reset: $(2) changed no line"; exit 1; fi; \
+	    mv $(FETCH_RESET_OUT)/$(1)/mkr_fetch_edited.sv $(FETCH_RESET_OUT)/$(1)/rtl/mkr_fetch.sv)
+	@printf "%s\n" $(addprefix $(FETCH_RESET_OUT)/$(1)/,rtl/mkr_fetch.sv $(FETCH_RESET_RTL)) $(FETCH_RESET_CELLS) \
+	    $(FETCH_RESET_TB) > $(FETCH_RESET_OUT)/$(1)/files.f
+	@start=$$(date +%s); \
+	timeout $(FETCH_RESET_SECONDS) $(SIMULATION_RUN) $(CELL_OPTIONS) -f $(FETCH_RESET_OUT)/$(1)/files.f --top fetch_reset_tb \
+	    > $(FETCH_RESET_OUT)/$(1)/simulation.log 2>&1; \
+	status=$$?; \
+	grep "^fetch_reset: FAIL at" $(FETCH_RESET_OUT)/$(1)/simulation.log | head -4; \
+	grep "^fetch_reset:" $(FETCH_RESET_OUT)/$(1)/simulation.log | grep -v "^fetch_reset: FAIL at"; \
+	grep -qE "$(FETCH_RESET_SUMMARY)" $(FETCH_RESET_OUT)/$(1)/simulation.log \
+	    || grep -iE "error|fatal|not found|no such file" $(FETCH_RESET_OUT)/$(1)/simulation.log | grep -v "^fetch_reset:" | head -5; \
+	{ echo "simulation $$status"; echo "seconds $$(( $$(date +%s) - start ))"; } > $(FETCH_RESET_OUT)/$(1)/result
+	@sed -n "s/^seconds \(.*\)/fetch reset: run time \1 s/p" $(FETCH_RESET_OUT)/$(1)/result
+endef
+
+# Passes only on exit 0, the pass line, a summary with no failure, and no
+# other line of the testbench
+.PHONY: fetch-reset fetch-reset-bad
+fetch-reset: $(FETCH_RESET_FETCH) $(FETCH_RESET_RTL) $(FETCH_RESET_DELAY) $(FETCH_RESET_TB)
+	$(call fetch_reset_run,good,)
+	@log=$(FETCH_RESET_OUT)/good/simulation.log; \
+	if grep -qx "simulation 0" $(FETCH_RESET_OUT)/good/result && grep -qx "fetch_reset: PASS" $$log \
+	    && grep -qE "$(FETCH_RESET_SUMMARY) 0 stale, 0 exposed unwritten, 0 failures$$" $$log \
+	    && ! grep "^fetch_reset:" $$log | grep -vE "$(FETCH_RESET_SUMMARY) 0 stale" | grep -qvE "$(FETCH_RESET_LINES)"; then \
+	    echo "fetch reset: no stale beat popped after a fabric reset at any offset"; \
+	else \
+	    echo "fetch reset: FAIL ($$(head -1 $(FETCH_RESET_OUT)/good/result))"; exit 1; \
+	fi
+
+# Passes only where the simulation ran to its summary and popped stale beats
+# with the raw reset term put back into the response write enable
+fetch-reset-bad: $(FETCH_RESET_FETCH) $(FETCH_RESET_RTL) $(FETCH_RESET_DELAY) $(FETCH_RESET_EDIT) $(FETCH_RESET_TB)
+	$(call fetch_reset_run,bad,$(FETCH_RESET_EDIT))
+	@if grep -qx "simulation 1" $(FETCH_RESET_OUT)/bad/result \
+	    && grep -qE "$(FETCH_RESET_SUMMARY) [1-9][0-9]* stale," $(FETCH_RESET_OUT)/bad/simulation.log; then \
+	    echo "fetch reset: the check failed with the raw reset term in the write enable, as it must"; \
+	else \
+	    echo "fetch reset: the check did not fail with the raw reset term in the write enable ($$(head -1 $(FETCH_RESET_OUT)/bad/result))"; \
+	    exit 1; \
+	fi
