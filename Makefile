@@ -48,7 +48,7 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: function metal-bench metal-bench-bad xprop xprop-bad flow-ci floorplan-check-bad equivalence-ci early
+ci: function metal-bench metal-bench-bad xprop xprop-bad fetch-reset fetch-reset-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # ECO revision: views and picture
@@ -104,12 +104,12 @@ signoff: $(SIGNOFF_INPUTS)
 	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 
-# Targets, scan shift and the four-state reset run on the base; the ECO
-# constraints, frozen macros and flops, hold share, targets and scan shift on
-# the ECO revision
+# Targets, scan shift, the four-state reset run and the fabric reset run of the
+# fetch engine on the base; the ECO constraints, frozen macros and flops, hold
+# share, targets and scan shift on the ECO revision
 own-checks: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/6_final.gds $(METAL_OUT)/6_final.gds
 	@status=0; \
-	for check in targets scan-shift xprop eco-checks eco-targets eco-scan-shift metal-own-checks; do \
+	for check in targets scan-shift xprop fetch-reset eco-checks eco-targets eco-scan-shift metal-own-checks; do \
 	    $(SUBMAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status

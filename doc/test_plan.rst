@@ -376,6 +376,23 @@ following table gives.
 | metal revisions (own checks of   | their chains                 | revision                                     |                |
 | make signoff)                    |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
+| Fabric reset run of the fetch    | A fabric reset just before a | No popped beat was written before the last   | S4             |
+| engine, whose FIFO pointer takes | beat is written exposes no   | clear, with rst_fab_n falling 1 to 40 ps (in |                |
+| the write enable 20 ps after the | FIFO entry that was not      | steps of 1 ps) and 100 to 1,200 ps before    |                |
+| entry clock gates (make          | written after the clear      | the writing edge, in two passes, and every   |                |
+| fetch-reset, in CI and among the |                              | flush passes through the states of the       |                |
+| own checks of make signoff), and |                              | Interface Datasheet (section 12.4) in order. |                |
+| the same with the raw reset term |                              | With the raw term back, stale beats are      |                |
+| put back into the response write |                              | popped                                       |                |
+| enable (make fetch-reset-bad, in |                              |                                              |                |
+| CI)                              |                              |                                              |                |
++----------------------------------+------------------------------+----------------------------------------------+----------------+
+
+The fabric reset run fails on the RTL of this revision, whose response write
+enable still takes the raw reset term. Stale beats are popped at every offset
+from 1 to 19 ps, each the beat written eight writes before. The run passes on
+a copy of the fetch engine with that term taken out of the response write
+enable, the request pop and the fabric clear.
 
 
 5 Mutants
