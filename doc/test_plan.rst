@@ -388,13 +388,6 @@ following table gives.
 | CI)                              |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 
-The fabric reset run fails on the RTL of this revision, whose response write
-enable still takes the raw reset term. Stale beats are popped at every offset
-from 1 to 19 ps, each the beat written eight writes before. The run passes on
-a copy of the fetch engine with that term taken out of the response write
-enable, the request pop and the fabric clear.
-
-
 5 Mutants
 =========
 
