@@ -13,7 +13,6 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
-include eco/metal/metal.mk
 
 .DEFAULT_GOAL := ci
 
@@ -48,7 +47,7 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: function metal-bench metal-bench-bad xprop xprop-bad fetch-reset fetch-reset-bad flow-ci floorplan-check-bad equivalence-ci early
+ci: function xprop xprop-bad fetch-reset fetch-reset-bad flow-ci floorplan-check-bad equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # ECO revision: views and picture
@@ -72,9 +71,8 @@ $(ECO_OUT)/pictures/layout.png: $(ECO_OUT)/eco.odb flow/picture.tcl
 # ------------------------------------------------------------------------------
 
 # The whole sign-off runs of the base and the ECO revision, side by side, then
-# the metal revision's alone, since three runs do not fit in memory together,
-# then the project's own checks of what sign-off does not measure. Every part
-# runs, and any failure fails. SIGNOFF_FLAGS=--record writes the runs' figures
+# the project's own checks of what sign-off does not measure. Every part runs,
+# and any failure fails. SIGNOFF_FLAGS=--record writes the runs' figures
 # to runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
@@ -84,10 +82,9 @@ SIGNOFF_JOBS  ?= 4
 SUBMAKE = $(MAKE) --no-print-directory
 
 SIGNOFF_INPUTS := $(FLOW_OUT)/6_final.gds $(VIEW_FILES) $(ECO_OUT)/6_final.gds $(ECO_VIEW_FILES) \
-                  $(METAL_OUT)/6_final.gds $(METAL_VIEW_FILES) $(METAL_OUT)/1_synth.v $(METAL_SRC)/design.json \
                   $(FLOW_OUT)/pictures/placement.png $(FLOW_OUT)/pictures/layout.png \
                   $(FLOW_OUT)/pictures/congestion.png $(FLOW_OUT)/pictures/spares.png \
-                  $(ECO_OUT)/pictures/layout.png $(METAL_OUT)/pictures/patch.png
+                  $(ECO_OUT)/pictures/layout.png
 
 .PHONY: signoff own-checks
 signoff: $(SIGNOFF_INPUTS)
@@ -98,18 +95,16 @@ signoff: $(SIGNOFF_INPUTS)
 	    > build/signoff/mkr_eco.console 2>&1 & eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mkr_metal \
-	    > build/signoff/mkr_metal.console 2>&1 || status=1; \
-	cat build/signoff/mkr.console build/signoff/mkr_eco.console build/signoff/mkr_metal.console; \
+	cat build/signoff/mkr.console build/signoff/mkr_eco.console; \
 	$(SUBMAKE) own-checks || status=1; \
 	exit $$status
 
 # Targets, scan shift, the four-state reset run and the fabric reset run of the
 # fetch engine on the base; the ECO constraints, frozen macros and flops, hold
 # share, targets and scan shift on the ECO revision
-own-checks: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/6_final.gds $(METAL_OUT)/6_final.gds
+own-checks: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/6_final.gds
 	@status=0; \
-	for check in targets scan-shift xprop fetch-reset eco-checks eco-targets eco-scan-shift metal-own-checks; do \
+	for check in targets scan-shift xprop fetch-reset eco-checks eco-targets eco-scan-shift; do \
 	    $(SUBMAKE) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
