@@ -235,9 +235,6 @@ Code  Status        Cause
                     continuation beat
 ====  ============  ===========================================================
 
-A request that fails both the rights and the domain check gets RIGHTS from
-the base and ECO revisions and PD from the metal revision (section 6.1).
-
 Any status other than OK and CONFIG_DONE ends its request. The error segment is
 the last segment of the request (last = 1). Its first flag is 1 only when no
 earlier segment of the request was sent. Segments with status OK that were sent
@@ -265,7 +262,8 @@ resolved.
 | check                    |                      |              |              |           |
 +--------------------------+----------------------+--------------+--------------+-----------+
 | BOUNDS from a list that  | the indirect key     | 0            | length still | request's |
-| ends early               | whose list ended     |              | uncovered    |           |
+| ends early, or whose     | whose list ended     |              | uncovered    |           |
+| entry count is 0         |                      |              |              |           |
 +--------------------------+----------------------+--------------+--------------+-----------+
 | FETCH_ERROR              | key whose context or | presented    | presented    | request's |
 |                          | list line was being  |              |              |           |
@@ -273,6 +271,12 @@ resolved.
 +--------------------------+----------------------+--------------+--------------+-----------+
 | BAD_KIND, DISABLED       | request's key        | request's    | request's    | request's |
 +--------------------------+----------------------+--------------+--------------+-----------+
+
+A FETCH_ERROR from a list line read carries the key of that list and the
+offset and length that its level received. This holds at every level, also
+when the walk has returned to the list from a nested key. The length of a list
+with entry count 0 is the whole length that its level received, since none of
+it is covered.
 
 Configuration answers have first = last = 1. So do BAD_KIND and DISABLED
 answers.
@@ -331,41 +335,24 @@ The request's key is at level 1. A sub-request at level L has a key K, an
 offset and a length, and takes its rights and protection domain from the
 request. The block looks up the context C of K and runs the following checks.
 
-=======  ==========================================  ===========
-Check    Passes when                                 Fails with
-=======  ==========================================  ===========
-Valid    C.valid is 1                                KEY_INVALID
-Rights   C grants all requested rights               RIGHTS
-Domain   the request's domain equals C's domain      PD
-Bounds   the length is not 0, the offset is not      BOUNDS
-         below C.base, and offset + length does
-         not exceed C.base + C.range length, both
-         sums taken in 65 bits
-Depth    C is direct, or L is at most 4              DEPTH
-=======  ==========================================  ===========
+=====  =======  ==========================================  ===========
+Order  Check    Passes when                                 Fails with
+=====  =======  ==========================================  ===========
+1      Valid    C.valid is 1                                KEY_INVALID
+2      Domain   the request's domain equals C's domain      PD
+3      Rights   C grants all requested rights               RIGHTS
+4      Bounds   the length is not 0, the offset is not      BOUNDS
+                below C.base, and offset + length does
+                not exceed C.base + C.range length, both
+                sums taken in 65 bits
+5      Depth    C is direct, or L is at most 4              DEPTH
+=====  =======  ==========================================  ===========
 
-The first check that fails ends the request with its status. The order of the
-checks depends on the revision, as the following table gives.
-
-=====  ==============================  =====================
-Order  Base (``mkr``) and ECO          Metal revision
-       revision (``mkr_eco``)          (``mkr_metal``)
-=====  ==============================  =====================
-1      Valid                           Valid
-2      Rights                          Domain
-3      Domain                          Rights
-4      Bounds                          Bounds
-5      Depth                           Depth
-=====  ==============================  =====================
-
-In the base order a request of another protection domain learns which rights
-the key grants, because it gets RIGHTS when it asks for a right that the key
-lacks and PD when the key grants all that it asks. In the metal revision's
-order every request of another domain gets PD, whatever rights it asks for.
-The two orders differ only where both the domain and a right fail, which the
-base and ECO revisions answer RIGHTS (3) and the metal revision PD (4). The
-order is the same at every level, for direct keys and for every key of a walk,
-and an invalid key answers KEY_INVALID in every revision.
+The checks are made in the order of the table, and the first that fails ends
+the request with its status. The order is the same at every level, for direct
+keys and for every key of a walk. A request of another protection domain
+therefore gets PD whatever rights it asks for, and learns nothing of the
+rights that the key grants.
 
 A direct C yields one segment (K, offset, length) with status OK. An indirect C
 at level 1 to 4 is resolved by walking its list. Before any of this, a resolve
@@ -391,8 +378,11 @@ at level L + 1, where k_i and o_i are the entry's key and offset. That length
 is taken from ``len``, rel moves to P_(i+1), and the walk goes on at entry i + 1
 until ``len`` is used up. Entries of length 0 cover nothing. When the walk runs
 past the entry count with length left, the request ends with BOUNDS (section
-4.3). Offsets are computed modulo 2 to the power 64. A sub-request whose
-offset wraps fails the bounds check at its level.
+4.3). An indirect key whose entry count is 0 reads no list line and ends the
+request with BOUNDS at once, at level 1 and when nested. Offsets are computed
+modulo 2 to the power 64. A sub-request whose offset wraps fails the bounds
+check at its level, and its BOUNDS segment carries its key, the offset modulo
+2 to the power 64 and its length.
 
 Sub-requests are resolved depth first. The segments of one request therefore
 leave in the order of their offsets in the request's range, the first with
@@ -639,18 +629,26 @@ same context address can be outstanding (section 11.1).
 ======================
 
 This section gives the outcome wherever requests can meet on one key, one list
-line, one memory, one AXI ID or one walk context. Where it says that the order
-is free, the testbench must accept any order.
+line, one memory, one AXI ID, one walk context or the range store of nested
+walks. Where it says that the order is free, the testbench must accept any
+order.
 
 11.1 Two misses on one key
 --------------------------
 
-Both requests take walk contexts, and each sends a context read. Each fill
-chooses its way again just before it writes, as the MKR Key Resolver Block
-Specification gives (section 4.8), so the key never sits in both ways. Each
-request is resolved after its fill, with the context found in the cache at that
-time. Which fill lands first is free. A retry that misses again, because a
-third fill replaced the key in between, sends a new read.
+Both requests take walk contexts, and each sends a context read. Which fill
+lands first is free. Each fill chooses its way again just before it writes, as
+the MKR Key Resolver Block Specification gives (section 4.8), so the key never
+sits in both ways.
+
+After a walk's context fill has written the cache, no other fill and no
+invalidate of one key takes the lookup port until that walk's retry lookup has
+been granted, and that retry goes ahead of the walker's other retries. The
+retry therefore reads the context that the walk's read brought, however many
+fills of other keys of the same set are waiting, and the request is resolved
+with it. A retry would miss again only if an invalidate of all keys swept the
+tags in between, and it would then send a new read. Such an invalidate is a
+fence (section 7), so it is applied only once no walk is active.
 
 11.2 A miss and an invalidate of one key
 ----------------------------------------
@@ -670,8 +668,8 @@ new tag. A walk that has read the line before the fill began uses the data it
 read, which was whole and valid. Its next read of that line misses, and it
 fetches the line again. No walk reads a line that is half old and half
 new. When a line misses while another line of the same index is being filled,
-its read is sent only after that fill has ended (Block Specification, section
-4.8).
+its read is sent only after that fill has ended and each walk that waited for
+that fill has read its line (section 11.7).
 
 11.4 A list line and the invalidate of its key
 ----------------------------------------------
@@ -706,6 +704,15 @@ written in free slots, with priority for the next free one, so a fill waits
 only while all five slots are held by walks that are hitting, and those walks
 end or miss in a bounded time.
 
+Only one line fill of each list-cache index is in flight, and its first beat
+clears the line that the index held. When a fill ends, the walk that sent it
+and every walk waiting on that index ask for a slot again, and no new fill of
+that index starts until each of them has taken one. A walk whose line misses
+at that index in the meantime sends its read only after that. Every walk that
+waited for a fill therefore reads the line that it waited for, or, when it
+needs another line of the index, sends its own read after the others have
+read theirs, so no walk waits without bound.
+
 11.8 The lookup port
 --------------------
 
@@ -715,8 +722,11 @@ matches holds one lookup cycle, ahead of all others, for the lookup of its
 covered entry. When the read covers no entry, that cycle stays unused. The
 other cycles go first to context fills, each of which takes two cycles in a
 row, and then in turn to the ingress and the walker's retries (lookups after a
-context fill, and lookups of a segment that found the walker's output register
-full). The timing of a fill on the port is given in the Block Specification
+context fill, lookups of a segment that found the walker's output register
+full, and lookups of an entry whose descent found the range store held,
+section 11.10). After a walk's context fill, fills wait until that walk's
+retry has been granted, and that retry goes first among the retries (section
+11.1). The timing of a fill on the port is given in the Block Specification
 (section 4.3). ``req_ready`` can therefore fall for single cycles while walks
 are active and for two cycles at each context fill, and stays low while five
 walks whose lines hit hold every cycle. It also falls for one cycle when a
@@ -732,6 +742,29 @@ A walk context serves one request, through all its levels, until its last
 segment has been sent. It is given to a new request only when its read, if any,
 has completed, or after a fabric reset under the rule of section 12.3. The
 AXI ID equals the context number, so no two reads share an ID.
+
+11.10 Nested walks and the range store
+--------------------------------------
+
+A walk keeps the presented range of each list on its path until it leaves that
+list, for the fields of a fetch error (section 4.3). The range of a list at
+level 3 or 4 is kept in a range store that all walks share, when the walk has
+to return to a list at level 2 or 3 above it. A walk that does not hold the
+store takes it when it descends from a list at level 2 or 3 into a nested key
+and that list still has range left after the nested entry, so that the walk
+will return to it. Descents from level 1, and descents from the entry that
+ends a list's range, do not use the store.
+
+One walk holds the store at a time. It keeps it until it returns to the list
+from which it descended when it took the store, or until its request ends. A
+descent of another walk that needs the store meanwhile is refused, and the
+lookup of its entry is made again later. The first walk refused reserves the
+store, so that it takes the store next.
+
+Such descents of different walks are therefore served one walk at a time. A
+walk that waits for the store sends no segment, and its repeated lookups share
+the lookup port with the ingress (section 11.8). The segments of each request
+stay in offset order, and the order between requests is free as in section 8.
 
 12 Resets
 =========
@@ -873,15 +906,17 @@ A fabric reset alone runs as follows:
 
 1. ``rst_fab_n`` falls, and ``fab_arvalid`` and ``fab_rready`` fall with it.
    At the next ``clk_fab`` edge the fabric side enters HOLD, and its address
-   and beat registers and the busy bits are reset. Its pointers stay as they
-   were.
+   and beat registers and the busy bits are reset. At that edge a beat already
+   in the beat register is still written to the response FIFO, and an address
+   taken from the request FIFO at that edge is dropped. From then on its
+   pointers stay as they were.
 2. The core side sees ``fabric_hold`` and leaves RUN. It sets the lost flag,
    which ends every walk waiting for a read with FETCH_ERROR, clears its
    pointers, and raises ``core_request``.
 3. After ``rst_fab_n`` is released and its synchronizer has released the
-   fabric logic, the fabric side sees the request and enters FLUSH, clearing
-   its pointers. No read is outstanding after the reset, so it enters DONE at
-   the next edge.
+   fabric logic, the fabric side sees the request and enters FLUSH. At the
+   next edge it clears its pointers and, since no read is outstanding after
+   the reset, enters DONE.
 4. The core side sees ``fabric_done`` and enters ACK.
 5. The fabric side sees ``core_request`` low and both core pointers at zero,
    and enters OPEN.
@@ -892,9 +927,11 @@ A fabric reset alone runs as follows:
 A core reset alone runs as follows:
 
 1. ``rst_n`` falls, and ``req_ready`` and ``seg_valid`` fall with it. At the
-   next ``clk`` edge the core side leaves RUN, raises ``core_request`` and
-   ``core_reset_flag``, and stops moving its pointers.
-2. The fabric side sees either bit and enters FLUSH, clearing its pointers.
+   next ``clk`` edge the core side leaves RUN and raises ``core_request`` and
+   ``core_reset_flag``. A push or pop enabled before the reset completes at
+   that edge, and the core pointers move no further.
+2. The fabric side sees either bit and enters FLUSH, and clears its pointers
+   at the next edge.
 3. The core side sees ``fabric_open`` low and clears its pointers, also while
    its reset is still asserted.
 4. The fabric side drains the reads that it has sent. When the last beat of
@@ -913,20 +950,23 @@ raises a new request only once the done flag of the last round has fallen.
 Each side clears its pointers only after the other side has stopped moving its
 own. The core side clears them whenever it is out of RUN and sees the fabric
 side out of OPEN, and they do not move again until it is back in RUN. The
-fabric side clears them at the edge at which it enters FLUSH and keeps them at
-zero through FLUSH and DONE. It never clears them while its own reset is
-asserted. Each side opens again only after it has seen the other side's
-pointers at zero. The FIFO storage is not cleared, because the pointers never
-expose an entry that was not written after the clear. What happens to the
+fabric side clears them at every edge in FLUSH and DONE, the first one edge
+after it enters FLUSH, and holds them in HOLD, which covers its own reset. The
+pointers take their write, read and clear enables from registers of their
+side, not from a reset input, so at the first edge of a reset they move whole,
+as the registers before the reset enabled them, and then stop. Each side
+opens again only after it has seen the other side's pointers at zero. The FIFO
+storage is not cleared, because the pointers never expose an entry that was
+not written after the clear. What happens to the
 traffic in flight is given in the following table.
 
 ==========================  ==============================  ==============================
 Traffic                     Core reset alone                Fabric reset alone
 ==========================  ==============================  ==============================
-Address in the request      Sent only if the fabric side    Discarded by the clear, and
-FIFO                        takes it before it sees the     its walk ends with
-                            reset, else discarded by the    FETCH_ERROR
-                            clear
+Address in the request      Sent only if the fabric side    Discarded by the clear, or
+FIFO                        takes it before it sees the     dropped if taken out at the
+                            reset, else discarded by the    first edge of the reset. Its
+                            clear                           walk ends with FETCH_ERROR
 Address on the AR port      Stays until accepted, then      Withdrawn, ``fab_arvalid``
                             drained                         falls at the assertion
 Read accepted by the        Drained, its beats accepted     Lost. The block does not wait
