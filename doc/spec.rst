@@ -15,7 +15,7 @@ carries two copies. Requests arrive from the transport at the west edge, and
 resolved segments leave to address translation at the east edge, both on
 160-bit valid/ready links in the 900 MHz core clock. A direct key resolves to
 one segment after one lookup in a 256-entry key context cache and a check of
-valid bit, rights, protection domain and bounds. An indirect key points to a
+valid bit, protection domain, rights and bounds. An indirect key points to a
 host-resident list of 128-bit (key, offset, length) entries. A walker with 16
 contexts searches the list eight entries per step with a running prefix sum,
 splits the range at entry boundaries and descends through nested indirect keys
@@ -28,8 +28,10 @@ fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
 What is seen at the ports is specified in the MKR Key Resolver Interface
 Datasheet, which this specification does not repeat. The top module is
-``mkr``. Its sign-off configuration includes the locked limits, and the ECO
-revision has a separate configuration that includes the same limits.
+``mkr``. Two revisions are delivered, the base ``mkr`` and the ECO revision
+``mkr_eco`` (section 9). The base's sign-off configuration includes the
+locked limits, and the ECO revision has a separate configuration that includes
+the same limits.
 
 2 Interfaces and pins
 =====================
@@ -163,7 +165,7 @@ List-segment cache   ``mkr_list_cache``      64 direct-mapped lines of 1,024 bit
 Search               ``mkr_search``          Running prefix sum and covering-entry compare over
                                              ``ENTRIES_PER_STEP`` entries a step, range split
 Walker               ``mkr_walker``          16 walk contexts, five list read slots, walk stack
-                                             push and pop
+                                             push and pop, range store
 Fetch engine         ``mkr_fetch``           AXI4 read master, 16 IDs, both FIFOs, reset
                                              handshake
 Egress               ``mkr_egress``          Merges the fixed-latency path with walker segments and
@@ -189,15 +191,15 @@ Edge   Stage             Work in the cycle before the edge         Placed
 2      Data read         Tag compare, way select, {set, way} to    Key context cache
                          the four data macros
 3      Capture           256-bit context out of the data macros    Beside the data macro pins
-4      Checks            Valid, rights, domain, bounds (65 bits),  East of the key context
+4      Checks            Valid, domain, rights, bounds (65 bits),  East of the key context
                          segment formed                            cache
 5      Mid-die register  Travel east                               South-east band
 6      Output register   Travel east, merge with the egress queue  East edge
 7      Transfer          ``seg_valid`` high, ``seg_ready`` high    Port
 =====  ================  ========================================  ===========================
 
-The order of the checks depends on the revision (Interface Datasheet, section
-6.1): the metal revision puts the domain check ahead of the rights check.
+The checks are made in the order of the Interface Datasheet (section 6.1) at
+every level.
 
 The path spans the die west to east, so the checks and the mid-die register
 are placed along that line. ``seg_ready`` stops only the egress. Requests that
@@ -220,8 +222,9 @@ owner of each lookup cycle two cycles ahead, in the following order:
 2. A context fill, which takes two consecutive cycles and is granted only
    where neither of them is held by a slot.
 3. The ingress and the walker's retries, in turn when both ask. A retry is the
-   lookup of a walk after its context fill, or the lookup again of a segment
-   that found the walker's output register full.
+   lookup of a walk after its context fill, the lookup again of a segment
+   that found the walker's output register full, or the lookup again of an
+   entry whose descent was refused the range store (section 4.6).
 
 No lookup starts during a tag sweep. The ingress's grant is the register that
 drives ``req_ready``, so a request is accepted only into a lookup cycle that it
@@ -241,6 +244,25 @@ lookup reads the tags between the re-read and the write, and no lookup reads
 the data macros at the write edge. A lookup whose tag read falls at the edge
 after the write sees the new tag with no bypass, because the tag macro is
 written at one edge and read at a later one.
+
+After a walk's context fill, that walk's retry comes before any other fill.
+Once the fill's tag and data are written, the walker masks the fill request to
+the arbiter until the walk's retry has been granted, so no other fill, context
+write or invalidate of one key takes the port in that time. The walker also
+offers that walk's retry first among its retries. The retry therefore reads
+the context that the walk's read brought. Without the hold, fills of two other
+keys of the same set could replace it before the retry, and with a steady
+fabric latency the walks of one set could fetch in rotation without end. A tag
+sweep is not held back, and would make the retry miss and send a new read. An
+invalidate of all keys is a fence, however, and is applied only while no walk
+is active.
+
+A walker lookup carries the entry's offset and its in-entry part apart, and
+the lookup adds them in the data read stage of section 4.2 in 65 bits. A carry
+out of bit 63 marks the sub-request as wrapped, and a wrapped sub-request
+fails the bounds check with the offset modulo 2 to the power 64. The walker
+saves the sum and the mark together when the lookup must be made again after
+a context miss or a full output register, so the retry fails in the same way.
 
 4.4 Walk loop
 -------------
@@ -302,7 +324,9 @@ fill beat at a time and writes it in the next cycle in which no line is read.
 While a beat waits, no walk takes a free slot, so fill beats take free slots
 first. Each beat writes one macro. The first beat of a fill also clears the
 line's valid bit, and the last sets it with the new tag unless a beat of the
-fill carried an error response.
+fill carried an error response. A walk that waited for a fill must therefore
+take its slot before the next fill of that index starts, which section 4.8
+ensures.
 
 4.6 Descent and return
 ----------------------
@@ -323,21 +347,59 @@ Return        19 cycles, 23 to level 1    The child's read that finds its last c
 ============  ==========================  ===================================================
 
 A walk leaves its slot when it descends or returns and takes a free slot for
-the next list, so both figures grow by any wait for a free slot. The descent
-takes the result of the entry's lookup at edge 8 of the parent's read, writes
-the child's list position and pushes the parent's state into the walk stack at
-edge 9, and makes the child's first read at edge 13. When the covering entry
+the next list, so both figures grow by any wait for a free slot, and a descent
+also by any wait for the range store (below). The descent takes the result of
+the entry's lookup at edge 8 of the parent's read, writes the child's list
+position and pushes the parent's state into the walk stack at edge 9, and
+makes the child's first read at edge 13. When the covering entry
 is the last one that the parent's range needs, the parent is not pushed, and
 the walk does not return to it. The return waits for the result of the child's
 last entry lookup, pops the parent's state at edge 13, and reads the parent's
 list at edge 19. A return to level 1 also reads the request's first range back
 from the stack, which adds 4 cycles.
 
+An indirect key whose entry count is 0 has no list to read. Its walk reads no
+line, at admission at level 1 or at a descent, and ends at once with BOUNDS in
+the fields of a list that ends early (Interface Datasheet, sections 4.3 and
+6.2).
+
 The parent's state is small: the list's key and level, line address, position
-in the line, entries left and remaining length. The parent resumes at an entry
+in the line, entries left, remaining length, and in 2 of the record's spare
+bits the place of the list's presented range. The parent resumes at an entry
 boundary, so no prefix sum is stored. Each walk has four stack words. Three
 hold the parents at levels 1 to 3, and the fourth keeps the range that the
-request presented at level 1, for the fields of a later fetch error.
+request presented at level 1.
+
+A fetch error carries the range that the level of the failing list received
+(Interface Datasheet, section 4.3), so each list's presented range is kept
+until the walk leaves that list. A walk keeps the range of its current list
+in a register bank of its own. Level 1's range is also kept in the fourth
+stack word, and is read back into the bank on a return to level 1. The places
+of the deeper ranges are as follows:
+
+* When a parent at level 1 is pushed, the child's range takes the bank.
+* When a parent below level 1 is pushed, the parent's range stays where it is
+  and the child's range goes to the range store, a register pair shared by
+  all walks. Its first half takes the child of a parent whose range is in the
+  bank, and its second half the child of a parent whose range is in the first
+  half, so the two halves hold levels 3 and 4 of one path.
+* A parent that is not pushed is never returned to, so its child takes over
+  its place.
+
+A return restores the place that the stack record names. One walk holds the
+range store at a time. It takes the store at the
+descent that first needs it and gives it back when it returns to a list whose
+range is in its bank, or when its walk ends. A descent that needs the store
+while another walk holds it is refused. The walk saves the entry and makes
+its lookup again later, as after a full output register. The first walk
+refused reserves the store, so that it is served next, and the reservation is
+cleared when that walk takes the store or ends.
+
+Descents of different walks that need the store are therefore served one walk
+at a time. A walk that waits for it repeats its entry's lookup, in turn with
+the ingress on the lookup port (section 4.3), and the descent latency above
+grows by the wait. Walks that descend only from level 1, or from the last
+entry that a list's range needs, never use the store.
 
 4.7 Queues
 ----------
@@ -450,6 +512,17 @@ of two lines therefore never mix in one index. When a fill ends with an error,
 only the walk that sent the read ends with a fetch error. The walks that
 joined it read the line again, which misses and sends a new read.
 
+When a line fill ends, its walk and every walk waiting on that index are woken
+and marked. From the cycle in which the fill ends, no new fill of that index
+starts while a marked walk on that index has not yet taken a read slot. A walk
+whose line misses there in that time keeps its fetch, gives the fetch
+launch to the other walks, and asks again. A marked walk loses its mark when
+it takes a slot, because its read then comes before the first beat of any
+later fill can clear the line's valid bit. Every walk that waited for a fill
+therefore reads the line that it waited for, or, when it needs another line
+of the index, sends its own read after the others have read theirs, and waits
+are bounded.
+
 4.9 Fetch engine
 ----------------
 
@@ -469,6 +542,17 @@ During a core reset the fabric side drains the reads already sent, and new
 reads wait for the drain to end. During a fabric reset each waiting walk ends
 with a fetch error. The handshake between the two sides is given in the
 interface datasheet (section 12.4).
+
+The FIFO pointers and entries are cleared by no reset, so their write, read
+and clear enables are taken from registers alone, never from a term of the
+core or fabric reset. Those resets are asserted asynchronously, and such a
+term would reach a pointer and the clock gates of the entries at different
+times, so a reset just before an edge could move a pointer past an entry that
+was not written. The fabric side takes its clear from its state registers. It
+clears its pointers at every ``clk_fab`` edge in FLUSH and DONE and holds them
+in HOLD, which covers its own reset. At the first edge of a reset each side's
+pointers still move as the registers before the reset enabled them, and the
+reset state stops them from the next edge on.
 
 4.10 Protocol models
 --------------------
@@ -1029,45 +1113,13 @@ serve the function (section 4.11).
 9.4 Metal-only changes
 ----------------------
 
-A change found after the masks are made is taken into the metal revision
-``mkr_metal``, built on the ECO revision. The frozen design's RTL and scripts
-stay as they are. The change is a patch to a copy of the RTL and testbench
-(``eco/metal/rtl.patch``, ``eco/metal/bench.patch``), and the revision is
-made by a script on the ECO revision's database, with its own sign-off
-configuration (``signoff/mkr_metal.toml``). The steps are as follows.
-
-1. The patched RTL is synthesized anew. Its next-state functions are compared
-   with those of the ECO revision's netlist on random vectors, which gives the
-   registers that the change alters.
-2. Within the cone of those registers, a patch of one gate, with inverters on
-   its inputs if needed, is searched that makes the old logic equal to the
-   new. A satisfiability solver proves each fit over the cone, and its
-   counterexamples join the vectors.
-3. Of the proved patches, the one with the fewest cells is taken, and among
-   those the one whose nets keep the most setup slack and are wired no higher
-   than M4. The slack of the altered endpoints is read first.
-4. The patch takes the nearest spare group that holds the cells, if its
-   estimated slew at SS stays under 108 ps; a farther group is tried
-   otherwise, up to 40 um. The script stops when no group within reach can
-   serve. No cell is added, removed, moved or sized, and a gate freed by the
-   change keeps its place with its inputs tied low.
-5. Only the nets whose pins changed are routed again, on M2 to M4, in a
-   session that holds every other net as fixed wiring, and their wiring is
-   spliced into the ECO revision's DEF. Every other wire, the clock nets and
-   the supplies are compared with the ECO revision's before the revision is
-   built, timed and signed off.
-
-The metal revision has the ECO's targets, so its constraints are the ECO's.
-Its sign-off proves the final netlist against the patched RTL as synthesized
-anew and against the patched RTL, runs the patched testbench, and holds the
-base layers, the clock tree, ports, pins, pin order, outline, M5 to M9 and V4
-to V8 unchanged.
-
-The first change of this kind puts the domain check ahead of the rights check
-(Interface Datasheet, section 6.1). It alters the status bits of the key
-context cache's result register only where both checks fail. The patch is one
-AND2x2 spare that ANDs the rights failure with the domain match, in group
-``spare_90``, 6.8 um from the nets that it joins (run record 11).
+The spares of section 9.3 allow a fault found after the masks are made to be
+mended by a change of metal and via masks alone. The scripts that make such a
+revision stand in ``eco/metal/``, with the sign-off configuration
+``signoff/mkr_metal.toml`` and the bad cases ``tests/cases/metal_*``. They
+made the metal revision ``mkr_metal`` of release 1.2 on that release's ECO
+revision, and they run at commit 71c1ce7 (release 1.2). They are not part of
+the build or of CI, and no metal revision is delivered with the present RTL.
 
 10 Risks
 ========
@@ -1112,6 +1164,11 @@ record check passing and every own check passing. Release 1.1 (commit
 193df5c, run 38 and E6) and release 1.0 (commit 5cf03c2, run 33 and E5) came
 before it.
 
+The metal revision is not part of this delivery, and is built at commit
+71c1ce7 (section 9.4). The base and ECO revisions are laid out again from the
+present RTL, and their figures will be entered from that run. Until then,
+sections 4.11 and 11.2 give the figures of the runs named in them.
+
 11.1 RTL freeze
 ---------------
 
@@ -1126,8 +1183,8 @@ cells) and from the drawn macro placement of section 7.3. It is a core of
 here on. On the routed database of run 18 (run table) the standard cells,
 taps and macros fill 54.23% of it before fill.
 
-One change has been made after freeze. Its reason is a finding of the Design
-Review (section 2): walker segments starved behind direct answers. A segment
+The first change after freeze was made for a finding of the Design Review
+(section 2): walker segments starved behind direct answers. A segment
 at the egress left only in a cycle without a direct answer in the mid-die
 stage, so with direct hits offered every cycle it could wait without bound,
 and in one testbench run it waited 419 cycles. The egress now passes a segment
@@ -1153,6 +1210,15 @@ The outline did not move. The change adds 7.1 um2 of cell area, about 0.02%
 of the core, and the core stays 297.0 x 148.5 um. The layouts from run 23 on
 (run table) are of the changed RTL.
 
+The later changes take the check order of the Interface Datasheet (section
+6.1) into the RTL and mend faults found in testing at the ports. Each is
+recorded with its reason in its commit. They are the check order, the hold of
+the lookup port after a walk's context fill (section 4.3), the marks of walks
+woken by a line fill (section 4.8), the carry of the lookup's offset sum
+(section 4.3), the end of a list of entry count 0 without a read (section
+4.6), the range store (section 4.6) and the FIFO enables of the fetch engine
+(section 4.9). Their synthesis figures will be entered with the new layout.
+
 The area recovery of release 1.1 changed no RTL. Its reason was the targets
 check's miss on the ECO revision of release 1.0 (55.0007% against 53 to 55%)
 and the area table of section 4.11. Gating the clock of load-enable register
@@ -1168,9 +1234,9 @@ gates: the wrapper takes ``scan_en`` as its test enable.
 11.2 Measured figures
 ---------------------
 
-The following figures were measured on the changed RTL, with the run that
-gave each (run table). Run 44 is the base of release 1.2, E7 its ECO revision
-and M1 the metal revision; run 38 and E6 are those of release 1.1.
+The following figures were measured on the RTL of release 1.2, with the run
+that gave each (run table). Run 44 is the base of release 1.2 and E7 its ECO
+revision, and run 38 and E6 are those of release 1.1.
 
 ======================================  ==================================  ==========
 Figure                                  Value                               Run
@@ -1178,19 +1244,17 @@ Figure                                  Value                               Run
 Synthesized cell count                  55,475 (21,699 registers)           44
 Placed cell count, taps left out        75,868, of which 2,142 spares       44
 Routed cell count and area              82,858, 13,874 um2                  44
-Routed cells that serve the function    80,716 base, 80,799 ECO and metal   44, E7, M1
+Routed cells that serve the function    80,716 base, 80,799 ECO             44, E7
 Spare cells, groups and area            2,142 in 119 groups, 239.4 um2      44
 Core outline at RTL freeze              297.0 x 148.5 um                    44
-Utilization on the routed database      54.44% base, 54.45% ECO and metal   44, E7, M1
+Utilization on the routed database      54.44% base, 54.45% ECO             44, E7
 Utilization, release 1.1                53.56% base, 53.57% ECO             38, E6
-Hold buffer share of cell area          2.01% in every revision             44, E7, M1
+Hold buffer share of cell area          2.01% in both revisions             44, E7
 ``walk_segments_per_kcycle`` and bound  707 against 790                     bench
 Static IR drop per rail, base           2.35% VDD, 2.11% VSS                44
-Power at SS, mixed workload             65.87 mW base, 65.88 ECO and metal  44, E7, M1
+Power at SS, mixed workload             65.87 mW base, 65.88 ECO            44, E7
 Power at SS, release 1.1                65.61 mW base, 65.62 ECO            38, E6
 ECO cells added, resized and moved      83, 89 and 17 (script)              E7
-Metal revision's changes                1 spare used, 4 nets routed again   M1
-                                        on M1 to M4 and V1 to V3
 ======================================  ==================================  ==========
 
 The SRAM clock arrivals reached are given in section 8.2. On run 32 the
