@@ -61,9 +61,8 @@ with both clocks at 10 ns. Each chain stays inside one clock domain. The number
 of chains in each domain is fixed at the first synthesis and recorded with
 its run. The order of the registers in each chain is set after the clock tree,
 by leaf net and clock gate, and the flow writes it to ``scan_chains.rpt`` in
-the build folder, from ``scan_in`` to ``scan_out``. The ECO and metal
-revisions keep the base's order. The 119 spare flops are in the chains like
-every other flop.
+the build folder, from ``scan_in`` to ``scan_out``. The ECO revision keeps
+the base's order. The 119 spare flops are in the chains like every other flop.
 
 3 Port timing
 =============
@@ -120,15 +119,15 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
 revision takes 65.87 mW at SS, and its worst drop is 2.35% (14.8 mV) on VDD
-and 2.11% (13.3 mV) on VSS (run 44, recorded run of commit 0207132); the ECO
-and metal revisions take 65.88 mW with the same drops. The spare cells draw
+and 2.11% (13.3 mV) on VSS (run 44, recorded run of commit 0207132), and the
+ECO revision takes 65.88 mW with the same drops. The spare cells draw
 leakage alone, since their inputs are tied. All are estimates, because the
 SRAM power is only what their Liberty views and the 1.5 mW allowance give.
 
 6 Revisions
 ===========
 
-Three revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
+Two revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
 the final netlist, SPEF, the SDC of each mode and timing reports, in folders
 of their own (README, section 2).
 
@@ -138,44 +137,37 @@ Revision              Goes to                         Made from
 Base, ``mkr``         The first tapeout               The RTL, by the flow
 ECO, ``mkr_eco``      The next stepping               A script on the routed base, with
                                                       no RTL change
-Metal, ``mkr_metal``  A stepping that changes metal   A metal-only change of the ECO
-                      and via masks alone             revision, with the check order of
-                                                      the Interface Datasheet, section
-                                                      6.1
 ====================  ==============================  ==================================
 
-The ECO and metal revisions keep the base's ports, pins, pin order, macros,
-registers and clock tree, so their abstracts have the same pins. The ECO
-revision's netlist is proved equivalent to the base's. The metal revision
-changes only metal and via masks (M1 to M4, V1 to V3) over the ECO revision's
-base layers, and differs at the ports in one status alone: a request that
-fails both the rights and the domain check is answered PD (4) where the base
-and ECO revisions answer RIGHTS (3). Every other answer, and every latency and
-rate, is the same. A top level that checks statuses must follow the
-revision's check order.
+The ECO revision keeps the base's ports, pins, pin order, macros, registers
+and clock tree, so both abstracts have the same pins. Its netlist is proved
+equivalent to the base's, so the two revisions give the same answer to every
+request, with the check order of the Interface Datasheet (section 6.1), and
+the same latencies and rates. The metal revision ``mkr_metal`` of release 1.2
+is not part of this delivery. It is built at commit 71c1ce7, and its check
+order is that of both delivered revisions.
 
 The revisions differ as follows. The figures are the flow's own, at its
-extraction, for runs 44, E7 and M1.
+extraction, for runs 44 and E7, and will be replaced by those of the layout
+of the present RTL.
 
-=======================================  ================  ================  ================
-Item                                     Base              ECO revision      Metal revision
-=======================================  ================  ================  ================
-Hold uncertainty                         5 ps              10 ps             10 ps
-Maximum transition                       160 ps            120 ps            120 ps
-Constraints                              ``constraints/``  ``eco/``          ``eco/``
-Check order after valid                  rights, domain    rights, domain    domain, rights
-Cells added, resized, moved              \-                83, 89, 17        0, 0, 0
-Spare cells, of which used               2,142, none       2,142, none       2,142, 1
-Hold buffer share of cell area           2.01%             2.01%             2.01%
-Setup slack at SS                        +27.2 ps          +27.1 ps          +27.1 ps
-Hold slack at FF                         +9.7 ps at 5 ps   +4.7 ps at 10 ps  +4.7 ps at 10 ps
-=======================================  ================  ================  ================
+=======================================  ================  ================
+Item                                     Base              ECO revision
+=======================================  ================  ================
+Hold uncertainty                         5 ps              10 ps
+Maximum transition                       160 ps            120 ps
+Constraints                              ``constraints/``  ``eco/``
+Cells added, resized, moved              \-                83, 89, 17
+Spare cells, of which used               2,142, none       2,142, none
+Hold buffer share of cell area           2.01%             2.01%
+Setup slack at SS                        +27.2 ps          +27.1 ps
+Hold slack at FF                         +9.7 ps at 5 ps   +4.7 ps at 10 ps
+=======================================  ================  ================
 
 The ECO's changed cells are buffers, hold cells and resized or swapped cells,
-all of standard masters. The metal revision uses one spare AND2x2 and routes
-four nets again. A top level that was timed against one revision's Liberty
-must be timed again with another's, because arcs through the changed cells
-move by a few picoseconds.
+all of standard masters. A top level that was timed against one revision's
+Liberty must be timed again with the other's, because arcs through the
+changed cells move by a few picoseconds.
 
 6.1 What the models leave out
 -----------------------------
@@ -186,8 +178,8 @@ drivers, so the top level's drivers and loads apply. They leave out
 exceptions that name a ``-to`` point, which in this block are only the bounds
 between ``clk`` and ``clk_fab`` on internal paths, and the SRAMs' timing,
 which is typical at every corner, so arcs through the macros are estimates.
-The ECO and metal revisions' transition limit of 120 ps is met inside the
-block, on the clock tree too, which the base builds to that limit because the ECO keeps it.
+The ECO revision's transition limit of 120 ps is met inside the block, on the
+clock tree too, which the base builds to that limit because the ECO keeps it.
 The models give only the port arcs, so a transition inside the block is not
 seen at the top level.
 
