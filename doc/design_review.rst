@@ -339,10 +339,10 @@ findings (B1 to B5). The following table enters each with its fix.
 +======+==========+==================================+====================================+==================================+
 | B1   | High     | Spare scan flops kept out of the | Accepted. The spare flop is a scan | The floorplan and scan check of  |
 |      |          | chains fail the floorplan and    | flop (SDFHx1) with D tied low, on  | CI; scan shift through all 8     |
-|      |          | scan check in CI and the scan    | the ungated clk at a leaf of its   | chains on the base, the ECO      |
-|      |          | shift check, which fail on any   | tree, stitched into the chains as  | revision and the metal revision  |
-|      |          | scan flop outside a chain. A     | every other flop and not held from | (own checks of make signoff).    |
-|      |          | plain flop as the spare has no   | the tree builder (Block            |                                  |
+|      |          | scan check in CI and the scan    | the ungated clk at a leaf of its   | chains on the base and the ECO   |
+|      |          | shift check, which fail on any   | tree, stitched into the chains as  | revision (own checks of make     |
+|      |          | scan flop outside a chain. A     | every other flop and not held from | signoff), and on the metal       |
+|      |          | plain flop as the spare has no   | the tree builder (Block            | revision at commit 71c1ce7.      |
 |      |          | scan pins, so once used it       | Specification, section 9.3). The   |                                  |
 |      |          | breaks full scan. A spare flop   | 119 spare flops lie on the seven   |                                  |
 |      |          | held from the tree builder stops | clk chains of 2,760 or 2,761       |                                  |
@@ -352,8 +352,8 @@ findings (B1 to B5). The following table enters each with its fix.
 |      |          | the result with its start. The   | changed are routed, in a session   | slack checks in sign-off; the    |
 |      |          | router moves neighbours and      | from the DEF that holds every      | wire comparison and the FF hold  |
 |      |          | clock trunks, and a reroute can  | other net as special wiring, and   | report of its build (run record  |
-|      |          | move hold by several ps, while   | their wiring is spliced into the   | 11).                             |
-|      |          | the metal revision can add no    | ECO revision's DEF. Every other    |                                  |
+|      |          | move hold by several ps, while   | their wiring is spliced into the   | 11). These run at commit         |
+|      |          | the metal revision can add no    | ECO revision's DEF. Every other    | 71c1ce7.                         |
 |      |          | cell and the ECO revision holds  | wire, every clock net and the      |                                  |
 |      |          | only a few ps of hold at FF.     | supplies are compared with the ECO |                                  |
 |      |          |                                  | revision's, and the build stops on |                                  |
@@ -366,8 +366,8 @@ findings (B1 to B5). The following table enters each with its fix.
 | B3   | Medium   | Spares cannot be sized in a      | Accepted. Every spare gate is x1   | The metal revision's electrical  |
 |      |          | metal-only change. At SS a       | or stronger, and the weakest       | check in sign-off; the patch     |
 |      |          | NOR2xp33 rises in about 290 ps   | reaches 108 ps into 6.35 fF, which | report with the slew of the used |
-|      |          | and a NAND2xp5 in about 140 ps   | gives the groups' reach of 20 um.  | spare (run record 11).           |
-|      |          | into 28 um of wire and three     | The patch script times the         |                                  |
+|      |          | and a NAND2xp5 in about 140 ps   | gives the groups' reach of 20 um.  | spare (run record 11). Both run  |
+|      |          | into 28 um of wire and three     | The patch script times the         | at commit 71c1ce7.               |
 |      |          | loads (6.2 fF), against 120 ps.  | estimated slew at SS of every net  |                                  |
 |      |          |                                  | that the patch joins and takes a   |                                  |
 |      |          |                                  | group only under 108 ps, else the  |                                  |
@@ -376,29 +376,29 @@ findings (B1 to B5). The following table enters each with its fix.
 |      |          |                                  | search cut to 2 um).               |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | B4   | Medium   | If one patch changes both the    | Accepted. The testbench and        | The patched status run; make     |
-|      |          | RTL and the reference model, an  | reference model patch is a file of | metal-bench-bad, in CI, in which |
-|      |          | error made in both passes: a     | its own, written from the revised  | the status run fails on the      |
-|      |          | patch that puts the domain check | datasheet section 6.1 apart from   | unpatched RTL and on the patch   |
-|      |          | ahead of the valid check answers | the RTL patch and without reading  | that puts the domain check ahead |
-|      |          | PD for an invalid key of another | it. Its 15 cases, each sent twice, | of the valid check.              |
-|      |          | domain, and every planned case   | are in the status run, and include |                                  |
+|      |          | RTL and the reference model, an  | reference model patch is a file of | metal-bench-bad, at commit       |
+|      |          | error made in both passes: a     | its own, written from the revised  | 71c1ce7, in which the status run |
+|      |          | patch that puts the domain check | datasheet section 6.1 apart from   | fails on the unpatched RTL and   |
+|      |          | ahead of the valid check answers | the RTL patch and without reading  | on the patch that puts the       |
+|      |          | PD for an invalid key of another | it. Its 15 cases, each sent twice, | domain check ahead of the valid  |
+|      |          | domain, and every planned case   | are in the status run, and include | check.                           |
 |      |          | still passes. The testbench also | an invalid key of another domain   |                                  |
 |      |          | has its 12 runs already.         | at levels 1, 2, 3 and 5.           |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 | B5   | Medium   | One whole sign-off run took 36   | Accepted. make signoff runs the    | The record of the recorded run,  |
 |      |          | GB at 90,000 cells on this kind  | base and the ECO revision side by  | with the peaks and times of      |
-|      |          | of machine, and release 1.1      | side at 4 jobs each, and the metal | every run (run record signoff,   |
-|      |          | stopped another check to leave   | revision after them. The base's    | section 5): two runs side by     |
-|      |          | memory to its two runs. Three    | peak memory was measured alone     | side took at most 38.9 GB.       |
-|      |          | runs side by side run out of     | first (21.2 GB), and the ECO and   |                                  |
-|      |          | memory, and a stopped check      | metal revisions' side by side      |                                  |
-|      |          | fails the recorded run.          | (24.1 and 24.3 GB), each from its  |                                  |
-|      |          |                                  | own processes, to save an hour;    |                                  |
-|      |          |                                  | neither was measured alone before  | The release run of release 1.2   |
-|      |          |                                  | the recorded run. The release run  | (same section): the pair at most |
-|      |          |                                  | of release 1.2 ran the metal       | 36.1 GB, the metal revision      |
-|      |          |                                  | revision alone (23.0 GB); the ECO  | alone 23.0 GB.                   |
-|      |          |                                  | revision has not been measured     |                                  |
-|      |          |                                  | alone.                             |                                  |
+|      |          | of machine, and release 1.1      | side at 4 jobs each, and at commit | every run (run record signoff,   |
+|      |          | stopped another check to leave   | 71c1ce7 the metal revision after   | section 5): two runs side by     |
+|      |          | memory to its two runs. Three    | them. The base's peak memory was   | side took at most 38.9 GB. The   |
+|      |          | runs side by side run out of     | measured alone first (21.2 GB),    | release run of release 1.2 (same |
+|      |          | memory, and a stopped check      | and the ECO and metal revisions'   | section): the pair at most 36.1  |
+|      |          | fails the recorded run.          | side by side (24.1 and 24.3 GB),   | GB, the metal revision alone     |
+|      |          |                                  | each from its own processes, to    | 23.0 GB. The metal revision's    |
+|      |          |                                  | save an hour; neither was measured | sign-off runs at commit 71c1ce7. |
+|      |          |                                  | alone before the recorded run. The |                                  |
+|      |          |                                  | release run of release 1.2 ran the |                                  |
+|      |          |                                  | metal revision alone (23.0 GB);    |                                  |
+|      |          |                                  | the ECO revision has not been      |                                  |
+|      |          |                                  | measured alone.                    |                                  |
 +------+----------+----------------------------------+------------------------------------+----------------------------------+
 

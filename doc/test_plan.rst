@@ -233,14 +233,15 @@ KEY_INVALID, because the run marks that key invalid in host memory before its
 queued requests are taken, so the run as locked holds no RIGHTS answer at
 level 1. It was left as it is, since the testbench is locked.
 
-The metal revision's testbench patch (``eco/metal/bench.patch``) follows the
-check order of that revision and adds 15 cases to the status run, each sent
-twice, once while the contexts are fetched and once while they are cached. At
-each of a direct key at level 1, an indirect key at level 1, a direct key at
-level 2, an indirect key at level 3 and a direct key at level 5, a request of
-another domain that asks for a right the key lacks must get PD, the same
-request in the key's own domain RIGHTS, and an invalid key of another domain
-KEY_INVALID. Each answer is checked for its status, key, offset, length,
+The metal revision's testbench patch (``eco/metal/bench.patch``) runs at
+commit 71c1ce7 and is not in CI. It puts the reference model in the check
+order of the Interface Datasheet (section 6.1) and adds 15 cases to the status
+run, each sent twice, once while the contexts are fetched and once while they
+are cached. At each of a direct key at level 1, an indirect key at level 1, a
+direct key at level 2, an indirect key at level 3 and a direct key at level 5,
+a request of another domain that asks for a right the key lacks must get PD,
+the same request in the key's own domain RIGHTS, and an invalid key of another
+domain KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
 
 2.1 Walker segments behind direct answers
@@ -357,24 +358,29 @@ following table gives.
 |                                  | at the listed crossings      | Specification (section 3.3)                  |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | Patched status run on the        | The metal revision's cases   | The status run fails on both, on the new     | B4             |
-| unpatched RTL and on a patch     | tell the two check orders    | cases                                        |                |
-| with the domain check ahead of   | apart                        |                                              |                |
-| the valid check (make metal-     |                              |                                              |                |
-| bench-bad, in CI)                |                              |                                              |                |
+| unpatched RTL of release 1.2 and | tell the two check orders    | cases                                        |                |
+| on a patch with the domain check | apart                        |                                              |                |
+| ahead of the valid check (make   |                              |                                              |                |
+| metal-bench-bad, at commit       |                              |                                              |                |
+| 71c1ce7, not in CI)              |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | Metal patch with its spare       | The patch stops when no      | The script stops with no spare group within  | B3             |
 | search cut to 2 um (make metal-  | spare within reach serves    | reach                                        |                |
-| patch-bad)                       |                              |                                              |                |
+| patch-bad, at commit 71c1ce7,    |                              |                                              |                |
+| not in CI)                       |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | Wire comparison of the metal     | Only the changed nets were   | Every other net, every clock net and the     | B2             |
 | revision with the ECO revision,  | routed again                 | supplies are the ECO revision's; the moved   |                |
 | and on a copy with one clock     |                              | wire fails                                   |                |
 | wire moved (make metal-compare-  |                              |                                              |                |
-| bad)                             |                              |                                              |                |
+| bad, at commit 71c1ce7, not in   |                              |                                              |                |
+| CI)                              |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
-| Scan shift on the base, ECO and  | The spare flops shift in     | All 8 chains shift their pattern on each     | B1             |
-| metal revisions (own checks of   | their chains                 | revision                                     |                |
-| make signoff)                    |                              |                                              |                |
+| Scan shift on the base and ECO   | The spare flops shift in     | All 8 chains shift their pattern on each     | B1             |
+| revisions (own checks of make    | their chains                 | revision                                     |                |
+| signoff), and on the metal       |                              |                                              |                |
+| revision at commit 71c1ce7, not  |                              |                                              |                |
+| in CI                            |                              |                                              |                |
 +----------------------------------+------------------------------+----------------------------------------------+----------------+
 | Fabric reset run of the fetch    | A fabric reset just before a | No popped beat was written before the last   | S4             |
 | engine, whose FIFO pointer takes | beat is written exposes no   | clear, with rst_fab_n falling 1 to 40 ps (in |                |
