@@ -228,20 +228,19 @@ first column names no run is not yet part of a bench run.
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
 They answer no single finding. The status run's request at level 1 that asks
-for a right the key lacks (right 2 on a key that grants 5) was seen answered
+for a right the key lacks (right 2 on a key that grants 5) is answered
 KEY_INVALID, because the run marks that key invalid in host memory before its
-queued requests are taken, so the run as locked holds no RIGHTS answer at
-level 1. It was left as it is, since the testbench is locked.
+queued requests are taken. The check-order cases below give the RIGHTS
+answers at level 1.
 
-The metal revision's testbench patch (``eco/metal/bench.patch``) runs at
-commit 71c1ce7 and is not in CI. It puts the reference model in the check
-order of the Interface Datasheet (section 6.1) and adds 15 cases to the status
-run, each sent twice, once while the contexts are fetched and once while they
-are cached. At each of a direct key at level 1, an indirect key at level 1, a
-direct key at level 2, an indirect key at level 3 and a direct key at level 5,
-a request of another domain that asks for a right the key lacks must get PD,
-the same request in the key's own domain RIGHTS, and an invalid key of another
-domain KEY_INVALID. Each answer is checked for its status, key, offset, length,
+The status run also sends 15 check-order cases, each twice, once while the
+contexts are fetched and once while they are cached. The domain is checked
+ahead of the rights (Interface Datasheet, section 6.1). At each of a direct
+key at level 1, an indirect key at level 1, a direct key at level 2, an
+indirect key at level 3 and a direct key at level 5, a request of another
+domain that asks for a right the key lacks must get PD, the same request in
+the key's own domain RIGHTS, and an invalid key of another domain
+KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
 
 2.1 Walker segments behind direct answers

@@ -563,12 +563,12 @@ package mkr_ref_pkg;
       c = read_context(key);
       item.path_key_cached.push_back(1);
 
-      // checks in order
+      // checks in order, domain ahead of rights
       range_end   = {1'b0, offset} + {33'b0, length};
       context_end = {1'b0, c.base} + {1'b0, c.length};
       if (!c.valid)                         segment.status = STATUS_KEY_INVALID;
-      else if ((rights & ~c.rights) != 0)   segment.status = STATUS_RIGHTS;
       else if (pd != c.pd)                  segment.status = STATUS_PD;
+      else if ((rights & ~c.rights) != 0)   segment.status = STATUS_RIGHTS;
       else if (length == 0 || offset < c.base || range_end > context_end)
                                             segment.status = STATUS_BOUNDS;
       else if (c.indirect && level == MAX_LEVEL)
