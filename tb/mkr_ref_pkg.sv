@@ -536,9 +536,10 @@ package mkr_ref_pkg;
       item.finish();
     endfunction
 
-    // Returns 0 when an error ended the request.
+    // Returns 0 when an error ended the request. `wrapped` marks a
+    // sub-request whose offset passed 2^64 when its parent formed it.
     function bit resolve_level(mkr_expected item, bit [31:0] key, bit [63:0] offset,
-                               bit [31:0] length, int level, int walk, int entry);
+                               bit [31:0] length, int level, int walk, int entry, bit wrapped = 0);
       context_t   c;
       segment_t   segment;
       bit [3:0]   rights;
@@ -569,7 +570,7 @@ package mkr_ref_pkg;
       if (!c.valid)                         segment.status = STATUS_KEY_INVALID;
       else if (pd != c.pd)                  segment.status = STATUS_PD;
       else if ((rights & ~c.rights) != 0)   segment.status = STATUS_RIGHTS;
-      else if (length == 0 || offset < c.base || range_end > context_end)
+      else if (length == 0 || wrapped || offset < c.base || range_end > context_end)
                                             segment.status = STATUS_BOUNDS;
       else if (c.indirect && level == MAX_LEVEL)
                                             segment.status = STATUS_DEPTH;
@@ -598,6 +599,7 @@ package mkr_ref_pkg;
       bit [32:0] line;
       bit [63:0] covered;
       bit [31:0] part;
+      bit [64:0] child_offset;
       entry_t    e;
       int        walk;
       int        index;
@@ -634,7 +636,8 @@ package mkr_ref_pkg;
         if (e.length != 0 && prefix + 64'(e.length) > relative) begin
           covered = prefix + 64'(e.length) - relative;
           part    = (64'(remaining) < covered) ? remaining : covered[31:0];
-          if (!resolve_level(item, e.key, e.offset + (relative - prefix), part, level + 1, walk, index))
+          child_offset = {1'b0, e.offset} + {1'b0, relative - prefix};
+          if (!resolve_level(item, e.key, child_offset[63:0], part, level + 1, walk, index, child_offset[64]))
             return 0;
           relative  += 64'(part);
           remaining -= part;
