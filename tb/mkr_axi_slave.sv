@@ -39,6 +39,12 @@ module mkr_axi_slave (
   int             slow_latency_max  = 400;
   int             drain_grace       = 8;
 
+  // Fixed latency, when above 0: fab_arready stays high, and the beats of
+  // each read start that many cycles after its address, with no gaps and in
+  // the order of the addresses. A read whose time comes while the beats of an
+  // earlier one are still being sent follows them at once.
+  int             fixed_latency     = 0;
+
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
@@ -76,6 +82,17 @@ module mkr_axi_slave (
   bit [3:0]   ar_id;
   bit [7:0]   ar_length;
 
+  // One planned read of an address: the read after `skip` more reads of it
+  // gets `latency` (the usual one when negative) and `response` on every beat.
+  typedef struct {
+    int       skip;
+    int       latency;
+    bit [1:0] response;
+  } read_plan_t;
+
+  read_plan_t planned [bit [39:0]];
+  string      forbidden [bit [39:0]];
+
   function automatic void fail(string text);
     errors++;
     $error("[fabric cycle %0d] %s", cycle, text);
@@ -97,6 +114,34 @@ module mkr_axi_slave (
   function automatic int id_holding(bit [39:0] address);
     foreach (reads[i]) if (reads[i].address == address) return reads[i].id;
     return -1;
+  endfunction
+
+  function automatic void plan_read(bit [39:0] address, int skip, int latency, bit [1:0] response);
+    read_plan_t plan;
+    plan.skip     = skip;
+    plan.latency  = latency;
+    plan.response = response;
+    planned[address] = plan;
+  endfunction
+
+  // a read of this address fails the run, with the reason given
+  function automatic void forbid(bit [39:0] address, string reason);
+    forbidden[address] = reason;
+  endfunction
+
+  // settings as at the start of a run
+  function automatic void default_settings();
+    arready_percent  = 80;
+    gap_percent      = 15;
+    latency_min      = 2;
+    latency_max      = 30;
+    slow_low         = '0;
+    slow_high        = '0;
+    slow_latency_min = 200;
+    slow_latency_max = 400;
+    fixed_latency    = 0;
+    planned.delete();
+    forbidden.delete();
   endfunction
 
   function automatic void count_line_reads();
@@ -123,6 +168,8 @@ module mkr_axi_slave (
     if (length == 8'd0 && address[4:0] != 0) fail($sformatf("context read at unaligned %010h", address));
     if (length == 8'd3 && address[6:0] != 0) fail($sformatf("line read at unaligned %010h", address));
     if (id_busy[id]) fail($sformatf("ARID %0d reused while its read is outstanding (%010h)", id, address));
+    if (forbidden.exists(address)) fail($sformatf("read of %010h (ARLEN %0d, ARID %0d): %s", address, length, id,
+                                                  forbidden[address]));
     if (core_reset_cycles > drain_grace && ar_first_reset_cycles > drain_grace)
       fail($sformatf("AR %010h accepted during core reset", address));
 
@@ -140,6 +187,7 @@ module mkr_axi_slave (
 
     latency = random.range(latency_min, latency_max);
     if (address >= slow_low && address < slow_high) latency = random.range(slow_latency_min, slow_latency_max);
+    if (fixed_latency > 0) latency = fixed_latency;
 
     read.id          = id;
     read.address     = address;
@@ -153,6 +201,18 @@ module mkr_axi_slave (
       read.response[k] = memory.response_of(word_address);
       if (read.response[k] != 2'b00) read.data[k] = {random.next64(), random.next64(), random.next64(), random.next64()};
     end
+    if (planned.exists(address)) begin
+      if (planned[address].skip > 0) begin
+        planned[address].skip--;
+      end else begin
+        if (planned[address].latency >= 0) read.ready_cycle = cycle + planned[address].latency;
+        for (int k = 0; k < 4; k++) begin
+          read.response[k] = planned[address].response;
+          if (read.response[k] != 2'b00) read.data[k] = {random.next64(), random.next64(), random.next64(), random.next64()};
+        end
+        planned.delete(address);
+      end
+    end
     if (read.beats == 4 && memory.line_fails(address)) id_line_errors[id]++;
     if (address_reads.exists(address)) address_reads[address]++;
     else                               address_reads[address] = 1;
@@ -164,6 +224,10 @@ module mkr_axi_slave (
   function automatic int pick_read();
     int choices [$];
     if (current >= 0 && !interleave) return current;
+    if (fixed_latency > 0) begin
+      foreach (reads[i]) if (reads[i].ready_cycle <= cycle) return i;
+      return -1;
+    end
     foreach (reads[i]) if (reads[i].ready_cycle <= cycle) choices.push_back(i);
     if (choices.size() == 0) return -1;
     return choices[random.range(0, choices.size() - 1)];
@@ -244,10 +308,10 @@ module mkr_axi_slave (
       end
 
       #(drive_delay_ns);
-      fab_arready = random.chance(arready_percent);
+      fab_arready = (fixed_latency > 0) ? 1'b1 : random.chance(arready_percent);
       if (fab_rvalid && fab_rready !== 1'b1) continue;
-      if (current >= 0 && interleave) current = -1;
-      if (random.chance(gap_percent)) begin
+      if (current >= 0 && interleave && fixed_latency == 0) current = -1;
+      if (fixed_latency == 0 && random.chance(gap_percent)) begin
         drive_idle_r();
         continue;
       end
