@@ -38,8 +38,9 @@ Interface Datasheet.
 The following table lists the directed cases. The source names a finding of
 the MKR Key Resolver Design Review (R1 to R12 in section 1, S1 to S5 and the
 wait at the egress in section 2), a counterexample of the mkr Protocol Models
-(Models 5.1 to 5.6, section 5) or a surviving mutant (section 5). A case whose
-first column names no run is not yet part of a bench run.
+(Models 5.1 to 5.6, section 5), a surviving mutant (section 5), or the section
+of the MKR Key Resolver Interface Datasheet whose rule the case holds the block
+to. A case whose first column names no run is not yet part of a bench run.
 
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | No.  | Case                             | Shows                        | Expected at the ports                  | Source         |
@@ -224,6 +225,60 @@ first column names no run is not yet part of a bench run.
 |      | of the cycles and in spells of   |                              |                                        |                |
 |      | 40 cycles                        |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T29  | test=context_set, four direct    | Context fills at one set do  | Every request answered, and every      | Datasheet 11.1 |
+|      | keys in one two-way context set, | not keep replacing each      | segment as the reference gives. A pass |                |
+|      | with base 0 and a range of 1     | other's keys ahead of the    | that leaves no segment for 20,000      |                |
+|      | MiB, under eight indirect keys   | lookups of their walks       | cycles, or is not answered within      |                |
+|      | whose one-line lists of 8        |                              | 20,000 cycles, fails with its latency  |                |
+|      | entries draw on them. In each of |                              | named                                  |                |
+|      | eight passes from cold caches,   |                              |                                        |                |
+|      | 40 whole-range requests back to  |                              |                                        |                |
+|      | back, with fab_arready high and  |                              |                                        |                |
+|      | every read answered OKAY after a |                              |                                        |                |
+|      | fixed latency of 2 to 9 clk_fab  |                              |                                        |                |
+|      | cycles                           |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T30  | test=line_index, 48 one-line     | Walks that wait on one line  | As in T29                              | Datasheet 11.7 |
+|      | lists at P + 8 KiB i + 0x280,    | index read the line filled   |                                        |                |
+|      | all on list line index 5, over   | for them before another fill |                                        |                |
+|      | four direct keys that are each   | of that index clears it      |                                        |                |
+|      | alone in their set. 80           |                              |                                        |                |
+|      | whole-range requests a pass,     |                              |                                        |                |
+|      | with the fixed latencies of T29  |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T31  | test=offset_wrap, key A direct   | A sub-request whose offset   | BOUNDS {A, offset - 10, 1} with first  | Datasheet 6.2  |
+|      | with base 0 and a range of       | wraps fails the bounds check | = last = 1. Requests at relative       |                |
+|      | 2^64 - 1, indirect key K with    | at its level, also when its  | offsets 0 and 8 resolve OK. At 9 it    |                |
+|      | base 0 and the one entry {A,     | lookup is made again after a | fails on the end of A's range, as does |                |
+|      | 2^64 - 10, 100}. One-byte        | fill                         | a 10-byte request at 5                 |                |
+|      | requests on K at relative        |                              |                                        |                |
+|      | offsets 10, 11, 99 and nine      |                              |                                        |                |
+|      | between, back to back with A     |                              |                                        |                |
+|      | cached, then each after an       |                              |                                        |                |
+|      | invalidate of all keys           |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T32  | test=empty_list, indirect keys   | The entry count is read      | No read of the list line, which the    | Datasheet 6.2, |
+|      | with entry count 0 and a range   | before the list              | fabric model fails by its address.     | 4.3            |
+|      | of 100 bytes, requested whole at |                              | BOUNDS {K, 0, 100}, after one OK       |                |
+|      | level 1 and below a parent whose |                              | segment below the parent               |                |
+|      | first entry is direct. Each list |                              |                                        |                |
+|      | line is answered DECERR, or OKAY |                              |                                        |                |
+|      | with an entry over the range.    |                              |                                        |                |
+|      | Each case is sent twice, with    |                              |                                        |                |
+|      | the contexts fetched and then    |                              |                                        |                |
+|      | cached                           |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T33  | test=return_error, a walk that   | A fetch error carries the    | Four OK segments, then FETCH_ERROR {P, | Datasheet 4.3  |
+|      | returns from a nested list to    | range as the level returned  | 5, 195} or {Q, 7, 150}. The failing    |                |
+|      | the list of P at level 2 (entry  | to received it               | line is read exactly twice for each    |                |
+|      | {P, 5, 195}) or of Q at level 3  |                              | request                                |                |
+|      | (entry {Q, 7, 150}), whose line  |                              |                                        |                |
+|      | the nested list's line has       |                              |                                        |                |
+|      | evicted. The line read again     |                              |                                        |                |
+|      | after the return answers SLVERR, |                              |                                        |                |
+|      | twice each, or is held in the    |                              |                                        |                |
+|      | fabric until rst_fab_n falls     |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
@@ -242,6 +297,38 @@ domain that asks for a right the key lacks must get PD, the same request in
 the key's own domain RIGHTS, and an invalid key of another domain
 KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
+
+Cases T29 to T33 run in the bench run of ``test=status``, after the status
+test itself, as ``test=status,context_set,line_index,offset_wrap,empty_list,return_error``,
+because sign-off takes at most 12 runs of one bench. The testbench runs the
+tests of such a list one after the other. Each starts from a power-on reset of
+both domains, with its generators seeded as in a run of its own, and each also
+runs alone as ``test=NAME``. A run stops at its first failure.
+
+On the current RTL the status run fails at its first check-order case, and
+each of T29 to T33, run alone, fails as the following table gives. Cycles are
+core cycles, except where the fabric model fails. The five stay in the bench
+as misses until the RTL is mended.
+
+==================  ===========  ==================================================
+Run                 Cycle        First failure
+==================  ===========  ==================================================
+test=status         266          Direct key at level 1, another domain, a right
+                                 lacking: RIGHTS, expected PD
+test=context_set    20,395       Pass at fabric latency 2 not answered within
+                                 20,000 cycles, 11 requests open
+test=line_index     32,190       No segment for 20,001 cycles with 24 requests
+                                 open, at fabric latency 2
+test=offset_wrap    344          OK {A, 27, 1} at relative offset 37 with A
+                                 cached, expected BOUNDS. Every sampled offset
+                                 fails, with A cached and with A not cached
+test=empty_list     203 clk_fab  Line read of the list of a key whose entry
+                                 count is 0. With DECERR, FETCH_ERROR follows in
+                                 place of BOUNDS {K, 0, 100}
+test=return_error   743          FETCH_ERROR {P, C's offset, 100} in place of
+                                 {P, 5, 195}. Level 3 and both fabric reset
+                                 cases fail in the same way
+==================  ===========  ==================================================
 
 2.1 Walker segments behind direct answers
 -----------------------------------------

@@ -175,6 +175,10 @@ package mkr_ref_pkg;
     bit [63:0] state;
 
     function new(int unsigned seed);
+      start(seed);
+    endfunction
+
+    function void start(int unsigned seed);
       state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
       if (state == 0) state = 64'h1;
       void'(next32());
@@ -217,6 +221,7 @@ package mkr_ref_pkg;
     bit [255:0] words [bit [34:0]];
     bit [255:0] staged [bit [34:0]];
     bit [1:0]   error_response [bit [34:0]];
+    bit [1:0]   return_response [bit [32:0]];
 
     function bit [255:0] read_word(bit [39:0] address);
       if (words.exists(address[39:5])) return words[address[39:5]];
@@ -266,6 +271,17 @@ package mkr_ref_pkg;
     function bit [1:0] response_of(bit [39:0] address);
       if (error_response.exists(address[39:5])) return error_response[address[39:5]];
       return 2'b00;
+    endfunction
+
+    // A line that answers OKAY when a walk enters it, and fails when the walk
+    // reads it again on its return from a nested list whose line has evicted
+    // it. The fabric model must be given the same plan for each request.
+    function void set_return_error(bit [39:0] line_address, bit [1:0] response);
+      return_response[line_address[39:7]] = response;
+    endfunction
+
+    function bit return_fails(bit [39:0] address);
+      return return_response.exists(address[39:7]) && return_response[address[39:7]] != 2'b00;
     endfunction
 
     // a line read fails when any of its four words answers with an error
@@ -604,12 +620,14 @@ package mkr_ref_pkg;
       int        walk;
       int        index;
       bit        reread;
+      bit        returned;
 
       walk      = next_walk++;
       relative  = offset - c.base;
       prefix    = 0;
       remaining = length;
       reread    = 0;
+      returned  = 0;
       failure   = error_segment(item.beat, STATUS_FETCH_ERROR, key, offset, length);
 
       for (index = 0; remaining != 0; index++) begin
@@ -626,11 +644,12 @@ package mkr_ref_pkg;
           item.path_lines.push_back(line);
           item.add_alternative(failure);
         end
-        reread = 0;
-        if (memory.line_fails(address)) begin
+        if (memory.line_fails(address) || (reread && returned && memory.return_fails(address))) begin
           item.emit(failure, -1, -1);
           return 0;
         end
+        reread   = 0;
+        returned = 0;
 
         e = memory.read_entry(address);
         if (e.length != 0 && prefix + 64'(e.length) > relative) begin
@@ -642,6 +661,7 @@ package mkr_ref_pkg;
           relative  += 64'(part);
           remaining -= part;
           reread     = 1;
+          returned   = read_context(e.key).indirect;
         end
         prefix += 64'(e.length);
       end

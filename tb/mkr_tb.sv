@@ -134,17 +134,20 @@ module mkr_tb;
   int             indirect_result    = -1;
   int             indirect_bound     = -1;
 
-  // check-order cases of test=status, by tag
+  // directed cases whose answers are checked one by one, by tag
   typedef struct {
     string     name;
     range_t    range;
     bit [3:0]  rights;
     int        position;
     segment_t  expected;
-  } order_case_t;
+  } directed_t;
 
-  order_case_t    order_watch [bit [9:0]];
-  segment_t       order_seen [bit [9:0]][$];
+  directed_t      watched_cases [bit [9:0]];
+  segment_t       watched_seen [bit [9:0]][$];
+
+  // shown with a watchdog failure, to name the pass that stopped
+  string          stage;
 
   // ===========================================================================
   // Clock generation
@@ -209,8 +212,8 @@ module mkr_tb;
         report_and_finish();
       end
       if (scoreboard.outstanding() != 0 && cycle - last_progress > 20000) begin
-        fail($sformatf("watchdog: no segment for %0d cycles with %0d requests open",
-                       cycle - last_progress, scoreboard.outstanding()));
+        fail($sformatf("watchdog: no segment for %0d cycles with %0d requests open%s",
+                       cycle - last_progress, scoreboard.outstanding(), (stage == "") ? "" : {" (", stage, ")"}));
         scoreboard.check_complete(cycle);
         report_and_finish();
       end
@@ -249,7 +252,7 @@ module mkr_tb;
     end
     if (seg_valid === 1'b1 && $isunknown(seg_data)) fail("seg_data unknown while seg_valid is high");
     if (seg_valid === 1'b1 && seg_ready) begin
-      if (order_watch.exists(seg_data[137:128])) check_order_segment(segment_t'(seg_data));
+      if (watched_cases.exists(seg_data[137:128])) check_watched_segment(segment_t'(seg_data));
       scoreboard.observe(seg_data, cycle);
       last_progress = cycle;
       if (window_open) begin
@@ -374,8 +377,8 @@ module mkr_tb;
     while (beats.size() != 0 || scoreboard.outstanding() != 0 || reference.write_pending()) begin
       @(posedge clk);
       if (cycle - start > limit) begin
-        fail($sformatf("not idle after %0d cycles (%0d beats queued, %0d open)", limit, beats.size(),
-                       scoreboard.outstanding()));
+        fail($sformatf("not idle after %0d cycles (%0d beats queued, %0d open)%s", limit, beats.size(),
+                       scoreboard.outstanding(), (stage == "") ? "" : {" (", stage, ")"}));
         scoreboard.check_complete(cycle);
         report_and_finish();
       end
@@ -714,7 +717,44 @@ module mkr_tb;
   // Tests
   // ===========================================================================
 
+  // A run takes one test or several, as test=NAME,NAME. Each test after the
+  // first starts once the one before it has been answered in full, from a
+  // power-on reset of both domains and with both generators started again
+  // from the seed, so that it sends what it sends in a run of its own.
   task automatic run_test();
+    string names [$];
+    int    start_char;
+    start_char = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start_char, i - 1));
+        start_char = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        wait_idle();
+        while (fabric.outstanding() != 0) @(posedge clk_fab);
+        scoreboard.check_complete(cycle);
+        scoreboard.core_reset(cycle);
+        random.start(seed);
+        fabric.random.start(seed * 7 + 3);
+        fabric.default_settings();
+        fabric.interleave = random.chance(50);
+        hot_keys.delete();
+        flat_keys.delete();
+        chain_keys.delete();
+        stall_percent = 0;
+        gap_percent   = 0;
+        stage         = "";
+      end
+      test_name            = names[i];
+      scoreboard.test_name = names[i];
+      run_one_test();
+    end
+  endtask
+
+  task automatic run_one_test();
     case (test_name)
       "workload":     test_workload();
       "throughput":   test_throughput();
@@ -729,6 +769,11 @@ module mkr_tb;
       "line_misses":  test_line_misses();
       "fabric_flush": test_fabric_flush();
       "direct_flood": test_direct_flood();
+      "context_set":  test_context_set();
+      "line_index":   test_line_index();
+      "offset_wrap":  test_offset_wrap();
+      "empty_list":   test_empty_list();
+      "return_error": test_return_error();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1143,7 +1188,7 @@ module mkr_tb;
   // Domain and rights failing together
   // ---------------------------------------------------------------------------
 
-  order_case_t order_cases [$];
+  directed_t order_cases [$];
 
   // A key that grants rights 0 and 2 alone. Kind 0 is of another domain,
   // kind 1 of the bench's domain, and kind 2 of another domain and invalid.
@@ -1196,9 +1241,9 @@ module mkr_tb;
     kind_text = '{"another domain, a right lacking", "own domain, a right lacking",
                   "invalid, another domain, a right lacking"};
     for (int kind = 0; kind < 3; kind++) begin
-      order_case_t item;
-      bit [31:0]   target;
-      entry_t      reached;
+      directed_t item;
+      bit [31:0] target;
+      entry_t    reached;
       target      = order_key(indirect, kind);
       item.rights = 4'(random.range(0, 15)) | (random.chance(50) ? 4'h2 : 4'h8);
       item.expected = '0;
@@ -1228,27 +1273,31 @@ module mkr_tb;
 
   task automatic send_order_cases(string pass);
     foreach (order_cases[i]) begin
-      order_case_t item;
-      bit [9:0]    tag;
+      directed_t item;
       item      = order_cases[i];
       item.name = {item.name, ", ", pass};
-      tag       = new_tag();
-      order_watch[tag] = item;
-      push(resolve_beat(tag, item.rights, domain, item.range.key, item.range.offset, item.range.length));
+      send_directed(item);
     end
+  endtask
+
+  task automatic send_directed(directed_t item);
+    bit [9:0] tag;
+    tag                = new_tag();
+    watched_cases[tag] = item;
+    push(resolve_beat(tag, item.rights, domain, item.range.key, item.range.offset, item.range.length));
   endtask
 
   // The simulator stops at the first error, so each segment is checked as it
   // leaves and ahead of the scoreboard, which lets a wrong answer name its case.
-  function automatic void check_order_segment(segment_t seen);
-    order_case_t item;
+  function automatic void check_watched_segment(segment_t seen);
+    directed_t item;
     segment_t    expected;
     string       differences [$];
     string       text;
     int          index;
-    item  = order_watch[seen.tag];
-    index = order_seen.exists(seen.tag) ? order_seen[seen.tag].size() : 0;
-    order_seen[seen.tag].push_back(seen);
+    item  = watched_cases[seen.tag];
+    index = watched_seen.exists(seen.tag) ? watched_seen[seen.tag].size() : 0;
+    watched_seen[seen.tag].push_back(seen);
     if (index < item.position) begin
       if (seen.status != STATUS_OK)
         fail($sformatf("%s: segment %0d has status %s, expected OK ahead of %s", item.name, index,
@@ -1283,17 +1332,17 @@ module mkr_tb;
   endfunction
 
   // every case answered, and with nothing after its expected segment
-  function automatic void check_order_answers();
-    foreach (order_watch[tag]) begin
+  function automatic void check_watched_answers(string what);
+    foreach (watched_cases[tag]) begin
       int count;
-      count = order_seen.exists(tag) ? order_seen[tag].size() : 0;
-      if (count != order_watch[tag].position + 1)
-        fail($sformatf("%s: segment count %0d, expected %0d", order_watch[tag].name, count,
-                       order_watch[tag].position + 1));
+      count = watched_seen.exists(tag) ? watched_seen[tag].size() : 0;
+      if (count != watched_cases[tag].position + 1)
+        fail($sformatf("%s: segment count %0d, expected %0d", watched_cases[tag].name, count,
+                       watched_cases[tag].position + 1));
     end
-    $display("[%s] check order: %0d cases answered", test_name, order_watch.num());
-    order_watch.delete();
-    order_seen.delete();
+    $display("[%s] %s: %0d cases answered", test_name, what, watched_cases.num());
+    watched_cases.delete();
+    watched_seen.delete();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1327,10 +1376,10 @@ module mkr_tb;
     add_order_cases(0, 5, 2);
     send_order_cases("first pass");
     wait_idle();
-    check_order_answers();
+    check_watched_answers("check order");
     send_order_cases("second pass");
     wait_idle();
-    check_order_answers();
+    check_watched_answers("check order");
 
     // context write broken by another beat
     key = population.add_direct(domain, domain_rights);
@@ -1947,6 +1996,369 @@ module mkr_tb;
       misses_on_every_id((phase % 2 == 0) ? 24 : 20);
     end
     reset_offset_ns = 0.30;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Walks that contend for one context set or one list line index
+  // ---------------------------------------------------------------------------
+
+  // One pass for each fixed fabric latency from 2 to 9 cycles, each from
+  // cold caches after both invalidates: `count` whole-range requests on
+  // `keys` in turn, offered back to back. Taking the keys in turn puts the
+  // most walks on different keys and lines at once. A pass that stops, or
+  // that takes more than 20,000 cycles, ends the run with the latency named.
+  task automatic fixed_latency_passes(ref bit [31:0] keys [$], input int count);
+    int first_cycle;
+    int reads;
+    stall_percent = 0;
+    gap_percent   = 0;
+    for (int latency = 2; latency <= 9; latency++) begin
+      send_invalidate_all_keys();
+      send_invalidate_all_lines();
+      wait_idle();
+      fabric.fixed_latency = latency;
+      stage       = $sformatf("fabric latency %0d cycles", latency);
+      first_cycle = cycle;
+      reads       = fabric.reads_accepted;
+      for (int k = 0; k < count; k++) send_whole(keys[k % keys.size()]);
+      wait_idle(20000);
+      $display("[%s] fabric latency %0d: %0d requests answered in %0d cycles, %0d reads", test_name, latency,
+               count, cycle - first_cycle, fabric.reads_accepted - reads);
+    end
+    fabric.fixed_latency = 0;
+    stage                = "";
+  endtask
+
+  // Four direct keys in one two-way set, under eight indirect keys whose
+  // one-line lists draw their eight entries from those four
+  task automatic test_context_set();
+    bit [31:0] shared [$];
+    bit [31:0] lists [$];
+    int        set;
+    populate(0, 0, 0);
+    set = random.range(0, CONTEXT_SETS - 1);
+    repeat (4) begin
+      bit [31:0] key;
+      context_t  c;
+      key    = population.add_direct(domain, domain_rights, set);
+      c      = population.contexts[key];
+      c.base = 0;
+      population.write_context(key, c);
+      shared.push_back(key);
+    end
+    for (int i = 1; i <= 8; i++) begin
+      entry_t list [$];
+      repeat (8) begin
+        entry_t e;
+        e.key    = pick(shared);
+        e.offset = 64'(random.range(0, 999));
+        e.length = 32'(random.range(1, 100));
+        list.push_back(e);
+      end
+      lists.push_back(population.add_indirect(domain, domain_rights, list, -1, (set + 16 * i) % CONTEXT_SETS));
+    end
+    start();
+    fixed_latency_passes(lists, 40);
+  endtask
+
+  // 48 one-line lists at P + 8 KiB i + 0x280, all on list line index 5, over
+  // four direct keys that are each alone in their context set
+  task automatic test_line_index();
+    bit [31:0] targets [$];
+    bit [31:0] lists [$];
+    bit [39:0] first_line;
+    int        set;
+    populate(0, 0, 0);
+    set = random.range(0, CONTEXT_SETS - 1);
+    for (int i = 0; i < 4; i++) targets.push_back(population.add_direct(domain, domain_rights, (set + i) % CONTEXT_SETS));
+    population.next_line = {population.next_line[39:13] + 27'd1, 13'h0};
+    first_line           = population.next_line + 40'h280;
+    for (int i = 0; i < 48; i++) begin
+      entry_t list [$];
+      repeat (8) list.push_back(population.entry_for(pick(targets), random.range(1, 100)));
+      lists.push_back(population.add_indirect(domain, domain_rights, list, 5, (set + 4 + i) % CONTEXT_SETS));
+      if (population.contexts[lists[i]].list_address != first_line + 40'h2000 * 40'(i))
+        fail($sformatf("list %0d placed at %010h", i, population.contexts[lists[i]].list_address));
+    end
+    start();
+    fixed_latency_passes(lists, 80);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sub-request offsets past 2^64
+  // ---------------------------------------------------------------------------
+
+  // Key A is direct with base 0 and a range of 2^64 - 1, and the indirect key
+  // has base 0 and the one entry {A, 2^64 - 10, 100}. From relative offset 10
+  // on, the sub-request's offset wraps and fails the bounds check at A's
+  // level. Relative offsets 0, 8 and 9 are checked by the scoreboard alone:
+  // the first two resolve OK, the last fails on the end of A's range, as does
+  // a 10-byte request at relative offset 5.
+  function automatic directed_t wrap_case(bit [31:0] key, bit [31:0] wide, int relative, string pass);
+    directed_t item;
+    item.name            = $sformatf("relative offset %0d, %s", relative, pass);
+    item.range.key       = key;
+    item.range.offset    = 64'(relative);
+    item.range.length    = 1;
+    item.rights          = domain_rights;
+    item.position        = 0;
+    item.expected        = '0;
+    item.expected.key    = wide;
+    item.expected.offset = 64'(relative - 10);
+    item.expected.length = 1;
+    item.expected.first  = 1;
+    item.expected.last   = 1;
+    item.expected.status = STATUS_BOUNDS;
+    item.expected.pd     = domain;
+    return item;
+  endfunction
+
+  task automatic test_offset_wrap();
+    bit [31:0] wide;
+    bit [31:0] key;
+    context_t  c;
+    entry_t    list [$];
+    entry_t    e;
+    int        relatives [$];
+    range_t    r;
+    populate(0, 0, 0);
+    wide     = population.add_direct(domain, domain_rights);
+    c        = population.contexts[wide];
+    c.base   = 0;
+    c.length = 64'hFFFF_FFFF_FFFF_FFFF;
+    population.write_context(wide, c);
+    e.key    = wide;
+    e.offset = 64'hFFFF_FFFF_FFFF_FFF6;
+    e.length = 100;
+    list.push_back(e);
+    key      = population.add_indirect(domain, domain_rights, list);
+    c        = population.contexts[key];
+    c.base   = 0;
+    population.write_context(key, c);
+    relatives = '{10, 11, 99};
+    repeat (9) relatives.push_back(random.range(12, 98));
+    start();
+
+    // A cached, requests back to back
+    r.key    = wide;
+    r.offset = 0;
+    r.length = 1;
+    send_range(r, domain_rights, domain);
+    wait_idle();
+    foreach (relatives[i]) send_directed(wrap_case(key, wide, relatives[i], "A cached"));
+    for (int relative = 0; relative < 10; relative++) begin
+      if (relative != 0 && relative < 8) continue;
+      r.key    = key;
+      r.offset = 64'(relative);
+      r.length = 1;
+      send_range(r, domain_rights, domain);
+    end
+    r.offset = 5;
+    r.length = 10;
+    send_range(r, domain_rights, domain);
+    wait_idle();
+    check_watched_answers("offset wrap");
+
+    // A not cached: every key invalidated ahead of each request
+    foreach (relatives[i]) begin
+      send_invalidate_all_keys();
+      send_directed(wrap_case(key, wide, relatives[i], "A not cached"));
+      wait_idle();
+    end
+    check_watched_answers("offset wrap");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Indirect keys with an entry count of 0
+  // ---------------------------------------------------------------------------
+
+  // Each key's list line is answered DECERR, or OKAY with an entry that
+  // covers the range. Either way the walk must not read it, and ends with
+  // BOUNDS for the 100 bytes that no entry covers, at level 1 or below a
+  // parent whose first entry resolves OK.
+  task automatic test_empty_list();
+    directed_t cases [$];
+    string     kind_text [4];
+    populate(4, 0, 0);
+    kind_text = '{"level 1, DECERR line", "level 1, OKAY line", "level 2, DECERR line", "level 2, OKAY line"};
+    for (int kind = 0; kind < 4; kind++) begin
+      bit [31:0] empty;
+      context_t  c;
+      entry_t    none [$];
+      entry_t    list [$];
+      directed_t item;
+      empty = population.add_indirect(domain, domain_rights, none, -1, -1, 64'd100);
+      c     = population.contexts[empty];
+      if (kind % 2 == 0) begin
+        for (int beat = 0; beat < 4; beat++) memory.set_error(c.list_address + 40'(32 * beat), 2'b11);
+      end else begin
+        memory.write_entry(c.list_address, population.entry_for(pick(hot_keys), 100));
+      end
+      fabric.forbid(c.list_address, $sformatf("list line of key %08h, whose entry count is 0", empty));
+      item.name            = $sformatf("entry count 0 at %s", kind_text[kind]);
+      item.rights          = domain_rights;
+      item.expected        = '0;
+      item.expected.key    = empty;
+      item.expected.length = 100;
+      item.expected.last   = 1;
+      item.expected.status = STATUS_BOUNDS;
+      item.expected.pd     = domain;
+      if (kind < 2) begin
+        item.range          = population.whole(empty);
+        item.position       = 0;
+        item.expected.first = 1;
+      end else begin
+        list.push_back(population.entry_for(pick(hot_keys), 64));
+        list.push_back(population.entry_for(empty, 100));
+        list.push_back(population.entry_for(pick(hot_keys), 64));
+        item.range    = population.whole(population.add_indirect(domain, domain_rights, list));
+        item.position = 1;
+      end
+      cases.push_back(item);
+    end
+    start();
+
+    // contexts fetched, then cached
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (cases[i]) begin
+        directed_t item;
+        item      = cases[i];
+        item.name = {item.name, (pass == 0) ? ", first pass" : ", second pass"};
+        send_directed(item);
+      end
+      wait_idle();
+      check_watched_answers("entry count 0");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fetch errors after a return from a nested list
+  // ---------------------------------------------------------------------------
+
+  // A walk that returns from a nested list to a list at `level` (2 or 3),
+  // whose line the nested list has evicted, since both lie on one line
+  // index. At level 2 the parent holds {P, 5, 195}, and P's list an entry of
+  // 37 bytes ahead of the nested key C; at level 3 P's entry to Q is {Q, 7,
+  // 150}, and Q's list holds 13 bytes ahead of C. Four OK segments leave
+  // before the return, and the fetch error of the line read again carries
+  // P's or Q's range as that level received it.
+  function automatic directed_t return_case(int level, string what, output bit [39:0] line_address);
+    directed_t item;
+    bit [31:0] child;
+    bit [31:0] returned_to;
+    bit [31:0] top;
+    entry_t    list [$];
+    entry_t    e;
+    context_t  c;
+    int        index;
+    index = random.range(0, LINE_INDICES - 1);
+
+    // nested list on the line index of the list it returns to
+    if (level == 2) begin
+      list.push_back(population.entry_for(pick(hot_keys), 30));
+      list.push_back(population.entry_for(pick(hot_keys), 30));
+      list.push_back(population.entry_for(pick(hot_keys), 40));
+    end else begin
+      list.push_back(population.entry_for(pick(hot_keys), 60));
+      list.push_back(population.entry_for(pick(hot_keys), 40));
+    end
+    child = population.add_indirect(domain, domain_rights, list, index);
+
+    // the list returned to, with base 0
+    list.delete();
+    if (level == 2) begin
+      list.push_back(population.entry_for(pick(hot_keys), 2));
+      list.push_back(population.entry_for(pick(hot_keys), 40));
+    end else begin
+      list.push_back(population.entry_for(pick(hot_keys), 20));
+    end
+    list.push_back(population.entry_for(child, 100));
+    list.push_back(population.entry_for(pick(hot_keys), 100));
+    returned_to = population.add_indirect(domain, domain_rights, list, index);
+    c           = population.contexts[returned_to];
+    c.base      = 0;
+    population.write_context(returned_to, c);
+    line_address = c.list_address;
+
+    // parents above it
+    e.key    = returned_to;
+    e.offset = (level == 2) ? 64'd5 : 64'd7;
+    e.length = (level == 2) ? 32'd195 : 32'd150;
+    list.delete();
+    if (level == 3) list.push_back(population.entry_for(pick(hot_keys), 64));
+    list.push_back(e);
+    if (level == 3) list.push_back(population.entry_for(pick(hot_keys), 64));
+    top = population.add_indirect(domain, domain_rights, list);
+    if (level == 3) begin
+      list.delete();
+      list.push_back(whole_entry(top));
+      top = population.add_indirect(domain, domain_rights, list);
+    end
+
+    item.name            = $sformatf("return to level %0d, %s", level, what);
+    item.range           = population.whole(top);
+    item.rights          = domain_rights;
+    item.position        = 4;
+    item.expected        = '0;
+    item.expected.key    = returned_to;
+    item.expected.offset = e.offset;
+    item.expected.length = e.length;
+    item.expected.last   = 1;
+    item.expected.status = STATUS_FETCH_ERROR;
+    item.expected.pd     = domain;
+    return item;
+  endfunction
+
+  task automatic test_return_error();
+    directed_t failing [2];
+    directed_t held [2];
+    bit [39:0] failing_line [2];
+    bit [39:0] held_line [2];
+    populate(8, 0, 0);
+    for (int i = 0; i < 2; i++) begin
+      failing[i] = return_case(2 + i, "SLVERR on the line read again", failing_line[i]);
+      memory.set_return_error(failing_line[i], 2'b10);
+      held[i] = return_case(2 + i, "fabric reset while the line read again is held", held_line[i]);
+    end
+    start();
+
+    // The first read of the returned-to line answers OKAY and the second,
+    // after the return, SLVERR: contexts fetched, then cached.
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (failing[i]) begin
+        directed_t item;
+        int        reads;
+        item      = failing[i];
+        item.name = {item.name, (pass == 0) ? ", first pass" : ", second pass"};
+        reads     = fabric.reads_of(failing_line[i]);
+        fabric.plan_read(failing_line[i], 1, -1, 2'b10);
+        send_directed(item);
+        wait_idle();
+        if (fabric.reads_of(failing_line[i]) != reads + 2)
+          fail($sformatf("%s: list line %010h read %0d times, expected 2", item.name, failing_line[i],
+                         fabric.reads_of(failing_line[i]) - reads));
+      end
+      check_watched_answers("return error");
+    end
+
+    // the second read held in the fabric until rst_fab_n falls
+    foreach (held[i]) begin
+      int reads;
+      int waited;
+      reads = fabric.reads_of(held_line[i]);
+      fabric.plan_read(held_line[i], 1, 5000, 2'b00);
+      send_directed(held[i]);
+      waited = 0;
+      while (!(fabric.reads_of(held_line[i]) == reads + 2 && fabric.id_holding(held_line[i]) >= 0) && waited < 4000) begin
+        @(posedge clk_fab);
+        waited++;
+      end
+      if (waited >= 4000) fail($sformatf("%s: list line %010h not read again after the return", held[i].name, held_line[i]));
+      fabric_reset(20);
+      wait_cycles(FABRIC_SETTLE + 4);
+      wait_idle();
+    end
+    check_watched_answers("return error under a fabric reset");
   endtask
 
   // ===========================================================================
