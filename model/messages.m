@@ -7,28 +7,35 @@
 -- -----------------------------------------------------------------------------
 
 const
-  KEY_COUNT      : 2;    -- both keys in one context set
+  KEY_COUNT      : 2;    -- all keys in one context set of two ways
   LINE_COUNT     : 2;    -- both lines on list cache index 0
   WALK_COUNT     : 2;
   SLOT_COUNT     : 1;    -- list read slots
   ENTRY_READS    : 2;    -- list reads per request
   VERSION_MAX    : 1;    -- host rewrites per key
+  CONTEXT_READS  : 1;    -- context reads for one lookup
+  LINE_MISSES    : 2;    -- line misses in a row for one walk
 
   RELEASE_ON_MISS     : true;
   SOFTWARE_RANGE_SENT : true;
+  FILL_HOLD           : true;
+  LINE_MARKS          : true;
+  KEPT_REQUEST_FIRST  : true;
 
 type
-  Key       : 0..KEY_COUNT-1;
-  Line      : 0..LINE_COUNT-1;
-  Walk      : 0..WALK_COUNT-1;
-  Way       : 0..1;
-  WaySearch : 0..2;    -- 2 when no way holds the key
-  Version   : 0..VERSION_MAX;
-  Reads     : 0..ENTRY_READS;
-  SlotCount : 0..SLOT_COUNT;
+  Key          : 0..KEY_COUNT-1;
+  Line         : 0..LINE_COUNT-1;
+  Walk         : 0..WALK_COUNT-1;
+  Way          : 0..1;
+  WaySearch    : 0..2;    -- 2 when no way holds the key
+  Version      : 0..VERSION_MAX;
+  Reads        : 0..ENTRY_READS;
+  SlotCount    : 0..SLOT_COUNT;
+  ContextReads : 0..CONTEXT_READS;
+  LineMisses   : 0..LINE_MISSES;
 
   Kind : enum {
-    Lookup, LookupHit, LookupMiss, FillDone,
+    Lookup, Retry, LookupHit, LookupMiss, FillDone,
     LineRead, LineHit, LineMiss, LineReady,
     ContextFetch, LineFetch, ContextFill, LineFill,
     InvalidateKey, InvalidateAllKeys, InvalidateRange, InvalidateAllLines,
@@ -47,11 +54,13 @@ type
   };
 
   WalkContext : record
-    state   : WalkState;
-    key     : Key;
-    context : Version;
-    reads   : Reads;
-    slot    : boolean;
+    state         : WalkState;
+    key           : Key;
+    context       : Version;
+    reads         : Reads;
+    slot          : boolean;
+    context_reads : ContextReads;
+    line_misses   : LineMisses;
   end;
 
   ContextWay : record
@@ -101,8 +110,11 @@ var
 
   ways            : array [Way] of ContextWay;
   replace         : Way;
+  context_hold    : Walk;    -- walk whose retry comes before any context fill
   list_line       : ListLine;
   line_fill       : LineFillState;
+  line_mark       : array [Walk] of boolean;    -- woken, no slot taken yet
+  launch_wait     : array [Walk] of boolean;    -- fetch request kept back
   slots_held      : SlotCount;
 
   walks           : array [Walk] of WalkContext;
@@ -126,7 +138,7 @@ var
 
 function ListOf(k : Key) : Line;
 begin
-  return k;
+  return k % LINE_COUNT;
 end;
 
 function Empty(m : Message) : boolean;
@@ -246,8 +258,49 @@ begin
   return forall w : Walk do
            Empty(to_context[w]) & Empty(to_list[w]) & Empty(to_walk[w])
            & !fetch[w].busy & Empty(fills[w])
+           & !line_mark[w] & !launch_wait[w]
          end
-         & line_fill.phase = FillIdle;
+         & line_fill.phase = FillIdle & isundefined(context_hold);
+end;
+
+function Marked() : boolean;
+begin
+  return exists w : Walk do line_mark[w] end;
+end;
+
+-- A miss on the line being filled merges, and a miss on another line of the
+-- index waits for that fill and then reads again. With no fill in flight the
+-- miss starts a fill, unless a walk woken by the last fill has yet to read.
+procedure LineMissed(w : Walk; line : Line);
+begin
+  if line_fill.phase != FillIdle then
+    line_fill.waiter[w] := true;
+  elsif LINE_MARKS & Marked() then
+    launch_wait[w] := true;
+  else
+    line_fill.waiter[w] := true;
+    line_fill.phase := FillFetching;
+    line_fill.line := line;
+    assert !fetch[w].busy "walk already has a read in flight";
+    fetch[w].busy := true;
+    fetch[w].read := false;
+    fetch[w].message := WithLine(LineFetch, line);
+  endif;
+end;
+
+-- A kept fetch request asks again in every cycle, so it is sent as soon as
+-- the last mark is cleared, ahead of any later miss at the index.
+procedure MarkCleared(w : Walk);
+begin
+  line_mark[w] := false;
+  if KEPT_REQUEST_FIRST & !Marked() then
+    for v : Walk do
+      if launch_wait[v] then
+        launch_wait[v] := false;
+        LineMissed(v, ListOf(walks[v].key));
+      endif;
+    endfor;
+  endif;
 end;
 
 procedure WalkRelease(w : Walk);
@@ -271,11 +324,16 @@ begin
   undefine ways;
   for w : Way do ways[w].valid := false; endfor;
   replace := 0;
+  undefine context_hold;
   undefine list_line;
   list_line.valid := false;
   undefine line_fill;
   line_fill.phase := FillIdle;
-  for w : Walk do line_fill.waiter[w] := false; endfor;
+  for w : Walk do
+    line_fill.waiter[w] := false;
+    line_mark[w] := false;
+    launch_wait[w] := false;
+  endfor;
   slots_held := 0;
 
   undefine walks;
@@ -311,6 +369,7 @@ ruleset w : Walk; k : Key do
     walks[w].state := WalkLookup;
     walks[w].key := k;
     walks[w].reads := ENTRY_READS;
+    walks[w].context_reads := 0;
     Send(to_context[w], WithKey(Lookup, k));
   end;
 end;
@@ -336,7 +395,13 @@ ruleset w : Walk do
         assert m.version >= context_floor[walk.key] "walk used a stale context";
         walk.context := m.version;
         walk.state := WalkSlotWait;
+        undefine walk.context_reads;
+        walk.line_misses := 0;
       case LookupMiss:
+        if walk.context_reads = CONTEXT_READS then
+          error "walk read its context too many times";
+        endif;
+        walk.context_reads := walk.context_reads + 1;
         walk.state := WalkContextMiss;
         fetch[w].busy := true;
         fetch[w].read := false;
@@ -348,7 +413,7 @@ ruleset w : Walk do
     case WalkContextMiss:
       if m.kind = FillDone then
         walk.state := WalkLookup;
-        Send(to_context[w], WithKey(Lookup, walk.key));
+        Send(to_context[w], WithKey(Retry, walk.key));
       else
         error "walk waiting for a context fill got an unexpected message";
       endif;
@@ -358,6 +423,7 @@ ruleset w : Walk do
       case LineHit:
         assert m.version >= line_floor[ListOf(walk.key)] "walk used a stale list line";
         assert walk.context >= context_floor[walk.key] "walk used a stale context";
+        walk.line_misses := 0;
         walk.reads := walk.reads - 1;
         if walk.reads = 0 then
           WalkRelease(w);
@@ -368,6 +434,10 @@ ruleset w : Walk do
           Send(to_list[w], WithLine(LineRead, ListOf(walk.key)));
         endif;
       case LineMiss:
+        if walk.line_misses = LINE_MISSES then
+          error "walk missed its line too many times";
+        endif;
+        walk.line_misses := walk.line_misses + 1;
         if RELEASE_ON_MISS then
           WalkRelease(w);
         endif;
@@ -379,6 +449,7 @@ ruleset w : Walk do
     case WalkLineWait:
       if m.kind = LineReady then
         if walk.slot then
+          MarkCleared(w);
           walk.state := WalkLineRead;
           Send(to_list[w], WithLine(LineRead, ListOf(walk.key)));
         else
@@ -402,6 +473,7 @@ ruleset w : Walk do
   ==>
   begin
     slots_held := slots_held + 1;
+    MarkCleared(w);
     walks[w].slot := true;
     walks[w].state := WalkLineRead;
     Send(to_list[w], WithLine(LineRead, ListOf(walks[w].key)));
@@ -413,16 +485,21 @@ end;
 -- -----------------------------------------------------------------------------
 
 ruleset w : Walk do
+  -- While a walk is held, the other walks' retries wait.
   rule "context cache lookup"
     !Empty(to_context[w])
+    & (isundefined(context_hold) | context_hold = w | to_context[w].kind != Retry)
   ==>
   var m : Message;
   var hit : WaySearch;
   begin
     m := to_context[w];
     undefine to_context[w];
-    if m.kind != Lookup then
+    if m.kind != Lookup & m.kind != Retry then
       error "context cache got an unexpected request";
+    endif;
+    if m.kind = Retry & !isundefined(context_hold) then
+      undefine context_hold;
     endif;
 
     hit := FindWay(m.key);
@@ -434,13 +511,14 @@ ruleset w : Walk do
   end;
 
   rule "context cache fill"
-    !Empty(fills[w]) & fills[w].kind = ContextFill
+    !Empty(fills[w]) & fills[w].kind = ContextFill & isundefined(context_hold)
   ==>
   begin
     if walks[w].state != WalkContextMiss then
       error "context fill for a walk that is not waiting";
     endif;
     ContextInstall(fills[w].key, fills[w].version);
+    if FILL_HOLD then context_hold := w; endif;
     undefine fills[w];
     Send(to_walk[w], WithKey(FillDone, walks[w].key));
   end;
@@ -465,19 +543,17 @@ ruleset w : Walk do
     if list_line.valid & list_line.tag = m.line then
       Send(to_walk[w], LineVersion(LineHit, m.line, list_line.half[0].version));
     else
-      -- A miss on the line being filled merges. A miss on another line of
-      -- the same index waits for that fill and then retries.
-      line_fill.waiter[w] := true;
-      if line_fill.phase = FillIdle then
-        line_fill.phase := FillFetching;
-        line_fill.line := m.line;
-        assert !fetch[w].busy "walk already has a read in flight";
-        fetch[w].busy := true;
-        fetch[w].read := false;
-        fetch[w].message := WithLine(LineFetch, m.line);
-      endif;
+      LineMissed(w, m.line);
       Send(to_walk[w], WithLine(LineMiss, m.line));
     endif;
+  end;
+
+  rule "list cache retries a kept fetch request"
+    !KEPT_REQUEST_FIRST & launch_wait[w] & (line_fill.phase != FillIdle | !Marked())
+  ==>
+  begin
+    launch_wait[w] := false;
+    LineMissed(w, ListOf(walks[w].key));
   end;
 
   rule "list fill arrives"
@@ -517,6 +593,7 @@ begin
     if line_fill.waiter[w] then
       Send(to_walk[w], WithLine(LineReady, line_fill.line));
       line_fill.waiter[w] := false;
+      line_mark[w] := LINE_MARKS;
     endif;
   endfor;
   line_fill.phase := FillIdle;
@@ -569,6 +646,7 @@ end;
 ruleset k : Key do
   rule "software rewrites key in host memory"
     software = SoftwareIdle & context_version[k] < VERSION_MAX
+    & line_version[ListOf(k)] < VERSION_MAX
   ==>
   begin
     context_version[k] := context_version[k] + 1;
