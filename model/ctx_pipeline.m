@@ -7,23 +7,26 @@
 -- -----------------------------------------------------------------------------
 
 const
-  KEY_COUNT   : 3;    -- all keys in one set, so a fill can evict
-  WALK_COUNT  : 2;
-  QUEUE_DEPTH : 3;    -- walk admission queue
+  KEY_COUNT     : 3;    -- all keys in one set, so a fill can evict
+  WALK_COUNT    : 2;
+  QUEUE_DEPTH   : 3;    -- walk admission queue
+  CONTEXT_READS : 1;    -- context reads for one lookup
 
   FILL_REREADS_TAGS : true;
   FILL_ASKS_AHEAD   : true;
   FILL_SPLIT_WRITE  : false;
+  FILL_HOLD         : true;
 
 type
-  Key        : 0..KEY_COUNT-1;
-  Offer      : 0..KEY_COUNT;     -- KEY_COUNT when no request is offered
-  Way        : 0..1;
-  WaySearch  : 0..2;             -- 2 when no way holds the key
-  Walk       : 0..WALK_COUNT-1;
-  Completion : 0..WALK_COUNT;    -- WALK_COUNT when no fetch returns
-  Count      : 0..QUEUE_DEPTH;
-  Slot       : 0..QUEUE_DEPTH-1;
+  Key          : 0..KEY_COUNT-1;
+  Offer        : 0..KEY_COUNT;     -- KEY_COUNT when no request is offered
+  Way          : 0..1;
+  WaySearch    : 0..2;             -- 2 when no way holds the key
+  Walk         : 0..WALK_COUNT-1;
+  Completion   : 0..WALK_COUNT;    -- WALK_COUNT when no fetch returns
+  Count        : 0..QUEUE_DEPTH;
+  Slot         : 0..QUEUE_DEPTH-1;
+  ContextReads : 0..CONTEXT_READS;
 
   Owner : enum { PortFree, PortIngress, PortWalker, PortFillRead, PortFillTag };
 
@@ -91,6 +94,9 @@ var
   walks       : array [Walk] of WalkContext;
   fill        : FillState;
   last_fill   : Key;      -- key written at the previous edge, if any
+  hold        : Walk;     -- walk whose retry must come before any fill
+
+  reads       : array [Walk] of ContextReads;
 
 -- -----------------------------------------------------------------------------
 -- Functions
@@ -179,6 +185,8 @@ begin
   undefine fill;
   fill.phase := FillIdle;
   undefine last_fill;
+  undefine hold;
+  undefine reads;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -212,7 +220,13 @@ ruleset offer : Offer; take : boolean; returned : Completion do
         if capture.hit then
           undefine walks[capture.walk];
           walks[capture.walk].state := WalkIdle;
+          undefine reads[capture.walk];
         else
+          -- the retry lost the context that its fill wrote
+          if reads[capture.walk] = CONTEXT_READS then
+            error "walk read its context too many times";
+          endif;
+          reads[capture.walk] := reads[capture.walk] + 1;
           walks[capture.walk].state := WalkFetch;
           if !FILL_REREADS_TAGS then walks[capture.walk].victim := capture.victim; endif;
         endif;
@@ -250,6 +264,7 @@ ruleset offer : Offer; take : boolean; returned : Completion do
       replace := 1 - fill.way;
       wrote := fill.key;
       walks[fill.walk].state := WalkAsk;
+      if FILL_HOLD then hold := fill.walk; endif;
       undefine fill;
       fill.phase := FillIdle;
     endif;
@@ -297,6 +312,7 @@ ruleset offer : Offer; take : boolean; returned : Completion do
         if walks[w].state = WalkIdle & queue_count > 0 then
           walks[w].state := WalkFetch;
           walks[w].key := queue[0].key;
+          reads[w] := 1;
           if !FILL_REREADS_TAGS then walks[w].victim := queue[0].victim; endif;
           for i : Slot do
             if i < QUEUE_DEPTH - 1 then queue[i] := queue[i + 1]; endif;
@@ -324,7 +340,7 @@ ruleset offer : Offer; take : boolean; returned : Completion do
     -- port reservations
     if port[1] = PortFillRead & !FILL_SPLIT_WRITE then
       port[2] := PortFillTag;
-    elsif port[2] = PortFree & fill.phase = FillAsking & !FILL_ASKS_AHEAD
+    elsif port[2] = PortFree & fill.phase = FillAsking & !FILL_ASKS_AHEAD & isundefined(hold)
           & port[1] != PortFillTag then
       -- the fill takes the next edge without the one-cycle notice
       port[1] := PortFillRead;
@@ -332,15 +348,18 @@ ruleset offer : Offer; take : boolean; returned : Completion do
       fill.phase := FillGranted;
       if !FILL_SPLIT_WRITE then port[2] := PortFillTag; endif;
     elsif port[2] = PortFree then
-      if fill.phase = FillAsking & FILL_ASKS_AHEAD then
+      if fill.phase = FillAsking & FILL_ASKS_AHEAD & isundefined(hold) then
         port[2] := PortFillRead;
         fill.phase := FillGranted;
       else
+        -- the held walk goes ahead of the other retries
         for w : Walk do
-          if port[2] = PortFree & walks[w].state = WalkAsk & !ingress_turn then
+          if port[2] = PortFree & walks[w].state = WalkAsk & !ingress_turn
+             & (isundefined(hold) | hold = w) then
             port[2] := PortWalker;
             port_walk[2] := w;
             walks[w].state := WalkGranted;
+            undefine hold;
           endif;
         endfor;
         if port[2] = PortFree then
