@@ -5,18 +5,27 @@
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 2
 MODEL_SECONDS ?= 300
-MODEL_NAMES   := messages ctx_pipeline
 
-# model:constant:value:expected failure
+# run:model:constants, with the constants as NAME=value joined by commas
+MODEL_RUNS := \
+  messages:messages: \
+  messages_progress:messages:KEY_COUNT=3,WALK_COUNT=3,VERSION_MAX=0 \
+  ctx_pipeline:ctx_pipeline: \
+  ctx_pipeline_progress:ctx_pipeline:WALK_COUNT=3,QUEUE_DEPTH=1
+
+# model:constants:expected failure
 MODEL_HAZARDS := \
-  messages:RELEASE_ON_MISS:false:deadlock \
-  messages:SOFTWARE_RANGE_SENT:false:walk_used_a_stale_list_line \
-  ctx_pipeline:FILL_REREADS_TAGS:false:one_key_never_in_both_ways \
-  ctx_pipeline:FILL_ASKS_AHEAD:false:accepted_request_lost_its_tag_read \
-  ctx_pipeline:FILL_SPLIT_WRITE:true:lookup_took_another_key
+  messages:RELEASE_ON_MISS=false:deadlock \
+  messages:SOFTWARE_RANGE_SENT=false:walk_used_a_stale_list_line \
+  messages:LINE_MARKS=false,LINE_MISSES=5:walk_missed_its_line_too_many_times \
+  messages:KEPT_REQUEST_FIRST=false,LINE_MISSES=5:walk_missed_its_line_too_many_times \
+  messages:KEY_COUNT=3,VERSION_MAX=0,FILL_HOLD=false,CONTEXT_READS=3:walk_read_its_context_too_many_times \
+  ctx_pipeline:FILL_REREADS_TAGS=false:one_key_never_in_both_ways \
+  ctx_pipeline:FILL_ASKS_AHEAD=false:accepted_request_lost_its_tag_read \
+  ctx_pipeline:FILL_SPLIT_WRITE=true:lookup_took_another_key \
+  ctx_pipeline:WALK_COUNT=3,QUEUE_DEPTH=1,FILL_HOLD=false,CONTEXT_READS=3:walk_read_its_context_too_many_times
 
 .PHONY: model model-hazards model-tool
-.PRECIOUS: $(MODEL_BUILD)/%.c
 
 # -----------------------------------------------------------------------------
 # Checker tool
@@ -26,25 +35,36 @@ model-tool:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 
 # -----------------------------------------------------------------------------
-# Verifiers
+# Verifier of a model with its constants set
 # -----------------------------------------------------------------------------
 
-$(MODEL_BUILD)/%.c: model/%.m | model-tool
-	mkdir -p $(MODEL_BUILD)
-	rumur --colour off --threads $(MODEL_THREADS) --output $@ $<
-
-$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
-	cc -std=c11 -O2 -mcx16 -o $@ $< -lpthread
+# Expects name, source and constants to be set, and leaves $name.verifier.
+define model_verifier
+cp model/$$source.m $(MODEL_BUILD)/$$name.m; \
+for constant in $$(echo "$$constants" | tr , ' '); do \
+  key=$${constant%%=*}; value=$${constant#*=}; \
+  sed -i "s/^\(  $$key *: *\)[a-z0-9]*;/\1$$value;/" $(MODEL_BUILD)/$$name.m; \
+  grep -q "^  $$key *: *$$value;" $(MODEL_BUILD)/$$name.m \
+    || { echo "$$key: constant not found in model/$$source.m"; exit 1; }; \
+done; \
+rumur --quiet --colour off --threads $(MODEL_THREADS) \
+  --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m || exit 1; \
+cc -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$$name.verifier $(MODEL_BUILD)/$$name.c -lpthread || exit 1
+endef
 
 # -----------------------------------------------------------------------------
 # Design models, which must pass
 # -----------------------------------------------------------------------------
 
-model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).verifier)
-	@for name in $(MODEL_NAMES); do \
+model: | model-tool
+	@mkdir -p $(MODEL_BUILD)
+	@for run in $(MODEL_RUNS); do \
+	  name=$$(echo $$run | cut -d: -f1); \
+	  source=$$(echo $$run | cut -d: -f2); \
+	  constants=$$(echo $$run | cut -d: -f3); \
+	  $(model_verifier); \
 	  log=$(MODEL_BUILD)/$$name.log; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name.verifier >$$log 2>&1 \
-	    </dev/null; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name.verifier >$$log 2>&1 </dev/null; \
 	  status=$$?; \
 	  grep -E 'states, .* rules fired' $$log | tail -1 | sed "s/^[[:space:]]*/$$name: /"; \
 	  if [ $$status -eq 124 ]; then echo "$$name: time-out after $(MODEL_SECONDS) s"; exit 1; fi; \
@@ -61,22 +81,19 @@ model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).verifier)
 model-hazards: | model-tool
 	@mkdir -p $(MODEL_BUILD)
 	@for hazard in $(MODEL_HAZARDS); do \
-	  name=$$(echo $$hazard | cut -d: -f1); \
-	  constant=$$(echo $$hazard | cut -d: -f2); \
-	  value=$$(echo $$hazard | cut -d: -f3); \
-	  expect=$$(echo $$hazard | cut -d: -f4 | tr _ ' '); \
-	  variant=$(MODEL_BUILD)/$${name}_$$constant; \
-	  sed "s/^\(  $$constant *: *\)[a-z]*;/\1$$value;/" model/$$name.m >$$variant.m; \
-	  grep -q "^  $$constant *: *$$value;" $$variant.m \
-	    || { echo "$$constant: constant not found in model/$$name.m"; exit 1; }; \
-	  rumur --quiet --colour off --threads $(MODEL_THREADS) --output $$variant.c $$variant.m || exit 1; \
-	  cc -std=c11 -O2 -mcx16 -o $$variant.verifier $$variant.c -lpthread || exit 1; \
-	  timeout $(MODEL_SECONDS) $$variant.verifier >$$variant.log 2>&1 </dev/null; \
+	  source=$$(echo $$hazard | cut -d: -f1); \
+	  constants=$$(echo $$hazard | cut -d: -f2); \
+	  expect=$$(echo $$hazard | cut -d: -f3 | tr _ ' '); \
+	  name=$${source}_$$(echo $$constants | tr ,= _-); \
+	  $(model_verifier); \
+	  log=$(MODEL_BUILD)/$$name.log; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name.verifier >$$log 2>&1 </dev/null; \
 	  status=$$?; \
-	  if [ $$status -eq 124 ]; then echo "$$constant: time-out"; exit 1; fi; \
-	  if grep -A2 'error trace for the error' $$variant.log | grep -qF "$$expect"; then \
-	    echo "$$name $$constant=$$value: counterexample as expected ($$expect)"; \
+	  if [ $$status -eq 124 ]; then echo "$$source $$constants: time-out"; exit 1; fi; \
+	  if grep -A2 'error trace for the error' $$log | grep -qF "$$expect"; then \
+	    grep -E 'states, .* rules fired' $$log | tail -1 | sed "s/^[[:space:]]*/$$source $$constants: /"; \
+	    echo "$$source $$constants: counterexample as expected ($$expect)"; \
 	  else \
-	    echo "$$name $$constant=$$value: expected counterexample missing ($$variant.log)"; exit 1; \
+	    echo "$$source $$constants: expected counterexample missing ($$log)"; exit 1; \
 	  fi; \
 	done
