@@ -563,12 +563,13 @@ in Murphi before the cache RTL is written. One model covers the messages
 between the units and one the key context cache pipeline edge by edge, with
 its tag read and later tag write. They include two misses on one key, a miss
 and an invalidate on one key, a line fill over a line that a walk has just
-hit, and a list line that outlives the invalidate of its key. Their sizes, runs
-and traces are given in the mkr Protocol Models (sections 3 and 5).
+hit, a list line that outlives the invalidate of its key, and fills that
+evict each other at one context set or one list index. Their sizes, runs and
+traces are given in the mkr Protocol Models (sections 3 and 5).
 
-Both models have been checked exhaustively at their sizes and pass under the
-rules below. Each hazard that they found is kept as a variant of a model that
-must end in its counterexample. The rules are as follows.
+Both models have been checked exhaustively, each at two sizes, and pass under
+the rules below. Each hazard that they found is kept as a variant of a model
+that must end in its counterexample. The rules are as follows.
 
 ==========================================  ===========================================  ===================
 Counterexample                              Rule                                         Stated in
@@ -584,14 +585,27 @@ miss                                        set
 Fill that takes the port without notice     Fill granted ahead by the arbiter, holding   Section 4.3
                                             two consecutive edges
 Fill that writes data ahead of its tag      Tag and data written at one edge             Section 4.3
+Context fills between a fill and its retry  No fill or invalidate granted from a fill's  Section 4.3
+                                            end until its walk's retry is granted, and
+                                            that retry ahead of other retries
+Line fills between a fill and its readers   No new fill at an index while a walk woken   Section 4.8
+                                            by its last fill has not taken a read slot
+Kept fetch request behind a later miss      A miss kept back by those walks is sent as   Section 4.8
+                                            soon as the last of them takes a slot,
+                                            ahead of later misses at the index
 ==========================================  ===========================================  ===================
 
 The first of these was a fault of the model, and its fix states the rule. The
-models check freedom from deadlock but not fairness, so a walk that loses its
-line to other fills again and again is not ruled out. They leave out nested
-keys, the checks and statuses, resets, fetch errors, the egress and the
-reserved lookup cycles of held slots, which the testbench covers as the MKR
-Key Resolver Test Plan gives.
+models also check progress. A retry reads the context that its own fill
+wrote, and a walk misses its line at most twice in a row. Without the last
+three rules these bounds fail, and the message model's traces come back to an
+earlier state, so the loss repeats without end. The bounds limit what a walk
+can lose, not how long it waits for a read slot, the lookup port or the
+fabric. In the models a configuration reaches a cache only with every walk
+idle, so an invalidate of all keys that clears a held walk's context is not
+covered. They leave out nested keys, the checks and statuses, resets, fetch
+errors, the egress and the reserved lookup cycles of held slots, which the
+testbench covers as the MKR Key Resolver Test Plan gives.
 
 4.11 Size
 ---------
