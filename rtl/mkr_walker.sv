@@ -1003,7 +1003,42 @@ module mkr_walker
   // which keeps the picker off the line-index check and the request
   // register. Its state is checked again at launch, since a lookup result may
   // have moved it on.
-  assign fetch_turn = fetch_any & ~fetch_held;
+  // A line fetch that the marks held back is kept, and is offered on every
+  // other turn until it starts or joins a fill, so that later misses at its
+  // index cannot overtake it again and again.
+  logic              fetch_defer;
+  logic              kept_valid;
+  logic [WALK_W-1:0] kept_walk;
+  logic              kept_turn;
+  logic              kept_pick;
+  logic [WALK_W-1:0] fetch_pick;
+
+  assign kept_pick  = kept_valid & kept_turn & line_wanted[kept_walk] & ~outstanding[kept_walk];
+  assign fetch_pick = kept_pick ? kept_walk : fetch_walk;
+  assign fetch_turn = (fetch_any | kept_pick) & ~fetch_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+      kept_turn  <= 1'b0;
+    end else begin
+      if (fetch_defer && !kept_valid) begin
+        kept_valid <= 1'b1;
+      end else if (kept_valid && ((fetch_held_walk == kept_walk && (fetch_go || fetch_merge)) ||
+                                  state[kept_walk] != W_FETCH_LINE)) begin
+        kept_valid <= 1'b0;
+      end
+      if (fetch_turn) begin
+        kept_turn <= ~kept_turn;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_defer && !kept_valid) begin
+      kept_walk <= fetch_held_walk;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || fetch_lost) begin
@@ -1017,10 +1052,10 @@ module mkr_walker
 
   always_ff @(posedge clk) begin
     if (fetch_turn) begin
-      fetch_held_walk <= fetch_walk;
-      fetch_is_line   <= line_wanted[fetch_walk];
-      fetch_line      <= list[fetch_walk].line;
-      fetch_key       <= sub[fetch_walk].key;
+      fetch_held_walk <= fetch_pick;
+      fetch_is_line   <= line_wanted[fetch_pick];
+      fetch_line      <= list[fetch_pick].line;
+      fetch_key       <= sub[fetch_pick].key;
     end
   end
 
@@ -1033,7 +1068,6 @@ module mkr_walker
   // completion covers the cycle before the marks are set.
   logic [WALKS-1:0] mark_hit;
   logic             line_held;
-  logic             fetch_defer;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
