@@ -193,10 +193,17 @@ set hold_area_limit     8.0
 # Share of each layer's capacity that global routing keeps back. Run 03
 # routed in detail with no violation off the pins at 1,171 gcell edges over
 # capacities adjusted by 0.5, 0.3 and 0.2, so the upper layers keep back less.
+# M6 carries the horizontal routes over the macros, which block the layers
+# below it. On runs 45 and 46 it alone had edges over capacity, each one track
+# over at a macro pin face with free tracks left. Its gcell edges hold 9
+# tracks or fewer, so any share kept back rounds down to a whole track, and
+# M6 keeps none.
 set route_adjustments {
     M2     0.40
     M3     0.30
-    M4-M7  0.10
+    M4-M5  0.10
+    M6     0.00
+    M7     0.10
 }
 set routed_repair_rounds 2
 # Rerouting passes over congested edges; the default ended at 14 edges over
