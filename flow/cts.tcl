@@ -63,7 +63,7 @@ report_cts -out_file $report_dir/cts_tree.rpt
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------------------------
-# Long nets of the largest clock buffer split in two
+# Long clock nets split in two
 # ------------------------------------------------------------------------------
 
 # The root net of a gated clock whose registers spread over the die runs from
@@ -74,6 +74,9 @@ set ::clock_tree_built 1
 # exist and wider wires made it slower. Each such net gets a second driver of
 # the same cell beside the first, fed from the same input, and the loads are
 # halved along the net's longer side, so each driver sees about half the wire.
+# Nets below the root are split alike, whatever their buffer: on run 48 a
+# second-level net of 25 leaf buffers over 190 um, from a BUFx12f, reached
+# 166 ps at SS.
 set clock_split_span 180.0
 set split_nets {}
 foreach net [$block getNets] {
@@ -93,7 +96,7 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "NULL" || [llength $loads] < 2} continue
-    if {[[$driver getMaster] getName] ne $clock_root_buffer} continue
+    if {[[$driver getMaster] getName] ni $clock_buffers} continue
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set span_x [expr {double([lindex $xs end] - [lindex $xs 0]) / $dbu}]
