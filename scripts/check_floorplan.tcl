@@ -172,7 +172,8 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 # Each chain is followed from its scan_in port through SI pins to scan_out,
-# across the buffers and inverters that repair may have put on its nets
+# across the buffers and inverters that repair may have put on its nets,
+# clock inverters among them (repair put a CKINVDCx20 on a chain's link)
 proc reached {net} {
     set pins {}
     set ports {}
@@ -188,7 +189,7 @@ proc reached {net} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend pins $inst
-                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} {
                         lappend next $out
