@@ -279,6 +279,16 @@ to. A case whose first column names no run is not yet part of a bench run.
 |      | twice each, or is held in the    |                              |                                        |                |
 |      | fabric until rst_fab_n falls     |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T34  | test=return_overlap, four walks  | Walks that descend below     | For each walk, four OK segments, then  | Mutant 98,     |
+|      | of the level 3 case of T33 at    | pushed parents at the same   | FETCH_ERROR {Q, 7 + i, 150 + 5 i} with | Datasheet 4.3  |
+|      | once, each on a line index of    | time keep their own          | Q's own key. The failing line is read  |                |
+|      | its own and with the entry {Q, 7 | presented ranges             | exactly twice for each request         |                |
+|      | + i, 150 + 5 i} for walk i. The  |                              |                                        |                |
+|      | line read again after each       |                              |                                        |                |
+|      | return answers SLVERR. Two       |                              |                                        |                |
+|      | passes, with the contexts        |                              |                                        |                |
+|      | fetched and then cached          |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
@@ -298,8 +308,8 @@ the key's own domain RIGHTS, and an invalid key of another domain
 KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
 
-Cases T29 to T33 run in the bench run of ``test=status``, after the status
-test itself, as ``test=status,context_set,line_index,offset_wrap,empty_list,return_error``,
+Cases T29 to T34 run in the bench run of ``test=status``, after the status
+test itself, as ``test=status,context_set,line_index,offset_wrap,empty_list,return_error,return_overlap``,
 because sign-off takes at most 12 runs of one bench. The testbench runs the
 tests of such a list one after the other. Each starts from a power-on reset of
 both domains, with its generators seeded as in a run of its own, and each also

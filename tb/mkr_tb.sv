@@ -774,6 +774,7 @@ module mkr_tb;
       "offset_wrap":  test_offset_wrap();
       "empty_list":   test_empty_list();
       "return_error": test_return_error();
+      "return_overlap": test_return_overlap();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2242,7 +2243,8 @@ module mkr_tb;
   // 150}, and Q's list holds 13 bytes ahead of C. Four OK segments leave
   // before the return, and the fetch error of the line read again carries
   // P's or Q's range as that level received it.
-  function automatic directed_t return_case(int level, string what, output bit [39:0] line_address);
+  function automatic directed_t return_case(int level, string what, output bit [39:0] line_address,
+                                            input int index = -1, int shift = 0);
     directed_t item;
     bit [31:0] child;
     bit [31:0] returned_to;
@@ -2250,8 +2252,7 @@ module mkr_tb;
     entry_t    list [$];
     entry_t    e;
     context_t  c;
-    int        index;
-    index = random.range(0, LINE_INDICES - 1);
+    if (index < 0) index = random.range(0, LINE_INDICES - 1);
 
     // nested list on the line index of the list it returns to
     if (level == 2) begin
@@ -2282,8 +2283,8 @@ module mkr_tb;
 
     // parents above it
     e.key    = returned_to;
-    e.offset = (level == 2) ? 64'd5 : 64'd7;
-    e.length = (level == 2) ? 32'd195 : 32'd150;
+    e.offset = ((level == 2) ? 64'd5 : 64'd7) + 64'(shift);
+    e.length = ((level == 2) ? 32'd195 : 32'd150) + 32'(5 * shift);
     list.delete();
     if (level == 3) list.push_back(population.entry_for(pick(hot_keys), 64));
     list.push_back(e);
@@ -2359,6 +2360,40 @@ module mkr_tb;
       wait_idle();
     end
     check_watched_answers("return error under a fabric reset");
+  endtask
+
+  // Four walks of the level 3 case at once, each on a line index of its own
+  // and with its own entry {Q, 7 + i, 150 + 5 i}. Their descents to Q and to
+  // the nested key overlap, so every return must find its own range of Q.
+  task automatic test_return_overlap();
+    directed_t cases [4];
+    bit [39:0] lines [4];
+    int        reads [4];
+    populate(8, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      cases[i] = return_case(3, $sformatf("SLVERR on the line read again, walk %0d of 4", i), lines[i], 8 + 13 * i, i);
+      memory.set_return_error(lines[i], 2'b10);
+    end
+    start();
+
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (cases[i]) begin
+        reads[i] = fabric.reads_of(lines[i]);
+        fabric.plan_read(lines[i], 1, -1, 2'b10);
+      end
+      foreach (cases[i]) begin
+        directed_t item;
+        item      = cases[i];
+        item.name = {item.name, (pass == 0) ? ", first pass" : ", second pass"};
+        send_directed(item);
+      end
+      wait_idle();
+      foreach (cases[i])
+        if (fabric.reads_of(lines[i]) != reads[i] + 2)
+          fail($sformatf("%s: list line %010h read %0d times, expected 2", cases[i].name, lines[i],
+                         fabric.reads_of(lines[i]) - reads[i]));
+      check_watched_answers("overlapping returns");
+    end
   endtask
 
   // ===========================================================================
