@@ -545,6 +545,35 @@ and no test at the ports can catch them, for the reasons below.
 |        |                           | that order free (sections 8 and 9.1).                         |
 +--------+---------------------------+---------------------------------------------------------------+
 
+The draw on the RTL with the kept line fetch left seven survivors: 15, 18 and
+27 over all modules, and 90, 92, 98 and 104 in control logic. Mutants 15 and
+90 are those above. Mutant 98 makes the walker write the shared range store
+without taking it, so two walks below pushed parents overwrite each other's
+ranges of levels 3 and 4. Case T34 was added for it. Mutants 18 and 27 are
+argued below. Mutants 92 and 104 have neither a test nor an argument yet.
+Mutant 92 stops the walker from keeping a line fetch that the line-fill marks
+hold back, and 104 lets such a fetch be kept while a fabric reset's lost flag
+is raised.
+
++--------+---------------------------+---------------------------------------------------------------+
+| Mutant | Change                    | Reason no test at the ports catches it                        |
++========+===========================+===============================================================+
+| 18     | Address bit 4 of the      | The wrapper's address feeds the macro for every access: the   |
+|        | context tag macro         | lookup read, the fill write and the sweep of an invalidate.   |
+|        | inverted at its pin       | Set s is then held in row s XOR 16 for reads and writes       |
+|        |                           | alike, and the sweep still visits all 128 rows. The macro's   |
+|        |                           | rows are independent, so the contents seen for each set, and  |
+|        |                           | every hit, miss and replacement, are those of the unmutated   |
+|        |                           | RTL.                                                          |
++--------+---------------------------+---------------------------------------------------------------+
+| 27     | The core reset no longer  | A walk context leaves reset in W_FREE, and each of the four   |
+|        | sets a walk's error       | transitions into W_EMIT writes the status of its error        |
+|        | status to OK              | segment (BOUNDS or FETCH_ERROR) in the same edge. The status  |
+|        |                           | is read only for the segment that a walk in W_EMIT sends, so  |
+|        |                           | the value held through a reset is always written over before  |
+|        |                           | it is used.                                                   |
++--------+---------------------------+---------------------------------------------------------------+
+
 These are arguments from the RTL and the specifications, not proofs. Every run
 checks the first flag of the first segment after each reset, T27 drives the
 closest push and pop of each stack word on all 16 walk contexts, and T28 has
