@@ -315,31 +315,6 @@ tests of such a list one after the other. Each starts from a power-on reset of
 both domains, with its generators seeded as in a run of its own, and each also
 runs alone as ``test=NAME``. A run stops at its first failure.
 
-On the current RTL the status run fails at its first check-order case, and
-each of T29 to T33, run alone, fails as the following table gives. Cycles are
-core cycles, except where the fabric model fails. The five stay in the bench
-as misses until the RTL is mended.
-
-==================  ===========  ==================================================
-Run                 Cycle        First failure
-==================  ===========  ==================================================
-test=status         266          Direct key at level 1, another domain, a right
-                                 lacking: RIGHTS, expected PD
-test=context_set    20,395       Pass at fabric latency 2 not answered within
-                                 20,000 cycles, 11 requests open
-test=line_index     32,190       No segment for 20,001 cycles with 24 requests
-                                 open, at fabric latency 2
-test=offset_wrap    344          OK {A, 27, 1} at relative offset 37 with A
-                                 cached, expected BOUNDS. Every sampled offset
-                                 fails, with A cached and with A not cached
-test=empty_list     203 clk_fab  Line read of the list of a key whose entry
-                                 count is 0. With DECERR, FETCH_ERROR follows in
-                                 place of BOUNDS {K, 0, 100}
-test=return_error   743          FETCH_ERROR {P, C's offset, 100} in place of
-                                 {P, 5, 195}. Level 3 and both fabric reset
-                                 cases fail in the same way
-==================  ===========  ==================================================
-
 2.1 Walker segments behind direct answers
 -----------------------------------------
 
