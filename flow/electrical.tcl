@@ -113,7 +113,10 @@ global_route -start_incremental
 # fab_arready and fab_arvalid (run 16) and scan_out[4] (run 28), so each
 # signal port is looked at. An output driven by other logic, or an input that
 # reaches no buffer, inverter or hold buffer, gets a buffer. On run 31 the
-# flop that drove scan_out[4] also drove an inverter, which hid it.
+# flop that drove scan_out[4] also drove an inverter, which hid it, and on
+# run 49 fab_arready met an inverter and an OA211 gate, so every load of an
+# input must be a buffer, an inverter or a hold buffer, and an output's
+# driver one of those or a tie cell.
 set port_buffer BUFx2_ASAP7_75t_R
 set dbu [$block getDefUnits]
 set added_ports 0
@@ -127,7 +130,8 @@ foreach bterm [$block getBTerms] {
             lappend masters [[[$iterm getInst] getMaster] getName]
         }
     }
-    if {[llength [lsearch -all -regexp $masters {^(BUF|HB|INV|CKINV|TIE)}]]} continue
+    set served [llength [lsearch -all -regexp $masters {^(BUF|HB|INV|CKINV|TIE)}]]
+    if {$output ? $served > 0 : ($served > 0 && $served == [llength $masters])} continue
     set port_name [$bterm getName]
     set box [$bterm getBBox]
     set x [expr {double([$box xCenter]) / $dbu}]
