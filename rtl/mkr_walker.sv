@@ -965,7 +965,8 @@ module mkr_walker
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_store
-    logic store_clk;
+    logic       store_clk;
+    presented_t half_value;
 
     mkr_clock_gate u_store_gate (
       .clk         (clk),
@@ -975,9 +976,11 @@ module mkr_walker
     );
 
     always_ff @(posedge store_clk) begin
-      store_half[h].offset <= result.offset;
-      store_half[h].length <= result.length;
+      half_value.offset <= result.offset;
+      half_value.length <= result.length;
     end
+
+    assign store_half[h] = half_value;
   end
 
   // ---------------------------------------------------------------------------
