@@ -69,6 +69,11 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 42   spares off macros    a236f01+  global route    --       --       --      1         --     --        --
 43   spares 12 um away    80e5e6a   GDS             --       --       --      0         0      13,821    81,914
 44   spares in egress     1acf458   GDS             +27.2    0.0      +9.7    0         0      13,874    82,858
+45   port fault mends     d0394e9+  global route    -3.0     -3.0     +8.6    1         --     --        --
+46   kept line fetch      a34c92d   global route    +18.1    0.0      +11.6   2         --     --        --
+47   M6 keeps back 5%     a34c92d+  global route    +18.1    0.0      +11.6   2         --     --        --
+48   M6 keeps back none   4b23601   GDS             +14.6    0.0      +10.5   0         --     13,970    82,929
+49   leaf nets split      6f698dc   sign-off        --       --       --      0         0      13,975    82,837
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -100,7 +105,14 @@ slack was not read either; it passed the whole sign-off run of the base
 alone, which measured its memory (``signoff.rst``). Run 44 gives the figures
 after finish, E7 is its ECO revision and M1 the metal revision on E7
 (``10_spares.rst``, ``11_metal.rst``). From run 40 on, the cells and area
-hold the 2,142 spare cells and their 239.4 um2.
+hold the 2,142 spare cells and their 239.4 um2. Runs 45 to 48 give the slack
+and hold after repair on the global routes; 45 to 47 stopped at the route
+stage on edges over capacity, and 48 went to GDS and failed the slew limit on
+one clock net (``12_port_faults.rst``). Run 49 is the layout of the recorded
+run of commit 6f698dc, and E8 its ECO revision. Both sign-off runs failed the
+port buffer rule on one input, and the base's RTL check stopped with an
+error; the run was stopped after those results, and its slack was not read
+(``13_signoff.rst``).
 
 Up to run 32 the overflow after repair was read from the congestion report of
 the last global route. When that route stores no markers, the router writes
@@ -128,7 +140,10 @@ Record                      Runs
 09_area.rst                 34 to 39 and E6, area recovery of the base
 10_spares.rst               40 to 44 and E7, spare cells in the base
 11_metal.rst                M1, the metal-only change of the check order
-signoff.rst                 the whole sign-off runs of the three revisions, and the release run
+12_port_faults.rst          45 to 50, E8 and E9, six port faults mended and laid out
+13_signoff.rst              the recorded sign-off runs of the present RTL
+signoff.rst                 the whole sign-off runs of release 1.2's three revisions, and its
+                            release run
 ==========================  ==============================================================
 
 The pictures of run 44, from the recorded run of commit 0207132, are

@@ -1,0 +1,57 @@
+.. ==============================================================================
+.. 13_signoff.rst  Recorded sign-off runs of the present RTL
+.. ==============================================================================
+
+================================================
+Sign-off: recorded runs of the present RTL
+================================================
+
+Each run below is ``make -j 3 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4``
+on a clean checkout of the commit named, with an empty build folder. It
+rebuilds synthesis and every layout stage of the base to GDS, the ECO
+revision on a copy of it, the hand-off views and pictures, then runs the
+sign-off command whole on ``signoff/mkr.toml`` and ``signoff/mkr_eco.toml``
+side by side, each with ``-j 4 --record``, and then the project's own checks.
+
+1. Run 49 and E8, commit 6f698dc
+================================
+
+The layouts equalled byte for byte those of the same commit built in a
+development folder (the final DEFs of both revisions). Both sign-off runs
+failed one rule, and the base's RTL check stopped with an error. The runs
+were stopped once these were known, after 55 minutes (base) and 41 minutes
+(ECO), so the checks after them did not run and their figures were not read.
+The following lines are quoted from the base run's output.
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 487 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   PASS  equiv        6 of 6 items passed, 611 s
+   PASS  lvs          7 of 7 items passed, 1301 s
+   PASS  placement    4 of 4 items passed, 1452 s
+   PASS  crossings    8 of 8 items passed, 1681 s
+   PASS  grid         7 of 7 items passed, 2134 s
+   FAIL  electrical   12 of 13 items passed, 2952 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: fab_arready
+   PASS  parasitics   3 of 3 items passed, 2959 s
+   PASS  slack        45 of 45 items passed, 2966 s
+   PASS  corners      11 of 11 items passed, 2966 s
+   PASS  bench        16 of 16 items passed, 3296 s
+   PASS  coverage     3 of 3 items passed, 3346 s
+
+The ECO run passed lock, design, structure, size, equiv, frozen, lvs, grid,
+placement, crossings, parasitics, slack and corners, and failed electrical
+on the same port.
+
+The RTL check reads the RTL into a netlist of library cells. The two halves of
+the walker's range store were written by index from a generate loop, each
+under its own clock gate, and were read as a memory, which no cell maps. Each
+half is now a register of its own generate block (commit 9606f5f).
+
+The electrical stage gives each port a buffer. It skipped any port whose net
+held a buffer or inverter, and ``fab_arready`` met an inverter and an OA211
+gate. An input now keeps its net only when every load is a buffer, inverter
+or hold buffer (commit d281285). On the same layout the stage then adds three
+port buffers, on ``fab_arready``, ``fab_arvalid`` and ``fab_rvalid``, where it
+added two before.
