@@ -331,7 +331,7 @@ module mkr_walker
   logic [WALK_W-1:0] reserve_walk;
   logic              reserve_clear;
   logic [1:0]        child_place;
-  presented_t        store_half [2];
+  presented_t [1:0]  store_half;
 
   // ---------------------------------------------------------------------------
   // Slot decision
@@ -965,8 +965,7 @@ module mkr_walker
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_store
-    logic       store_clk;
-    presented_t half_value;
+    logic store_clk;
 
     mkr_clock_gate u_store_gate (
       .clk         (clk),
@@ -976,11 +975,9 @@ module mkr_walker
     );
 
     always_ff @(posedge store_clk) begin
-      half_value.offset <= result.offset;
-      half_value.length <= result.length;
+      store_half[h].offset <= result.offset;
+      store_half[h].length <= result.length;
     end
-
-    assign store_half[h] = half_value;
   end
 
   // ---------------------------------------------------------------------------
