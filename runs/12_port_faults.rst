@@ -1,9 +1,9 @@
 .. ==============================================================================
-.. 12_port_faults.rst  Six port faults mended, runs 45 to 50 and E8, E9
+.. 12_port_faults.rst  Six port faults mended, runs 45 to 51, E8 and E9
 .. ==============================================================================
 
 ==========================================================
-Runs 45 to 50, E8 and E9: six port faults mended, laid out
+Runs 45 to 51, E8 and E9: six port faults mended, laid out
 ==========================================================
 
 Testing release 1.2 at its ports found six faults of the RTL: two livelocks
@@ -142,7 +142,9 @@ rebuilds from the same files.
 ===========
 
 Run 49 is the layout of the recorded run of commit 6f698dc, and E8 its ECO
-revision, and run 50 and E9 those of the recorded run of commit 9606f5f, after
-the port buffer and RTL check faults that run 49's sign-off found. Their
-sign-off results are given in the run record of the recorded sign-off runs of
-the present RTL (``13_signoff.rst``).
+revision. Its sign-off found a port without its buffer and an RTL coding
+that the RTL check could not read. Run 50 (commit 9606f5f) took the second
+mend with the range store's halves as registers of their generate block, and
+run 51 (commit 6930ae4) with the store as a packed array (run record 13).
+Run 51 is the layout of the recorded run of commit 6930ae4, and E9 its ECO
+revision.

@@ -46,8 +46,15 @@ on the same port.
 
 The RTL check reads the RTL into a netlist of library cells. The two halves of
 the walker's range store were written by index from a generate loop, each
-under its own clock gate, and were read as a memory, which no cell maps. Each
-half is now a register of its own generate block (commit 9606f5f).
+under its own clock gate, and were read as a memory, which no cell maps. With
+each half a register of its own generate block (commit 9606f5f, run 50) the
+RTL check passed, but the layout, whose netlist differed from run 49's only in
+the register names, stopped at the route stage on one gcell edge over
+capacity at the east pin face of the west list column, at -31.2 ps of setup
+slack after repair on the global routes. With the store as a packed array of
+its two halves (commit 6930ae4, run 51) the RTL check passed as well, run in a
+development folder, and the layout routed with no edge over capacity at
++35.6 ps.
 
 The electrical stage gives each port a buffer. It skipped any port whose net
 held a buffer or inverter, and ``fab_arready`` met an inverter and an OA211

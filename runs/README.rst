@@ -74,6 +74,8 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 47   M6 keeps back 5%     a34c92d+  global route    +18.1    0.0      +11.6   2         --     --        --
 48   M6 keeps back none   4b23601   GDS             +14.6    0.0      +10.5   0         --     13,970    82,929
 49   leaf nets split      6f698dc   sign-off        --       --       --      0         0      13,975    82,837
+50   store in generate    9606f5f   global route    -31.2    -173.6   +6.6    1         --     --        --
+51   store packed         6930ae4   GDS             +35.6    0.0      +7.4    0         --     --        --
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -112,6 +114,9 @@ one clock net (``12_port_faults.rst``). Run 49 is the layout of the recorded
 run of commit 6f698dc, and E8 its ECO revision. Both sign-off runs failed the
 port buffer rule on one input, and the base's RTL check stopped with an
 error; the run was stopped after those results, and its slack was not read
+(``13_signoff.rst``). Run 50 stopped at the route stage on one edge over
+capacity, and gives its slack after repair on the global routes. Run 51 is the
+layout of the recorded run of commit 6930ae4, and E9 its ECO revision
 (``13_signoff.rst``).
 
 Up to run 32 the overflow after repair was read from the congestion report of
@@ -140,7 +145,7 @@ Record                      Runs
 09_area.rst                 34 to 39 and E6, area recovery of the base
 10_spares.rst               40 to 44 and E7, spare cells in the base
 11_metal.rst                M1, the metal-only change of the check order
-12_port_faults.rst          45 to 50, E8 and E9, six port faults mended and laid out
+12_port_faults.rst          45 to 51, E8 and E9, six port faults mended and laid out
 13_signoff.rst              the recorded sign-off runs of the present RTL
 signoff.rst                 the whole sign-off runs of release 1.2's three revisions, and its
                             release run
