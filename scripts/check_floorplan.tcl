@@ -173,12 +173,14 @@ foreach net [$block getNets] {
 
 # Each chain is followed from its scan_in port through SI pins to scan_out,
 # across the buffers and inverters that repair may have put on its nets,
-# clock inverters among them (repair put a CKINVDCx20 on a chain's link)
+# clock inverters among them (repair put a CKINVDCx20 on a chain's link).
+# A link from a flop whose output also drives a wide repair tree can lie
+# deep in that tree: up to 16 levels are searched.
 proc reached {net} {
     set pins {}
     set ports {}
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set next {}
         foreach wire $front {
             foreach bterm [$wire getBTerms] {
