@@ -148,3 +148,25 @@ mend with the range store's halves as registers of their generate block, and
 run 51 (commit 6930ae4) with the store as a packed array (run record 13).
 Run 51 is the layout of the recorded run of commit 6930ae4, and E9 its ECO
 revision.
+
+7. Floorplan and scan check
+===========================
+
+CI's floorplan and scan check follows each chain on the placed database from
+its scan_in port through the SI pins, across the buffers and inverters that
+repair puts on the links. It stopped twice on the new layouts although the
+chains were whole, as the scan shift runs on the final netlists showed.
+
+===========  =====================================  ========================================
+Layout       Where the check stopped                Change to the check
+===========  =====================================  ========================================
+Run 49       Chain 5 after 1,357 of 2,801 flops: a  CKINV cells are followed like buffers
+             CKINVDCx20 on the link                 and inverters (commit 490cc0a)
+Run 51       Chain 4 after 1,524 of 2,800 flops:    The search goes 16 levels deep, where
+             the link from the egress's mid-die     it went 8 (commit 8f6a4e0)
+             valid flop lies deep in its repair
+             tree
+===========  =====================================  ========================================
+
+Both changes were run on the faulty layout of the check's test case, which
+still fails.

@@ -151,15 +151,15 @@ signoff.rst                 the whole sign-off runs of release 1.2's three revis
                             release run
 ==========================  ==============================================================
 
-The pictures of run 44, from the recorded run of commit 0207132, are
+The pictures of run 51, from the recorded run of commit 6930ae4, are
 ``placement.png`` (placed cells and macros), ``spares.png`` (the spare groups
 in red on the placement, macros in grey), ``layout.png`` (routed, supply nets
 and M5 to M9 left out) and ``congestion.png`` (the global route's use of the
 free tracks by gcell, in the worse direction, from blue at 50% to red at
-100%, with rings on any edge over capacity, of which run 44 has none);
-``layout_eco.png`` is the routed ECO revision E7 and ``patch.png`` the metal
-revision's spare (red) and changed nets by layer, M1 blue, M2 green, M3
-yellow and M4 pink. ``placement_run18.png`` and ``congestion_run18.png`` are
+100%, with rings on any edge over capacity, of which run 51 has none);
+``layout_eco.png`` is the routed ECO revision E9. ``patch.png`` is release
+1.2's metal revision M1, its spare (red) and changed nets by layer, M1 blue,
+M2 green, M3 yellow and M4 pink. ``placement_run18.png`` and ``congestion_run18.png`` are
 run 18's placement, with the egress region that kept the south-east empty, and
 its congestion map of edges over capacity, taken unchanged from the commit
 that recorded run 18.
