@@ -22,8 +22,8 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and 80,695
-cells that serve the function on run 49 (section 4.11), in a 2:1 core of
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 81,640
+cells that serve the function on run 51 (section 4.11), in a 2:1 core of
 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
@@ -612,26 +612,26 @@ testbench covers as the MKR Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 49 (run table), the base of the
+following table gives its counts on run 51 (run table), the base of the
 present RTL, against run 44, the base of release 1.2 with its spare cells,
 run 38, the base of release 1.1, and run 33, the base of release 1.0. The spares serve no function until a metal change
 uses them, so the count compared with the estimate leaves them out.
 
 ===============================================  ==========  ==========  ==========  ==========
-Count                                            Run 33      Run 38      Run 44      Run 49
+Count                                            Run 33      Run 38      Run 44      Run 51
 ===============================================  ==========  ==========  ==========  ==========
 Synthesized cells                                55,475      55,475      55,475      56,398
 Registers among them                             21,699      21,699      21,699      21,981
-Cells after detailed placement, taps left out    73,687      73,687      75,868      76,725
-Cells on the routed database, taps and fill out  88,534      79,206      82,858      82,837
-Spare cells among them                           --          --          2,142       2,142
-Cells that serve the function                    88,534      79,206      80,716      80,695
-Clock tree buffers, SRAM clock taps included     3,511       3,511       3,685       3,465
-Hold cells (delay cells and hold buffers)        8,725       3,313       4,204       3,911
-Cell area, taps left out (um2)                   14,114.1    13,485.7    13,873.9    13,974.8
+Cells after detailed placement, taps left out    73,687      73,687      75,868      77,129
+Cells on the routed database, taps and fill out  88,534      79,206      82,858      83,764
+Spare cells among them                           --          --          2,142       2,124
+Cells that serve the function                    88,534      79,206      80,716      81,640
+Clock tree buffers, SRAM clock taps included     3,511       3,511       3,685       3,700
+Hold cells (delay cells and hold buffers)        8,725       3,313       4,204       4,760
+Cell area, taps left out (um2)                   14,114.1    13,485.7    13,873.9    14,102.6
 ===============================================  ==========  ==========  ==========  ==========
 
-Registers are 39% of the synthesized cells. The synthesized netlist of run 49
+Registers are 39% of the synthesized cells. The synthesized netlist of run 51
 holds them by unit as follows.
 
 ======================  =========
@@ -659,20 +659,20 @@ follows, in um2. The synthesized column is that of the RTL of runs 33 to 44, as 
 floorplan stage holds it.
 
 =====================================  ===========  ========  ========  ========  ========
-Class                                  Synthesized  Run 33    Run 38    Run 44    Run 49
+Class                                  Synthesized  Run 33    Run 38    Run 44    Run 51
 =====================================  ===========  ========  ========  ========  ========
 Registers (as QN-only flops)           6,328.1      6,328.1   6,328.1   6,328.1    6,410.4
 Scan flop growth over them             --           1,578.5   1,578.5   1,578.5    1,599.1
-Other logic                            3,037.0      3,093.5   3,090.6   3,105.7    3,195.0
-Repair buffers (slew, load, setup)     --           1,266.5   1,139.5   1,185.4    1,154.2
-Clock tree                             --           493.0     493.0     516.9      489.6
-Hold cells                             --           714.7     223.3     297.3      246.6
-Spare cells                            --           --        --        239.4      239.4
-Inverters reading a register output    267.9        227.4     222.6     221.9      216.5
-Load-enable cells                      245.5        224.9     221.7     211.5      232.5
-Scan enable tree                       --           155.6     156.7     157.4      159.3
-Clock gates (121, 123 on run 49)       31.8         31.8      31.8      31.8       32.3
-Total, taps left out                   9,910.3      14,114.1  13,485.7  13,873.9   13,974.8
+Other logic                            3,037.0      3,093.5   3,090.6   3,105.7    3,194.7
+Repair buffers (slew, load, setup)     --           1,266.5   1,139.5   1,185.4    1,140.0
+Clock tree                             --           493.0     493.0     516.9      563.2
+Hold cells                             --           714.7     223.3     297.3      311.2
+Spare cells                            --           --        --        239.4      237.4
+Inverters reading a register output    267.9        227.4     222.6     221.9      221.7
+Load-enable cells                      245.5        224.9     221.7     211.5      233.2
+Scan enable tree                       --           155.6     156.7     157.4      159.5
+Clock gates (121, 123 on run 51)       31.8         31.8      31.8      31.8       32.3
+Total, taps left out                   9,910.3      14,114.1  13,485.7  13,873.9   14,102.6
 =====================================  ===========  ========  ========  ========  ========
 
 Synthesis already chooses the QN-only flop (DFFHQNx1) for every register, and
@@ -1113,9 +1113,9 @@ farther than 20 um. A group keeps 12 um from a macro's side, where the
 macros' pins and hold buffers crowd the channels, and takes the middle of a
 channel narrower than 24 um. A group that falls in the egress region joins
 its group, since the legalizer keeps other cells out of the region. The base
-holds 119 groups, 2,142 cells and 239.4 um2, 1.71% of its standard-cell area,
-and no standard cell lies farther than 19.6 um from a group on the routed
-database (run 49).
+holds 118 groups, 2,124 cells and 237.4 um2, 1.68% of its standard-cell area
+(run 51). Placement and repair after the groups are placed move cells, so on
+the routed database the farthest standard cell lies 20.5 um from a group.
 
 Every spare input is tied low through the group's TIELOx1, and every gate
 output is left open. The gates, the ties and the tie nets are held from

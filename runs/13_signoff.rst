@@ -62,3 +62,58 @@ gate. An input now keeps its net only when every load is a buffer, inverter
 or hold buffer (commit d281285). On the same layout the stage then adds three
 port buffers, on ``fab_arready``, ``fab_arvalid`` and ``fab_rvalid``, where it
 added two before.
+
+2. Run 51 and E9, commit 6930ae4
+================================
+
+The layouts equalled byte for byte those of the same commit built in a
+development folder (the final DEF of the base). The base and ECO runs ran side
+by side and had not ended when work on them stopped, after about 100 minutes.
+The following lines are quoted from the base run's output as it then stood.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  crossings    8 of 8 items passed, 426 s
+   PASS  equiv        6 of 6 items passed, 590 s
+   PASS  placement    4 of 4 items passed, 679 s
+   PASS  grid         7 of 7 items passed, 703 s
+   PASS  lvs          7 of 7 items passed, 1575 s
+   PASS  rtl          6 of 6 items passed, 2406 s
+   PASS  parasitics   3 of 3 items passed, 2568 s
+   PASS  electrical   13 of 13 items passed, 2568 s
+   PASS  slack        45 of 45 items passed, 2574 s
+   PASS  corners      11 of 11 items passed, 2574 s
+   PASS  power        4 of 4 items passed, 2868 s
+   PASS  coverage     3 of 3 items passed, 2909 s
+   PASS  bench        16 of 16 items passed, 3254 s
+   PASS  ir           2 of 2 items passed, 3584 s
+   PASS  macros       23 of 23 items passed, 4323 s
+   PASS  routing      6 of 6 items passed, 4588 s
+   PASS  gatesim      24 of 24 items passed, 5920 s
+
+The ECO run had passed every check that had ended but one:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 3201 s
+           fail slew/func/SS: 1 pins over; worst clkbuf_3_0__f__023509_/A 0.1231 ns (at most 0.12)
+           fail slew/shift/SS: 1 pins over; worst clkbuf_3_0__f__023509_/A 0.1231 ns (at most 0.12)
+
+The pin is a tree buffer's input on ``clknet_0__023509_``, the root net of a
+gated clock from the kit's largest clock buffer (BUFx16f) to 3 tree buffers
+over 151.8 um of half-perimeter. The tree stage splits nets from 180 um, so
+this one was not split, and the electrical stage read it at 118.4 ps with no
+larger driver. The ECO keeps the tree as the base built it, so the miss must be
+mended in the base's tree stage, which then means a new layout of both
+revisions. It stands in ``signoff/pending``.
+
+The own checks were run on the development folder's layouts, which equal the
+recorded run's: targets (utilization 54.95% and 54.97%, SLVT 7.09% and
+7.11%, hold cells 1.89% of the cell area), the ECO constraints, frozen
+macros and registers and hold share, scan shift on both revisions (8 of 8
+chains), the four-state reset run and the fabric reset run. All passed. The
+ECO stage added 99 cells, resized 85 and moved 8.

@@ -116,8 +116,10 @@ port buffer rule on one input, and the base's RTL check stopped with an
 error; the run was stopped after those results, and its slack was not read
 (``13_signoff.rst``). Run 50 stopped at the route stage on one edge over
 capacity, and gives its slack after repair on the global routes. Run 51 is the
-layout of the recorded run of commit 6930ae4, and E9 its ECO revision
-(``13_signoff.rst``).
+layout of the recorded run of commit 6930ae4, and E9 its ECO revision. Their
+sign-off runs had not ended when work on them stopped, so the row gives the
+slack after repair on the global routes, and E9 failed the slew limit on one
+clock tree pin (``13_signoff.rst``).
 
 Up to run 32 the overflow after repair was read from the congestion report of
 the last global route. When that route stores no markers, the router writes
