@@ -69,11 +69,12 @@ set ::clock_tree_built 1
 # The root net of a gated clock whose registers spread over the die runs from
 # the largest clock buffer to four or five tree buffers up to 120 um away. The
 # worst of them (249 um of half-perimeter) reached 123 ps at SS in the routed
-# repair and 125.9 ps in sign-off (run 32), over the 120 ps of the next
-# stepping, whose ECO keeps the tree as it stands; a larger buffer does not
-# exist and wider wires made it slower. Each such net gets a second driver of
-# the same cell beside the first, fed from the same input, and the loads are
-# halved along the net's longer side, so each driver sees about half the wire.
+# repair and 125.9 ps in sign-off (run 32), over the 120 ps of the ECO
+# revision, whose ECO keeps the tree as it stands. Wider wires made it slower,
+# and the one larger buffer (BUFx24) gained 2.5 ps on such a net of run 52.
+# Each such net gets a second driver of the same cell beside the first, fed
+# from the same input, and the loads are halved along the net's longer side,
+# so each driver sees about half the wire.
 # Nets below the root are split alike, whatever their buffer: on run 48 a
 # second-level net of 25 leaf buffers over 190 um, from a BUFx12f, reached
 # 166 ps at SS.

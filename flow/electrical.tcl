@@ -79,6 +79,11 @@ proc legalize_and_route {snapshot report_dir} {
             }
         }
     }
+    global clock_nets_to_route
+    foreach net $clock_nets_to_route {
+        dict set nets [$net getName] $net
+    }
+    set clock_nets_to_route {}
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -92,6 +97,87 @@ proc legalize_and_route {snapshot report_dir} {
         -top_routing_layer    [lindex [split $signal_layers -] 1] \
         -verbose 1
     return [dict size $nets]
+}
+
+# Clock nets to route again with the next changed cells: the three nets of
+# each split driver, which the search for signal nets above leaves out
+set clock_nets_to_route {}
+
+# Clock nets over an aim in the present timing, each as its driver, net and
+# worst slew at a load pin, in ps
+proc clock_nets_over {aim} {
+    set found {}
+    foreach driver [[ord::get_db_block] getInsts] {
+        set name [[$driver getMaster] getName]
+        if {![string match ICG* $name] && ![string match clkbuf* [$driver getName]]} continue
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $aim} {
+            lappend found [list $driver $net $worst]
+        }
+    }
+    return $found
+}
+
+# A clock net that the largest buffer drives too slowly gets a second driver
+# of the same cell beside the first, fed from the same input, and its loads
+# are halved along the longer side of their box, as the tree stage does for
+# long nets. Its three nets are routed again.
+proc split_clock_net {driver net} {
+    global clock_nets_to_route
+    set block [ord::get_db_block]
+    set input [[$driver findITerm A] getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    # The tree stage's splits already took the suffix _split
+    set suffix _split_routed
+    set second [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+    set second_net [odb::dbNet_create $block [$net getName]$suffix]
+    if {$second eq "NULL" || $second_net eq "NULL"} {
+        error "electrical: the name [$driver getName]$suffix is taken"
+    }
+    $second_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $second_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$second findITerm A] connect $input
+    [$second findITerm Y] connect $second_net
+    set loads [lsort -integer -index $axis $loads]
+    foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $second_net
+    }
+    lassign [$driver getLocation] x y
+    $second setLocation $x $y
+    $second setPlacementStatus PLACED
+    lappend clock_nets_to_route $input $net $second_net
+    return [expr {[llength $loads] - [llength $loads] / 2}]
 }
 
 set before [cell_snapshot]
@@ -171,47 +257,69 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Repair leaves clock nets alone, and the clock tree is frozen in the ECO, so
 # each clock net is held here to the ECO's 120 ps less the guard band by a
-# larger driver, where the kit has one. Wider wires on the one net of run 29
-# that stays over it (123 ps, from the largest buffer) made it slower.
+# larger driver, where the kit has one, and else by a second driver. Wider
+# wires on the one net of run 29 that stayed over it (123 ps, from a BUFx16f)
+# made it slower.
 set clock_slew_aim [expr {120.0 * (1 - $slew_margin / 100.0)}]
-set drive_steps {1 2 3 4 5 6 8 10 12 16 20 24}
 set clock_resized 0
-foreach driver [$block getInsts] {
-    set name [[$driver getMaster] getName]
-    if {![string match ICG* $name] && ![string match clkbuf* [$driver getName]]} continue
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
+set clock_split 0
+
+proc mend_clock_nets {aim} {
+    global clock_resized clock_split clock_nets_to_route
+    set drive_steps {1 2 3 4 5 6 8 10 12 16 20 24}
+    foreach over [clock_nets_over $aim] {
+        lassign $over driver net worst
+        set name [[$driver getMaster] getName]
+        set larger "NULL"
+        # The largest buffer, BUFx24, has no f form
+        if {[regexp {^(.*x)(\d+)(f?)(_ASAP7.*)$} $name -> stem drive form tail]} {
+            foreach step $drive_steps {
+                if {$step <= $drive} continue
+                foreach candidate [list $stem$step$form$tail $stem$step$tail] {
+                    set larger [[ord::get_db] findMaster $candidate]
+                    if {$larger ne "NULL"} break
+                }
+                if {$larger ne "NULL"} break
+            }
+        }
+        if {$larger ne "NULL"} {
+            puts [format "electrical: clock net %s at %.1f ps, %s to %s" [$net getName] $worst $name [$larger getName]]
+            $driver swapMaster $larger
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    lappend clock_nets_to_route [$iterm getNet]
+                }
+            }
+            incr clock_resized
+        } elseif {[string match BUF* $name] && [llength [$net getITerms]] > 2} {
+            # Run 51: a root net of 151.8 um half-perimeter from the largest
+            # buffer, below the tree stage's split span, routed to 194.6 um.
+            # It read 118.4 ps here and 123.1 ps in sign-off of its ECO
+            # revision.
+            set moved [split_clock_net $driver $net]
+            puts [format "electrical: clock net %s at %.1f ps, no larger driver than %s, split with %d loads to %s_split_routed" \
+                [$net getName] $worst $name $moved [$driver getName]]
+            incr clock_split
+        } else {
+            puts [format "electrical: clock net %s at %.1f ps, neither a larger driver than %s nor a split" [$net getName] $worst $name]
         }
     }
-    if {$net eq "NULL"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[llength $pin]} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    if {$worst <= $clock_slew_aim} continue
-    set larger "NULL"
-    if {[regexp {^(.*x)(\d+)(f?_ASAP7.*)$} $name -> stem drive tail]} {
-        foreach step $drive_steps {
-            if {$step <= $drive} continue
-            set larger [[ord::get_db] findMaster $stem$step$tail]
-            if {$larger ne "NULL"} break
-        }
-    }
-    if {$larger eq "NULL"} {
-        puts [format "electrical: clock net %s at %.1f ps, no larger driver than %s" [$net getName] $worst $name]
-        continue
-    }
-    puts [format "electrical: clock net %s at %.1f ps, %s to %s" [$net getName] $worst $name [$larger getName]]
-    $driver swapMaster $larger
-    incr clock_resized
 }
+
+mend_clock_nets $clock_slew_aim
 set nets_second [legalize_and_route $second $report_dir]
+
+# A split gives the input net of its driver a second large load, and on run
+# 52 that took a clock gate's output from 75 ps to 113 ps. Such nets are
+# mended in further rounds on the extracted wires.
+for {set round 0} {$round < 2} {incr round} {
+    report_slew_misses $report_dir/electrical_drv_clock$round.rpt
+    if {![llength [clock_nets_over $clock_slew_aim]]} break
+    set snapshot [cell_snapshot]
+    global_route -start_incremental
+    mend_clock_nets $clock_slew_aim
+    incr nets_second [legalize_and_route $snapshot $report_dir]
+}
 
 set changed_cells 0
 set added_cells 0
@@ -228,6 +336,11 @@ detailed_route -check_only -output_drc $report_dir/electrical_drc.rpt
 set violations [detailed_route_num_drvs]
 
 set misses_after [report_slew_misses $report_dir/electrical_drv_after.rpt]
+set clock_over_after [clock_nets_over $clock_slew_aim]
+foreach over $clock_over_after {
+    lassign $over driver net worst
+    puts [format "electrical: clock net %s still at %.1f ps, over the aim of %.1f ps" [$net getName] $worst $clock_slew_aim]
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "electrical: $misses_after slew and load misses after the edits, $violations router violations, $antennas antenna violations"
 if {$misses_after > 0} {
@@ -237,6 +350,8 @@ if {$misses_after > 0} {
 set summary [open $report_dir/electrical_summary.rpt w]
 puts $summary [format "port_buffers            %10d" $added_ports]
 puts $summary [format "clock_drivers_resized   %10d" $clock_resized]
+puts $summary [format "clock_nets_split        %10d" $clock_split]
+puts $summary [format "clock_nets_over_aim     %10d" [llength $clock_over_after]]
 puts $summary [format "cells_changed           %10d" $changed_cells]
 puts $summary [format "cells_added             %10d" $added_cells]
 puts $summary [format "nets_rerouted           %10d" [expr {$nets_first + $nets_second}]]
