@@ -104,12 +104,12 @@ The ECO run had passed every check that had ended but one:
            fail slew/shift/SS: 1 pins over; worst clkbuf_3_0__f__023509_/A 0.1231 ns (at most 0.12)
 
 The pin is a tree buffer's input on ``clknet_0__023509_``, the root net of a
-gated clock from the kit's largest clock buffer (BUFx16f) to 3 tree buffers
-over 151.8 um of half-perimeter. The tree stage splits nets from 180 um, so
-this one was not split, and the electrical stage read it at 118.4 ps with no
-larger driver. The ECO keeps the tree as the base built it, so the miss must be
-mended in the base's tree stage, which then means a new layout of both
-revisions. It stands in ``signoff/pending``.
+gated clock from a BUFx16f to 3 tree buffers over 151.8 um of half-perimeter.
+The tree stage splits nets from 180 um, so this one was not split, and the
+electrical stage read it at 118.4 ps and found no larger driver, because its
+search for one missed BUFx24, which has no ``f`` form. The ECO keeps the tree
+as the base built it, so the miss must be mended in the base, which then means
+a new layout of both revisions. It stood in ``signoff/pending`` until run 52.
 
 The own checks were run on the development folder's layouts, which equal the
 recorded run's: targets (utilization 54.95% and 54.97%, SLVT 7.09% and
