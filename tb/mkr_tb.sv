@@ -771,6 +771,7 @@ module mkr_tb;
       "direct_flood": test_direct_flood();
       "context_set":  test_context_set();
       "line_index":   test_line_index();
+      "line_reset":   test_line_reset();
       "offset_wrap":  test_offset_wrap();
       "empty_list":   test_empty_list();
       "return_error": test_return_error();
@@ -2064,9 +2065,8 @@ module mkr_tb;
 
   // 48 one-line lists at P + 8 KiB i + 0x280, all on list line index 5, over
   // four direct keys that are each alone in their context set
-  task automatic test_line_index();
+  task automatic line_index_lists(ref bit [31:0] lists [$]);
     bit [31:0] targets [$];
-    bit [31:0] lists [$];
     bit [39:0] first_line;
     int        set;
     populate(0, 0, 0);
@@ -2081,8 +2081,41 @@ module mkr_tb;
       if (population.contexts[lists[i]].list_address != first_line + 40'h2000 * 40'(i))
         fail($sformatf("list %0d placed at %010h", i, population.contexts[lists[i]].list_address));
     end
+  endtask
+
+  task automatic test_line_index();
+    bit [31:0] lists [$];
+    line_index_lists(lists);
     start();
     fixed_latency_passes(lists, 80);
+  endtask
+
+  // The lists of line_index under a fabric reset at twelve points of their
+  // fills, so that the reset meets line fetches held back behind the walks
+  // that a fill has woken. Walks waiting for a read end with FETCH_ERROR, and
+  // the requests sent after the release resolve from host memory.
+  task automatic test_line_reset();
+    bit [31:0] lists [$];
+    line_index_lists(lists);
+    start();
+    stall_percent = 0;
+    gap_percent   = 0;
+    for (int round = 0; round < 12; round++) begin
+      send_invalidate_all_lines();
+      wait_idle();
+      fabric.fixed_latency = 2 + round % 8;
+      stage                = $sformatf("fabric reset %0d", round);
+      for (int k = 0; k < 32; k++) send_whole(lists[(k + 3 * round) % lists.size()]);
+      wait_cycles(40 + 23 * round);
+      fabric_reset(20);
+      wait_cycles(FABRIC_SETTLE + 4);
+      for (int k = 0; k < 16; k++) send_whole(lists[(k + 5 * round) % lists.size()]);
+      wait_idle(20000);
+      $display("[%s] fabric reset %0d after %0d cycles, %0d reads discarded", test_name, round, 40 + 23 * round,
+               fabric.reads_discarded);
+    end
+    fabric.fixed_latency = 0;
+    stage                = "";
   endtask
 
   // ---------------------------------------------------------------------------
