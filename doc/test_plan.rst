@@ -289,6 +289,14 @@ to. A case whose first column names no run is not yet part of a bench run.
 |      | passes, with the contexts        |                              |                                        |                |
 |      | fetched and then cached          |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T35  | test=line_reset, the lists of    | A fabric reset that meets    | Every walk waiting for a read, also    | Mutant 104,    |
+|      | T30 with fixed latencies of 2 to | line fetches held back       | one held back or joined to a fill,     | Datasheet 12.3 |
+|      | 9 clk_fab cycles. In each of 12  | behind woken walks ends      | ends with FETCH_ERROR and its          |                |
+|      | rounds, 32 whole-range requests, | those walks                  | presented fields. The requests sent    |                |
+|      | then rst_fab_n asserted for 20   |                              | after the release resolve from host    |                |
+|      | clk_fab cycles 40 + 23 n cycles  |                              | memory, each round within 20,000       |                |
+|      | later, then 16 more requests     |                              | cycles                                 |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
@@ -308,8 +316,8 @@ the key's own domain RIGHTS, and an invalid key of another domain
 KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
 
-Cases T29 to T34 run in the bench run of ``test=status``, after the status
-test itself, as ``test=status,context_set,line_index,offset_wrap,empty_list,return_error,return_overlap``,
+Cases T29 to T35 run in the bench run of ``test=status``, after the status
+test itself, as ``test=status,context_set,line_index,line_reset,offset_wrap,empty_list,return_error,return_overlap``,
 because sign-off takes at most 12 runs of one bench. The testbench runs the
 tests of such a list one after the other. Each starts from a power-on reset of
 both domains, with its generators seeded as in a run of its own, and each also
@@ -525,10 +533,7 @@ The draw on the RTL with the kept line fetch left seven survivors: 15, 18 and
 90 are those above. Mutant 98 makes the walker write the shared range store
 without taking it, so two walks below pushed parents overwrite each other's
 ranges of levels 3 and 4. Case T34 was added for it. Mutants 18 and 27 are
-argued below. Mutants 92 and 104 have neither a test nor an argument yet.
-Mutant 92 stops the walker from keeping a line fetch that the line-fill marks
-hold back, and 104 lets such a fetch be kept while a fabric reset's lost flag
-is raised.
+argued below, and mutants 92 and 104 after them.
 
 +--------+---------------------------+---------------------------------------------------------------+
 | Mutant | Change                    | Reason no test at the ports catches it                        |
@@ -547,6 +552,41 @@ is raised.
 |        |                           | is read only for the segment that a walk in W_EMIT sends, so  |
 |        |                           | the value held through a reset is always written over before  |
 |        |                           | it is used.                                                   |
++--------+---------------------------+---------------------------------------------------------------+
+
+On the RTL with the range store in its present coding, the draw caught 28 of
+the 30 mutants over all modules (1 proved equivalent, 1 set aside) and 17 of
+the 20 in control logic. Its survivors are 15 and 31 over all modules and 90,
+92 and 104 in control logic, and the first three are those above. Case T35
+was added for mutant 104, and the reason below predicts that the mutant
+passes it.
+
++--------+---------------------------+---------------------------------------------------------------+
+| Mutant | Change                    | Reason no test at the ports catches it                        |
++========+===========================+===============================================================+
+| 92     | A line fetch held back by | The fetch picker is round robin over every walk with a fetch  |
+|        | the line-fill marks is    | to send, so a held-back fetch is still offered within 16      |
+|        | never kept                | turns. It is overtaken only when, each time the marks clear,  |
+|        |                           | a later miss at the same index takes the launch first, which  |
+|        |                           | is the loop of the mkr Protocol Models (section 5.9). No run  |
+|        |                           | has produced that schedule, and the Interface Datasheet gives |
+|        |                           | no bound on such a wait that a test could check (section      |
+|        |                           | 11.7 says only that it is bounded). The mutant is not         |
+|        |                           | equivalent, and no test catches it yet.                       |
++--------+---------------------------+---------------------------------------------------------------+
+| 104    | A fetch can be held back  | A fetch is decided in the cycle after it is picked, and the   |
+|        | and kept while the lost   | lost flag clears the picked fetch, so the change acts only in |
+|        | flag of a fabric reset is | the first cycle of the flag, which then stays raised until    |
+|        | raised                    | the flush has completed (Interface Datasheet, sections 12.3   |
+|        |                           | and 12.4). In that cycle the walk goes on to send its         |
+|        |                           | FETCH_ERROR segment as without the mutant, and the kept fetch |
+|        |                           | is dropped at the next edge, because its walk no longer waits |
+|        |                           | for a line. Only a walk in W_FETCH_LINE is offered, so the    |
+|        |                           | kept fetch is never offered. A walk whose lookup result comes |
+|        |                           | in that same cycle leaves W_FETCH_LINE one cycle later, and   |
+|        |                           | its kept fetch can then be picked in a turn that the picker   |
+|        |                           | takes anyway, but the lost flag clears that pick before it is |
+|        |                           | decided. No output changes.                                   |
 +--------+---------------------------+---------------------------------------------------------------+
 
 These are arguments from the RTL and the specifications, not proofs. Every run
