@@ -558,8 +558,8 @@ On the RTL with the range store in its present coding, the draw caught 28 of
 the 30 mutants over all modules (1 proved equivalent, 1 set aside) and 17 of
 the 20 in control logic. Its survivors are 15 and 31 over all modules and 90,
 92 and 104 in control logic, and the first three are those above. Case T35
-was added for mutant 104, and the reason below predicts that the mutant
-passes it.
+was added for mutant 104. With it in the bench the draw gave the same counts
+and survivors, so the mutant passes T35 as the reason below predicts.
 
 +--------+---------------------------+---------------------------------------------------------------+
 | Mutant | Change                    | Reason no test at the ports catches it                        |
