@@ -289,8 +289,8 @@ to. A case whose first column names no run is not yet part of a bench run.
 |      | passes, with the contexts        |                              |                                        |                |
 |      | fetched and then cached          |                              |                                        |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
-| T35  | test=line_reset, the lists of    | A fabric reset that meets    | Every walk waiting for a read, also    | Mutant 104,    |
-|      | T30 with fixed latencies of 2 to | line fetches held back       | one held back or joined to a fill,     | Datasheet 12.3 |
+| T35  | test=line_reset, the lists of    | A fabric reset that meets    | Every walk waiting for a read, also    | Datasheet 12.3 |
+|      | T30 with fixed latencies of 2 to | line fetches held back       | one held back or joined to a fill,     |                |
 |      | 9 clk_fab cycles. In each of 12  | behind woken walks ends      | ends with FETCH_ERROR and its          |                |
 |      | rounds, 32 whole-range requests, | those walks                  | presented fields. The requests sent    |                |
 |      | then rst_fab_n asserted for 20   |                              | after the release resolve from host    |                |
@@ -559,7 +559,11 @@ the 30 mutants over all modules (1 proved equivalent, 1 set aside) and 17 of
 the 20 in control logic. Its survivors are 15 and 31 over all modules and 90,
 92 and 104 in control logic, and the first three are those above. Case T35
 was added for mutant 104. With it in the bench the draw gave the same counts
-and survivors, so the mutant passes T35 as the reason below predicts.
+and survivors, so the mutant passes T35 as the reason below predicts. T35 has
+not been shown to reach its aim: the resets were not seen to fall while a
+fetch was held back. Its log gives only the fabric's discarded reads summed
+over the rounds, which rose by 0 or 1 a round after the first, and the count
+of walks that end with FETCH_ERROR is neither printed nor checked.
 
 +--------+---------------------------+---------------------------------------------------------------+
 | Mutant | Change                    | Reason no test at the ports catches it                        |
