@@ -22,8 +22,8 @@ splits the range at entry boundaries and descends through nested indirect keys
 to a depth of 4, checking at every level. List lines are held in a 64-line
 cache. Misses are fetched through an AXI4 read master with 256-bit data at the
 north edge, in an 800 MHz fabric clock that is asynchronous to the core. The
-block is one level, hardened flat in ASAP7 with 12 SRAM macros and 81,640
-cells that serve the function on run 51 (section 4.11), in a 2:1 core of
+block is one level, hardened flat in ASAP7 with 12 SRAM macros and 81,641
+cells that serve the function on run 52 (section 4.11), in a 2:1 core of
 297.0 x 148.5 um. Direct-key hits leave after a
 fixed 7 cycles, and a walk reads its next list line every 5 cycles.
 
@@ -612,26 +612,26 @@ testbench covers as the MKR Key Resolver Test Plan gives.
 ---------
 
 The requirements estimate about 50,000 cells. The design has more, and the
-following table gives its counts on run 51 (run table), the base of the
+following table gives its counts on run 52 (run table), the base of the
 present RTL, against run 44, the base of release 1.2 with its spare cells,
 run 38, the base of release 1.1, and run 33, the base of release 1.0. The spares serve no function until a metal change
 uses them, so the count compared with the estimate leaves them out.
 
 ===============================================  ==========  ==========  ==========  ==========
-Count                                            Run 33      Run 38      Run 44      Run 51
+Count                                            Run 33      Run 38      Run 44      Run 52
 ===============================================  ==========  ==========  ==========  ==========
 Synthesized cells                                55,475      55,475      55,475      56,398
 Registers among them                             21,699      21,699      21,699      21,981
 Cells after detailed placement, taps left out    73,687      73,687      75,868      77,129
-Cells on the routed database, taps and fill out  88,534      79,206      82,858      83,764
+Cells on the routed database, taps and fill out  88,534      79,206      82,858      83,765
 Spare cells among them                           --          --          2,142       2,124
-Cells that serve the function                    88,534      79,206      80,716      81,640
-Clock tree buffers, SRAM clock taps included     3,511       3,511       3,685       3,700
+Cells that serve the function                    88,534      79,206      80,716      81,641
+Clock tree buffers, SRAM clock taps included     3,511       3,511       3,685       3,701
 Hold cells (delay cells and hold buffers)        8,725       3,313       4,204       4,760
-Cell area, taps left out (um2)                   14,114.1    13,485.7    13,873.9    14,102.6
+Cell area, taps left out (um2)                   14,114.1    13,485.7    13,873.9    14,103.2
 ===============================================  ==========  ==========  ==========  ==========
 
-Registers are 39% of the synthesized cells. The synthesized netlist of run 51
+Registers are 39% of the synthesized cells. The synthesized netlist of run 52
 holds them by unit as follows.
 
 ======================  =========
@@ -659,20 +659,20 @@ follows, in um2. The synthesized column is that of the RTL of runs 33 to 44, as 
 floorplan stage holds it.
 
 =====================================  ===========  ========  ========  ========  ========
-Class                                  Synthesized  Run 33    Run 38    Run 44    Run 51
+Class                                  Synthesized  Run 33    Run 38    Run 44    Run 52
 =====================================  ===========  ========  ========  ========  ========
 Registers (as QN-only flops)           6,328.1      6,328.1   6,328.1   6,328.1    6,410.4
 Scan flop growth over them             --           1,578.5   1,578.5   1,578.5    1,599.1
 Other logic                            3,037.0      3,093.5   3,090.6   3,105.7    3,194.7
 Repair buffers (slew, load, setup)     --           1,266.5   1,139.5   1,185.4    1,140.0
-Clock tree                             --           493.0     493.0     516.9      563.2
+Clock tree                             --           493.0     493.0     516.9      563.8
 Hold cells                             --           714.7     223.3     297.3      311.2
 Spare cells                            --           --        --        239.4      237.4
 Inverters reading a register output    267.9        227.4     222.6     221.9      221.7
 Load-enable cells                      245.5        224.9     221.7     211.5      233.2
 Scan enable tree                       --           155.6     156.7     157.4      159.5
-Clock gates (121, 123 on run 51)       31.8         31.8      31.8      31.8       32.3
-Total, taps left out                   9,910.3      14,114.1  13,485.7  13,873.9   14,102.6
+Clock gates (121, 123 on run 52)       31.8         31.8      31.8      31.8       32.3
+Total, taps left out                   9,910.3      14,114.1  13,485.7  13,873.9   14,103.2
 =====================================  ===========  ========  ========  ========  ========
 
 Synthesis already chooses the QN-only flop (DFFHQNx1) for every register, and
@@ -1070,10 +1070,24 @@ the script stops if any of them has changed. On run 33 the ECO
 6.0 um2 (run record 10).
 
 The clock tree is frozen in the ECO, so the base builds it to the ECO's
-120 ps. Each net of the largest clock buffer that spans more than 180 um of
+120 ps. Each net of a tree buffer that spans more than 180 um of
 half-perimeter gets a second driver of the same cell beside the first, which
 takes half of the loads: on run 32 one such root net, from a gated clock to
-five tree buffers, read 125.9 ps in sign-off. Run 33 split 33 nets.
+five tree buffers, read 125.9 ps in sign-off. Run 33 split 33 nets, and run
+52 split 16.
+
+Once the base is routed, the electrical stage holds every clock net to the
+ECO's aim of 108 ps at its own extraction. A driver over the aim is upsized,
+up to BUFx24, the one buffer larger than the tree's BUFx16f, and a buffer's
+net that stays over it is split as above, with its three nets routed again.
+The stage then extracts again and repeats for any net that the split has
+taken over the aim. On run 51 a root net of 151.8 um, under the split span,
+was routed over 194.6 um and read 118.4 ps at the stage and 123.1 ps in the
+ECO revision's sign-off. On run 52 a BUFx24 brought it to 115.9 ps, and it
+was split. The second large load took the clock gate's output to 122.1 ps,
+and an ICGx2 took the ICGx1's place. In the ECO revision (E10), at the ECO's
+extraction, the two halves read 51.9 and 65.5 ps and the gate's output
+64.3 ps.
 
 9.3 Spare cells
 ---------------
@@ -1114,7 +1128,7 @@ macros' pins and hold buffers crowd the channels, and takes the middle of a
 channel narrower than 24 um. A group that falls in the egress region joins
 its group, since the legalizer keeps other cells out of the region. The base
 holds 118 groups, 2,124 cells and 237.4 um2, 1.68% of its standard-cell area
-(run 51). Placement and repair after the groups are placed move cells, so on
+(run 52). Placement and repair after the groups are placed move cells, so on
 the routed database the farthest standard cell lies 20.5 um from a group.
 
 Every spare input is tied low through the group's TIELOx1, and every gate
