@@ -5,6 +5,11 @@
 include = "signoff/mkr.limits.toml"
 design  = "design.json"
 
+# The constraint audit walks each port's paths one at a time, and on run 52
+# it had covered 434 of the 653 ports' second pass when the standard hour ran
+# out, so every time-out is tripled
+patience = 3
+
 [files]
 synth = "build/mkr/1_synth.v"
 def   = "build/mkr/6_final.def"

@@ -5,6 +5,11 @@
 include = "signoff/mkr.limits.toml"
 design  = "design.json"
 
+# The constraint audit walks each port's paths one at a time, and on run 52
+# it had covered 434 of the 653 ports' second pass when the standard hour ran
+# out, so every time-out is tripled
+patience = 3
+
 # The ECO is proved against the base's final netlist, which holds the scan
 # chains
 [files]
