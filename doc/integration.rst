@@ -118,9 +118,9 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.87 mW at SS, and its worst drop is 2.35% (14.8 mV) on VDD
-and 2.11% (13.3 mV) on VSS (run 44, recorded run of commit 0207132), and the
-ECO revision takes 65.88 mW with the same drops. The spare cells draw
+revision takes 65.76 mW at SS, and its worst drop is 2.36% (14.9 mV) on VDD
+and 2.11% (13.3 mV) on VSS (run 52, recorded run of commit 411fa17), and the
+ECO revision takes 65.76 mW with the same drops. The spare cells draw
 leakage alone, since their inputs are tied. All are estimates, because the
 SRAM power is only what their Liberty views and the 1.5 mW allowance give.
 
@@ -148,8 +148,7 @@ is not part of this delivery. It is built at commit 71c1ce7, and its check
 order is that of both delivered revisions.
 
 The revisions differ as follows. The figures are the flow's own, at its
-extraction, for runs 44 and E7, and will be replaced by those of the layout
-of the present RTL.
+extraction, for run 52 and its ECO revision E10.
 
 =======================================  ================  ================
 Item                                     Base              ECO revision
@@ -157,11 +156,11 @@ Item                                     Base              ECO revision
 Hold uncertainty                         5 ps              10 ps
 Maximum transition                       160 ps            120 ps
 Constraints                              ``constraints/``  ``eco/``
-Cells added, resized, moved              \-                83, 89, 17
-Spare cells, of which used               2,142, none       2,142, none
-Hold buffer share of cell area           2.01%             2.01%
-Setup slack at SS                        +27.2 ps          +27.1 ps
-Hold slack at FF                         +9.7 ps at 5 ps   +4.7 ps at 10 ps
+Cells added, resized, moved              \-                100, 85, 8
+Spare cells, of which used               2,124, none       2,124, none
+Hold buffer share of cell area           1.89%             1.89%
+Setup slack at SS                        +43.8 ps          +43.4 ps
+Hold slack at FF                         +3.0 ps at 5 ps   +7.2 ps at 10 ps
 =======================================  ================  ================
 
 The ECO's changed cells are buffers, hold cells and resized or swapped cells,

@@ -1195,9 +1195,12 @@ record check passing and every own check passing. Release 1.1 (commit
 before it.
 
 The metal revision is not part of this delivery, and is built at commit
-71c1ce7 (section 9.4). The base and ECO revisions are laid out again from the
-present RTL, and their figures will be entered from that run. Until then,
-sections 4.11 and 11.2 give the figures of the runs named in them.
+71c1ce7 (section 9.4). The base and ECO revisions were laid out again from
+the present RTL as run 52 and E10. Their recorded sign-off run (commit
+411fa17) passed every check but the four that share the constraint audit,
+which stopped at the sign-off command's time-out of one hour. Those four were
+run again with the time-outs tripled (run record 13). Section 11.2 gives the
+figures of run 52 and E10.
 
 11.1 RTL freeze
 ---------------
@@ -1247,7 +1250,7 @@ the lookup port after a walk's context fill (section 4.3), the marks of walks
 woken by a line fill (section 4.8), the carry of the lookup's offset sum
 (section 4.3), the end of a list of entry count 0 without a read (section
 4.6), the range store (section 4.6) and the FIFO enables of the fetch engine
-(section 4.9). Their synthesis figures will be entered with the new layout.
+(section 4.9). Their synthesis figures are those of run 52 in sections 4.11 and 11.2.
 
 The area recovery of release 1.1 changed no RTL. Its reason was the targets
 check's miss on the ECO revision of release 1.0 (55.0007% against 53 to 55%)
@@ -1264,27 +1267,27 @@ gates: the wrapper takes ``scan_en`` as its test enable.
 11.2 Measured figures
 ---------------------
 
-The following figures were measured on the RTL of release 1.2, with the run
-that gave each (run table). Run 44 is the base of release 1.2 and E7 its ECO
-revision, and run 38 and E6 are those of release 1.1.
+The following figures were measured on the present RTL, with the run that
+gave each (run table). Run 52 is the base and E10 its ECO revision, and run 44
+and E7 are those of release 1.2.
 
 ======================================  ==================================  ==========
 Figure                                  Value                               Run
 ======================================  ==================================  ==========
-Synthesized cell count                  55,475 (21,699 registers)           44
-Placed cell count, taps left out        75,868, of which 2,142 spares       44
-Routed cell count and area              82,858, 13,874 um2                  44
-Routed cells that serve the function    80,716 base, 80,799 ECO             44, E7
-Spare cells, groups and area            2,142 in 119 groups, 239.4 um2      44
-Core outline at RTL freeze              297.0 x 148.5 um                    44
-Utilization on the routed database      54.44% base, 54.45% ECO             44, E7
-Utilization, release 1.1                53.56% base, 53.57% ECO             38, E6
-Hold buffer share of cell area          2.01% in both revisions             44, E7
-``walk_segments_per_kcycle`` and bound  707 against 790                     bench
-Static IR drop per rail, base           2.35% VDD, 2.11% VSS                44
-Power at SS, mixed workload             65.87 mW base, 65.88 ECO            44, E7
-Power at SS, release 1.1                65.61 mW base, 65.62 ECO            38, E6
-ECO cells added, resized and moved      83, 89 and 17 (script)              E7
+Synthesized cell count                  56,398 (21,981 registers)           52
+Placed cell count, taps left out        77,129, of which 2,124 spares       52
+Routed cell count and area              83,765, 14,103.2 um2                52
+Routed cells that serve the function    81,641 base, 81,741 ECO             52, E10
+Spare cells, groups and area            2,124 in 118 groups, 237.4 um2      52
+Core outline at RTL freeze              297.0 x 148.5 um                    52
+Utilization on the routed database      54.96% base, 54.97% ECO             52, E10
+Utilization, release 1.2                54.44% base, 54.45% ECO             44, E7
+Hold buffer share of cell area          1.89% in both revisions             52, E10
+``walk_segments_per_kcycle`` and bound  708 against 793                     bench
+Static IR drop per rail, base           2.36% VDD, 2.11% VSS                52
+Power at SS, mixed workload             65.76 mW base, 65.76 ECO            52, E10
+Power at SS, release 1.2                65.87 mW base, 65.88 ECO            44, E7
+ECO cells added, resized and moved      100, 85 and 8 (script)              E10
 ======================================  ==================================  ==========
 
 The SRAM clock arrivals reached are given in section 8.2. On run 32 the

@@ -117,3 +117,100 @@ recorded run's: targets (utilization 54.95% and 54.97%, SLVT 7.09% and
 macros and registers and hold share, scan shift on both revisions (8 of 8
 chains), the four-state reset run and the fabric reset run. All passed. The
 ECO stage added 99 cells, resized 85 and moved 8.
+
+3. Run 52 and E10, commit 411fa17
+=================================
+
+3.1 The clock net of E9
+-----------------------
+
+The tree stage splits only nets over 180 um of half-perimeter. Run 51's net
+``clknet_0__023509_`` was the west half of a split root net: the split kept
+its driver east of its three loads, and the router took the farthest load
+round by the north, over 194.6 um of wire. The electrical stage now holds
+every clock net to the ECO's aim (108 ps at its own extraction) in three
+ways, tried in turn: a larger driver, which may now be BUFx24 (it has no
+``f`` form, which the old search required), a second driver that takes half
+of the loads, and further rounds on newly extracted wires for nets that a
+split has loaded (commit ddcff40). The stages before it are unchanged, so
+run 52 equals run 51 up to the route stage.
+
+On run 52 the stage made three edits, as its log gives:
+
+.. code-block:: text
+
+   electrical: clock net clknet_0__023509_ at 118.4 ps, BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+   electrical: clock net clknet_0__023509_ at 115.9 ps, no larger driver than BUFx24_ASAP7_75t_L, split with 2 loads to clkbuf_0__023509__split_routed
+   electrical: clock net _023509_ at 122.1 ps, ICGx1_ASAP7_75t_R to ICGx2_ASAP7_75t_R
+
+The following table gives the worst clock pin before and after, at SS.
+
+======================================  ============  ============
+Figure                                  Run 51, E9    Run 52, E10
+======================================  ============  ============
+Worst pin of that net, ECO extraction   118.4 ps      51.9 ps
+Worst clock pin, ECO extraction         118.4 ps      96.9 ps
+Worst pin of any net, ECO sign-off      123.1 ps      106.7 ps
+Setup slack at SS, flow                 +43.8 ps      +43.8 ps
+Hold slack at FF, flow                  +12.2 ps      +3.0 ps
+======================================  ============  ============
+
+The gate's larger cell gives its branch an earlier edge, and the scan link
+from ``u_walker.g_walk[3].sub_store[9]`` to ``u_walker.g_walk[11].sub_store[30]``
+lost hold slack. The base holds +1.8 ps at FF in sign-off, less than the
+flow's own margin of 2 ps, and the electrical stage does not repair hold.
+The ECO revision holds +7.0 ps with its 10 ps of uncertainty.
+
+3.2 The recorded run
+--------------------
+
+Both final DEFs equalled byte for byte those of the same commit built in a
+development folder. The base and ECO runs took about 111 minutes each, side
+by side. Each passed every check but four, which stopped with the same error:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2874 s
+   PASS  electrical   13 of 13 items passed, 2868 s
+   PASS  gatesim      24 of 24 items passed, 5059 s
+   PASS  drc          3 of 3 items passed, 6043 s
+   PASS  mutants      2 of 2 items passed, 6516 s
+   ERROR sdc          0 of 1 items passed, 6663 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../mkr/timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 6663 s
+   ERROR constrained  0 of 1 items passed, 6663 s
+   ERROR clocks       0 of 1 items passed, 6663 s
+   SIGNOFF FAIL mkr (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO run ended alike, with 25 passed (frozen, 0 changes). The four checks
+share one audit of the constraints, which walks the paths of each port in
+two passes. When it was stopped, the ECO's audit had written its second pass
+for 434 of the 653 ports. In release 1.2 the same checks passed 51 minutes
+into the run. The sign-off configurations now triple every
+time-out (commit dace651), and the four checks were run again alone on the
+development folder's layouts, which equal the recorded ones.
+
+``runs/signoff.csv`` holds the figures that this run wrote with
+``--record``. The audit's own figures (exceptions, timed and excepted
+endpoints) are missing from it, since its checks stopped. The following
+figures are quoted from the two reports.
+
+==================================  ==================  ==================
+Figure                              Base, run 52        ECO, E10
+==================================  ==================  ==================
+Setup slack at SS                   +52.1 ps            +51.6 ps
+Hold slack at FF                    +1.8 ps             +7.0 ps
+Worst slew at SS                    136.3 ps of 160     106.7 ps of 120
+IR drop at SS, VDD and VSS          2.36%, 2.11%        2.36%, 2.11%
+Power at SS, mixed workload         65.76 mW            65.76 mW
+Mutants, all and control            28 of 30, 17 of 20  28 of 30, 17 of 20
+Signal nets open, DRC violations    0, 0                0, 0
+==================================  ==================  ==================
+
+The own checks did not run after the failed sign-off in the recorded run.
+They were run on the development folder's layouts, which equal the recorded
+ones: utilization 54.96% and 54.97%, SLVT 7.09% and 7.11%, hold cells 1.89%
+of the cell area, the ECO constraints, frozen cells and hold share, and scan
+shift on both revisions (8 of 8 chains) passed. The four-state reset run and
+the fabric reset run were not run again for this layout, since neither
+reads it. The ECO stage added 100 cells, resized 85 and moved 8.
