@@ -1199,7 +1199,8 @@ The metal revision is not part of this delivery, and is built at commit
 the present RTL as run 52 and E10. Their recorded sign-off run (commit
 411fa17) passed every check but the four that share the constraint audit,
 which stopped at the sign-off command's time-out of one hour. Those four were
-run again with the time-outs tripled (run record 13). Section 11.2 gives the
+run again with the time-outs tripled, and had not ended when work on them
+stopped (run record 13). Section 11.2 gives the
 figures of run 52 and E10.
 
 11.1 RTL freeze

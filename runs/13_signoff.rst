@@ -188,7 +188,11 @@ two passes. When it was stopped, the ECO's audit had written its second pass
 for 434 of the 653 ports. In release 1.2 the same checks passed 51 minutes
 into the run. The sign-off configurations now triple every
 time-out (commit dace651), and the four checks were run again alone on the
-development folder's layouts, which equal the recorded ones.
+development folder's layouts, which equal the recorded ones, with ``--only
+sdc,exceptions,constrained,clocks -j 2`` for each revision. The audit of mode
+``func`` took 58 minutes in each, and the audit of mode ``shift`` started
+after it. These runs had not ended when work on them stopped, so the four
+checks have no result on run 52 and E10.
 
 ``runs/signoff.csv`` holds the figures that this run wrote with
 ``--record``. The audit's own figures (exceptions, timed and excepted
