@@ -190,7 +190,7 @@ into the run. The sign-off configurations now triple every
 time-out (commit dace651), and the four checks were run again alone on the
 development folder's layouts, which equal the recorded ones, with ``--only
 sdc,exceptions,constrained,clocks -j 2`` for each revision. The audit of mode
-``func`` took 58 minutes in each, and the audit of mode ``shift`` started
+``func`` took 62 minutes in each, and the audit of mode ``shift`` started
 after it. These runs had not ended when work on them stopped, so the four
 checks have no result on run 52 and E10.
 
