@@ -153,8 +153,7 @@ package mkr_pkg;
   // ---------------------------------------------------------------------------
 
   typedef struct packed {
-    logic [6:0]          spare;
-    logic [1:0]          place;
+    logic [8:0]          spare;
     logic [LEVEL_W-1:0]  level;
     logic [KEY_W-1:0]    list_key;
     logic [LINE_W-1:0]   line;

@@ -132,11 +132,6 @@ module mkr_walker
     logic [LENGTH_W-1:0] length;
   } presented_t;
 
-  // where the presented range of a walk's current list is kept
-  localparam logic [1:0] PLACE_OWN    = 2'd0;
-  localparam logic [1:0] PLACE_STORE0 = 2'd1;
-  localparam logic [1:0] PLACE_STORE1 = 2'd2;
-
   // fields of an error segment sent from the walk state
   localparam logic [1:0] FORM_SUB       = 2'd0;
   localparam logic [1:0] FORM_LIST_END  = 2'd1;
@@ -165,8 +160,6 @@ module mkr_walker
   logic [2:0]              depth_next [WALKS];
   logic [STATUS_W-1:0]     emit_status [WALKS];
   logic [STATUS_W-1:0]     emit_status_next [WALKS];
-  logic [1:0]              place [WALKS];
-  logic [1:0]              place_next [WALKS];
 
   // gated banks
   request_t                request [WALKS];
@@ -319,20 +312,6 @@ module mkr_walker
   assign result_kill    = result_walker & ~(result_direct & emit_free);
   assign result_last    = result_error | (drained[result_walk] & (depth[result_walk] == 3'd0));
 
-  // range store
-  logic              store_busy;
-  logic [WALK_W-1:0] store_owner;
-  logic              store_needed;
-  logic              store_free;
-  logic              store_refused;
-  logic              store_take;
-  logic              store_release;
-  logic              reserve_active;
-  logic [WALK_W-1:0] reserve_walk;
-  logic              reserve_clear;
-  logic [1:0]        child_place;
-  presented_t [1:0]  store_half;
-
   // ---------------------------------------------------------------------------
   // Slot decision
   // ---------------------------------------------------------------------------
@@ -346,7 +325,7 @@ module mkr_walker
   assign step_killed   = result_kill & (result_walk == step_walk);
   assign step_live     = step_valid & ~step_miss & ~step_killed;
   assign step_continue = step_live & ~step_list_end & ~step_done;
-  assign push_go       = result_walker & result_descend & ~drained[result_walk] & ~store_refused;
+  assign push_go       = result_walker & result_descend & ~drained[result_walk];
 
   // A slot emptied by a kill stays empty for one turn, to keep the result
   // decode off the acquisition path. A push borrows the list read port of
@@ -499,13 +478,7 @@ module mkr_walker
   assign service_owner   = owner[service_walk];
   assign service_status  = emit_status[service_walk];
   assign service_form    = form[service_walk];
-  always_comb begin
-    case (place[service_walk])
-      PLACE_STORE0: service_presented = store_half[0];
-      PLACE_STORE1: service_presented = store_half[1];
-      default:      service_presented = presented[service_walk];
-    endcase
-  end
+  assign service_presented = presented[service_walk];
 
   // ---------------------------------------------------------------------------
   // Lookups: the slot's own cycle, or a granted retry
@@ -670,7 +643,6 @@ module mkr_walker
   always_comb begin
     push_record              = '0;
     push_record.level        = port_owner.level;
-    push_record.place        = place[result_walk];
     push_record.list_key     = port_owner.key;
     push_record.line         = port_list.line;
     push_record.pos          = port_list.pos;
@@ -736,8 +708,8 @@ module mkr_walker
   sub_request_t sub_value;
   logic [WALK_W-1:0] sub_walk;
 
-  assign descend_go    = result_walker & result_descend & ~store_refused;
-  assign sub_save      = result_walker & (result_miss | result_retry | store_refused);
+  assign descend_go    = result_walker & result_descend;
+  assign sub_save      = result_walker & (result_miss | result_retry);
   assign pop_done      = pop_wait_any & ~descend_go;
   assign present_done  = present_wait_any & ~descend_go;
   assign alloc_go      = admit_valid & alloc_any & ~descend_go & ~pop_done & ~sub_save & ~present_done;
@@ -811,6 +783,29 @@ module mkr_walker
     end
   end
 
+  // A pushed parent at level 2 or 3 keeps its presented range in a register
+  // of its own walk, one for each level. The range comes back a cycle after
+  // the parent's stack record, while the walk decides its next move, so the
+  // register file output meets only a register.
+  logic              restore_valid;
+  logic [WALK_W-1:0] restore_walk;
+  logic              restore_upper;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_valid <= 1'b0;
+    end else begin
+      restore_valid <= pop_done & (pop_record.level != 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_done) begin
+      restore_walk  <= pop_wait_walk;
+      restore_upper <= (pop_record.level == 3'd3);
+    end
+  end
+
   logic other_drained;
   logic other_ended;
   logic step_drained;
@@ -826,6 +821,8 @@ module mkr_walker
     logic         other_hit;
     logic         sub_hit;
     logic         present_hit;
+    logic         restore_hit;
+    logic [1:0]   park_hit;
     logic         alloc_hit;
     logic         list_clk;
     logic         owner_clk;
@@ -833,6 +830,7 @@ module mkr_walker
     logic         request_clk;
     logic         presented_clk;
     presented_t   presented_store;
+    presented_t   parent_range [2];
     list_state_t  list_value;
     list_owner_t  owner_value;
     sub_request_t sub_store;
@@ -841,8 +839,10 @@ module mkr_walker
     assign step_hit  = step_live & (step_walk == WALK_W'(w));
     assign other_hit = other_list_go & (other_walk == WALK_W'(w));
     assign sub_hit   = (sub_save | alloc_go) & (sub_walk == WALK_W'(w));
-    assign present_hit = ((descend_go & (child_place == PLACE_OWN)) | present_done | alloc_go) &
-                         (presented_walk == WALK_W'(w));
+    assign present_hit = (descend_go | present_done | alloc_go) & (presented_walk == WALK_W'(w));
+    assign restore_hit = restore_valid & (restore_walk == WALK_W'(w));
+    assign park_hit[0] = push_go & (result_walk == WALK_W'(w)) & (owner_value.level == 3'd2);
+    assign park_hit[1] = push_go & (result_walk == WALK_W'(w)) & (owner_value.level == 3'd3);
     assign alloc_hit = alloc_go & (alloc_walk == WALK_W'(w));
 
     mkr_clock_gate u_list_gate (
@@ -858,8 +858,20 @@ module mkr_walker
     );
 
     mkr_clock_gate u_presented_gate (
-      .clk (clk), .enable (present_hit), .test_enable (scan_en), .gated_clk (presented_clk)
+      .clk (clk), .enable (present_hit | restore_hit), .test_enable (scan_en), .gated_clk (presented_clk)
     );
+
+    for (genvar k = 0; k < 2; k++) begin : g_parent
+      logic parent_clk;
+
+      mkr_clock_gate u_parent_gate (
+        .clk (clk), .enable (park_hit[k]), .test_enable (scan_en), .gated_clk (parent_clk)
+      );
+
+      always_ff @(posedge parent_clk) begin
+        parent_range[k] <= presented_store;
+      end
+    end
 
     mkr_clock_gate u_request_gate (
       .clk (clk), .enable (alloc_hit), .test_enable (scan_en), .gated_clk (request_clk)
@@ -878,7 +890,7 @@ module mkr_walker
     end
 
     always_ff @(posedge presented_clk) begin
-      presented_store <= presented_value;
+      presented_store <= restore_hit ? parent_range[restore_upper] : presented_value;
     end
 
     always_ff @(posedge request_clk) begin
@@ -892,92 +904,6 @@ module mkr_walker
     assign sub[w]     = sub_store;
     assign request[w]   = request_value;
     assign presented[w] = presented_store;
-  end
-
-  // ---------------------------------------------------------------------------
-  // Range store
-  // ---------------------------------------------------------------------------
-
-  // A walk keeps the presented range of its current list in its own bank, and
-  // level 1's range also in its fourth stack word. A parent below level 1
-  // that is pushed keeps its range in the bank, and the child's range goes to
-  // the shared range store, whose two halves take levels 3 and 4. One walk
-  // holds the store at a time. A descent that needs it while another walk
-  // holds it is refused, and the entry's lookup is made again later. The
-  // first refused walk reserves the store, so that every walk gets it.
-  assign store_needed  = result_walker & result_descend & ~drained[result_walk] &
-                         (owner[result_walk].level != 3'd1) & (place[result_walk] == PLACE_OWN);
-  assign store_free    = ~store_busy & (~reserve_active | (reserve_walk == result_walk));
-  assign store_refused = store_needed & ~store_free;
-  assign store_take    = store_needed & store_free;
-  assign store_release = store_busy & ((state[store_owner] == W_END) | (state[store_owner] == W_FREE) |
-                         (pop_done & (pop_wait_walk == store_owner) & (pop_record.place == PLACE_OWN)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_busy <= 1'b0;
-    end else if (store_take) begin
-      store_busy <= 1'b1;
-    end else if (store_release) begin
-      store_busy <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_take) begin
-      store_owner <= result_walk;
-    end
-  end
-
-  assign reserve_clear = reserve_active &
-                         ((result_walker & (result_walk == reserve_walk) & ~result_miss & ~store_refused) |
-                          (state[reserve_walk] == W_EMIT) | (state[reserve_walk] == W_END) |
-                          (state[reserve_walk] == W_FREE));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserve_active <= 1'b0;
-    end else if (store_refused && !reserve_active) begin
-      reserve_active <= 1'b1;
-    end else if (reserve_clear) begin
-      reserve_active <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (store_refused && !reserve_active) begin
-      reserve_walk <= result_walk;
-    end
-  end
-
-  // A pushed parent at level 1 keeps its range in the stack, and a parent
-  // that is not pushed is not returned to, so its place is taken over.
-  always_comb begin
-    if (!push_go) begin
-      child_place = place[result_walk];
-    end else if (owner[result_walk].level == 3'd1) begin
-      child_place = PLACE_OWN;
-    end else if (place[result_walk] == PLACE_OWN) begin
-      child_place = PLACE_STORE0;
-    end else begin
-      child_place = PLACE_STORE1;
-    end
-  end
-
-  for (genvar h = 0; h < 2; h++) begin : g_store
-    logic store_clk;
-
-    mkr_clock_gate u_store_gate (
-      .clk         (clk),
-      .enable      (descend_go & (child_place == 2'(h + 1))),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      store_half[h].offset <= result.offset;
-      store_half[h].length <= result.length;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1137,7 +1063,6 @@ module mkr_walker
       form_next[w]         = form[w];
       drained_next[w]      = drained[w];
       ended_next[w]        = ended[w];
-      place_next[w]        = place[w];
       mark_next[w]         = mark[w] & ~(acquire_go & (acquire_pick == walk_id));
 
       // lookup in flight; a step may start the next one as a result ends
@@ -1166,7 +1091,6 @@ module mkr_walker
         end
         first_sent_next[w] = 1'b0;
         depth_next[w]      = 3'd0;
-        place_next[w]      = PLACE_OWN;
       end
 
       // slot acquired
@@ -1198,13 +1122,10 @@ module mkr_walker
           end
         end else if (result_error && result_emit) begin
           state_next[w] = W_END;
-        end else if (result_descend && store_refused) begin
-          state_next[w] = W_LOOKUP;
         end else if (result_descend) begin
           if (push_go) begin
             depth_next[w] = depth[w] + 3'd1;
           end
-          place_next[w] = child_place;
           state_next[w] = (result.count == '0) ? W_CONTINUE : W_LIST;
         end else begin
           state_next[w] = result_miss ? W_FETCH_CONTEXT : W_LOOKUP;
@@ -1231,7 +1152,6 @@ module mkr_walker
       end
       if (pop_done && pop_wait_walk == walk_id) begin
         state_next[w] = (pop_record.level == 3'd1) ? W_PRESENT : W_CONTINUE;
-        place_next[w] = pop_record.place;
       end
       if (present_go && present_pick == walk_id) begin
         state_next[w] = W_PRESENT_WAIT;
@@ -1318,7 +1238,6 @@ module mkr_walker
         depth[w]       <= 3'd0;
         emit_status[w] <= ST_OK;
         form[w]        <= FORM_SUB;
-        place[w]       <= PLACE_OWN;
       end
       pending     <= '0;
       outstanding <= '0;
@@ -1334,7 +1253,6 @@ module mkr_walker
         depth[w]       <= depth_next[w];
         emit_status[w] <= emit_status_next[w];
         form[w]        <= form_next[w];
-        place[w]       <= place_next[w];
       end
       pending     <= pending_next;
       outstanding <= outstanding_next;
