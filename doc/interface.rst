@@ -629,9 +629,8 @@ same context address can be outstanding (section 11.1).
 ======================
 
 This section gives the outcome wherever requests can meet on one key, one list
-line, one memory, one AXI ID, one walk context or the range store of nested
-walks. Where it says that the order is free, the testbench must accept any
-order.
+line, one memory, one AXI ID or one walk context. Where it says that the order
+is free, the testbench must accept any order.
 
 11.1 Two misses on one key
 --------------------------
@@ -722,9 +721,8 @@ matches holds one lookup cycle, ahead of all others, for the lookup of its
 covered entry. When the read covers no entry, that cycle stays unused. The
 other cycles go first to context fills, each of which takes two cycles in a
 row, and then in turn to the ingress and the walker's retries (lookups after a
-context fill, lookups of a segment that found the walker's output register
-full, and lookups of an entry whose descent found the range store held,
-section 11.10). After a walk's context fill, fills wait until that walk's
+context fill, and lookups of a segment that found the walker's output register
+full). After a walk's context fill, fills wait until that walk's
 retry has been granted, and that retry goes first among the retries (section
 11.1). The timing of a fill on the port is given in the Block Specification
 (section 4.3). ``req_ready`` can therefore fall for single cycles while walks
@@ -743,28 +741,16 @@ segment has been sent. It is given to a new request only when its read, if any,
 has completed, or after a fabric reset under the rule of section 12.3. The
 AXI ID equals the context number, so no two reads share an ID.
 
-11.10 Nested walks and the range store
---------------------------------------
+11.10 Nested walks
+------------------
 
 A walk keeps the presented range of each list on its path until it leaves that
-list, for the fields of a fetch error (section 4.3). The range of a list at
-level 3 or 4 is kept in a range store that all walks share, when the walk has
-to return to a list at level 2 or 3 above it. A walk that does not hold the
-store takes it when it descends from a list at level 2 or 3 into a nested key
-and that list still has range left after the nested entry, so that the walk
-will return to it. Descents from level 1, and descents from the entry that
-ends a list's range, do not use the store.
-
-One walk holds the store at a time. It keeps it until it returns to the list
-from which it descended when it took the store, or until its request ends. A
-descent of another walk that needs the store meanwhile is refused, and the
-lookup of its entry is made again later. The first walk refused reserves the
-store, so that it takes the store next.
-
-Such descents of different walks are therefore served one walk at a time. A
-walk that waits for the store sends no segment, and its repeated lookups share
-the lookup port with the ingress (section 11.8). The segments of each request
-stay in offset order, and the order between requests is free as in section 8.
+list, for the fields of a fetch error (section 4.3). Each walk keeps these
+ranges in storage of its own, so walks that descend into nested keys at the
+same time do not wait for each other. A descent waits only for a free list
+read slot, and the lookups of nested walks share the lookup port with the
+ingress (section 11.8). The segments of each request stay in offset order,
+and the order between requests is free as in section 8.
 
 12 Resets
 =========

@@ -166,7 +166,7 @@ List-segment cache   ``mkr_list_cache``      64 direct-mapped lines of 1,024 bit
 Search               ``mkr_search``          Running prefix sum and covering-entry compare over
                                              ``ENTRIES_PER_STEP`` entries a step, range split
 Walker               ``mkr_walker``          16 walk contexts, five list read slots, walk stack
-                                             push and pop, range store
+                                             push and pop, presented ranges
 Fetch engine         ``mkr_fetch``           AXI4 read master, 16 IDs, both FIFOs, reset
                                              handshake
 Egress               ``mkr_egress``          Merges the fixed-latency path with walker segments and
@@ -223,9 +223,8 @@ owner of each lookup cycle two cycles ahead, in the following order:
 2. A context fill, which takes two consecutive cycles and is granted only
    where neither of them is held by a slot.
 3. The ingress and the walker's retries, in turn when both ask. A retry is the
-   lookup of a walk after its context fill, the lookup again of a segment
-   that found the walker's output register full, or the lookup again of an
-   entry whose descent was refused the range store (section 4.6).
+   lookup of a walk after its context fill, or the lookup again of a segment
+   that found the walker's output register full.
 
 No lookup starts during a tag sweep. The ingress's grant is the register that
 drives ``req_ready``, so a request is accepted only into a lookup cycle that it
@@ -348,11 +347,10 @@ Return        19 cycles, 23 to level 1    The child's read that finds its last c
 ============  ==========================  ===================================================
 
 A walk leaves its slot when it descends or returns and takes a free slot for
-the next list, so both figures grow by any wait for a free slot, and a descent
-also by any wait for the range store (below). The descent takes the result of
-the entry's lookup at edge 8 of the parent's read, writes the child's list
-position and pushes the parent's state into the walk stack at edge 9, and
-makes the child's first read at edge 13. When the covering entry
+the next list, so both figures grow by any wait for a free slot. The descent
+takes the result of the entry's lookup at edge 8 of the parent's read, writes
+the child's list position and pushes the parent's state into the walk stack at
+edge 9, and makes the child's first read at edge 13. When the covering entry
 is the last one that the parent's range needs, the parent is not pushed, and
 the walk does not return to it. The return waits for the result of the child's
 last entry lookup, pops the parent's state at edge 13, and reads the parent's
@@ -365,8 +363,7 @@ the fields of a list that ends early (Interface Datasheet, sections 4.3 and
 6.2).
 
 The parent's state is small: the list's key and level, line address, position
-in the line, entries left, remaining length, and in 2 of the record's spare
-bits the place of the list's presented range. The parent resumes at an entry
+in the line, entries left and remaining length. The parent resumes at an entry
 boundary, so no prefix sum is stored. Each walk has four stack words. Three
 hold the parents at levels 1 to 3, and the fourth keeps the range that the
 request presented at level 1.
@@ -374,33 +371,24 @@ request presented at level 1.
 A fetch error carries the range that the level of the failing list received
 (Interface Datasheet, section 4.3), so each list's presented range is kept
 until the walk leaves that list. A walk keeps the range of its current list
-in a register bank of its own. Level 1's range is also kept in the fourth
-stack word, and is read back into the bank on a return to level 1. The places
-of the deeper ranges are as follows:
+in a register bank of its own, and has two more range registers for pushed
+parents at levels 2 and 3. The table gives where the range of a pushed parent
+is kept and how it comes back.
 
-* When a parent at level 1 is pushed, the child's range takes the bank.
-* When a parent below level 1 is pushed, the parent's range stays where it is
-  and the child's range goes to the range store, a register pair shared by
-  all walks. Its first half takes the child of a parent whose range is in the
-  bank, and its second half the child of a parent whose range is in the first
-  half, so the two halves hold levels 3 and 4 of one path.
-* A parent that is not pushed is never returned to, so its child takes over
-  its place.
+============  =====================================  ==========================================
+Parent level  Kept while the walk is below it        On the return to the parent
+============  =====================================  ==========================================
+1             Fourth stack word, written at          Read from the stack after the parent's
+              admission                              record, 4 cycles (table above)
+2             The walk's level 2 range register,     Copied into the bank in the cycle after
+              copied from the bank at the push       the parent's record is read
+3             The walk's level 3 range register,     As for level 2
+              copied from the bank at the push
+============  =====================================  ==========================================
 
-A return restores the place that the stack record names. One walk holds the
-range store at a time. It takes the store at the
-descent that first needs it and gives it back when it returns to a list whose
-range is in its bank, or when its walk ends. A descent that needs the store
-while another walk holds it is refused. The walk saves the entry and makes
-its lookup again later, as after a full output register. The first walk
-refused reserves the store, so that it is served next, and the reservation is
-cleared when that walk takes the store or ends.
-
-Descents of different walks that need the store are therefore served one walk
-at a time. A walk that waits for it repeats its entry's lookup, in turn with
-the ingress on the lookup port (section 4.3), and the descent latency above
-grows by the wait. Walks that descend only from level 1, or from the last
-entry that a list's range needs, never use the store.
+The child's range takes the bank at every descent. A parent that is not pushed
+is never returned to, and its range is not kept. Because each walk has its own
+registers, no descent waits for another walk.
 
 4.7 Queues
 ----------
@@ -1250,7 +1238,7 @@ recorded with its reason in its commit. They are the check order, the hold of
 the lookup port after a walk's context fill (section 4.3), the marks of walks
 woken by a line fill (section 4.8), the carry of the lookup's offset sum
 (section 4.3), the end of a list of entry count 0 without a read (section
-4.6), the range store (section 4.6) and the FIFO enables of the fetch engine
+4.6), the presented ranges of pushed parents (section 4.6) and the FIFO enables of the fetch engine
 (section 4.9). Their synthesis figures are those of run 52 in sections 4.11 and 11.2.
 
 The area recovery of release 1.1 changed no RTL. Its reason was the targets
