@@ -644,12 +644,10 @@ module mkr_tb;
   // indirect requests on warm lists, offered back to back
   task automatic indirect_window(int count);
     int first_id;
-    int first_cycle;
-    int last_cycle;
     int segments;
     int lookups;
-    first_id    = reference.next_id;
-    first_cycle = -1;
+    int cycles;
+    first_id      = reference.next_id;
     stall_percent = 0;
     gap_percent   = 0;
     repeat (count) begin
@@ -658,9 +656,21 @@ module mkr_tb;
       send_range(r, domain_rights, domain);
     end
     wait_idle();
-    segments   = 0;
-    lookups    = 0;
-    last_cycle = 0;
+    requests_since(first_id, segments, lookups, cycles);
+    indirect_result = (segments * 1000) / cycles;
+    indirect_bound  = (segments * 1000) / lookups;
+    $display("[%s] indirect window: %0d segments, %0d lookups, %0d cycles", test_name, segments, lookups, cycles);
+  endtask
+
+  // Segments and lookups of the requests from `first_id` on, and the cycles
+  // from the first transfer to the last segment
+  function automatic void requests_since(int first_id, output int segments, output int lookups, output int cycles);
+    int first_cycle;
+    int last_cycle;
+    segments    = 0;
+    lookups     = 0;
+    first_cycle = -1;
+    last_cycle  = 0;
     foreach (scoreboard.requests[i]) begin
       mkr_expected item;
       item = scoreboard.requests[i];
@@ -670,11 +680,8 @@ module mkr_tb;
       segments += item.segments.size();
       lookups  += item.lookups;
     end
-    indirect_result = (segments * 1000) / (last_cycle - first_cycle + 1);
-    indirect_bound  = (segments * 1000) / lookups;
-    $display("[%s] indirect window: %0d segments, %0d lookups, %0d cycles", test_name, segments, lookups,
-             last_cycle - first_cycle + 1);
-  endtask
+    cycles = last_cycle - first_cycle + 1;
+  endfunction
 
   // Sixteen parents, each over a direct key and one indirect child. The
   // children are alone in sets 64 to 79 among the keys of the group, so once
@@ -776,6 +783,7 @@ module mkr_tb;
       "empty_list":   test_empty_list();
       "return_error": test_return_error();
       "return_overlap": test_return_overlap();
+      "nested_wait":  test_nested_wait();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -2427,6 +2435,179 @@ module mkr_tb;
                          fabric.reads_of(lines[i]) - reads[i]));
       check_watched_answers("overlapping returns");
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descents of two walks below pushed parents
+  // ---------------------------------------------------------------------------
+
+  // B's gap from Y's segment to C_B's first is one walk step (5 cycles) and a
+  // descent (13 cycles). While A searches C_A it holds one of the five read
+  // slots, so B's first read of C_B may wait up to one turn of the slots for
+  // a free one, the only growth of a descent that the specification allows.
+  // One cycle more covers A's segments at the walker's output register. A wait
+  // for A to leave its 40-entry list takes about 150 cycles.
+  localparam int NESTED_MARGIN = 6;
+
+  // Each request takes 8 lookups for 5 segments, so the lookup port bounds
+  // the sixteen walks at 625 segments per 1,000 cycles. If descents below
+  // pushed parents were served one walk at a time, each walk's descent, four
+  // child entries and return (about 50 cycles) would run alone, near 100.
+  localparam int NESTED_FLOOR = 400;
+
+  int nested_set;
+
+  // every key in the next context set, so that none evicts another
+  function automatic int next_nested_set();
+    nested_set = (nested_set + 1) % CONTEXT_SETS;
+    return nested_set;
+  endfunction
+
+  // Level 1 key G over the whole of P at level 2. P's list holds {D, lead}
+  // unless lead is 0, then {C, whole} and {E, trail}, where C at level 3 has
+  // `child_entries` direct entries of `child_bytes`. Lists take lines in
+  // order, so each lies on line indices of its own.
+  function automatic bit [31:0] nested_walk(int lead, int child_entries, int child_bytes, int trail,
+                                            output entry_t after);
+    entry_t    list [$];
+    bit [31:0] child;
+    bit [31:0] parent;
+    for (int i = 0; i < child_entries; i++)
+      list.push_back(population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), child_bytes));
+    child = population.add_indirect(domain, domain_rights, list, -1, next_nested_set());
+
+    list.delete();
+    if (lead != 0) list.push_back(population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), lead));
+    list.push_back(whole_entry(child));
+    after = population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), trail);
+    list.push_back(after);
+    parent = population.add_indirect(domain, domain_rights, list, -1, next_nested_set());
+
+    list.delete();
+    list.push_back(whole_entry(parent));
+    return population.add_indirect(domain, domain_rights, list, -1, next_nested_set());
+  endfunction
+
+  // whole-range request whose last segment is `after`
+  function automatic directed_t nested_case(bit [31:0] key, entry_t after, int segments, string name);
+    directed_t item;
+    item.name            = name;
+    item.range           = population.whole(key);
+    item.rights          = domain_rights;
+    item.position        = segments - 1;
+    item.expected        = '0;
+    item.expected.key    = after.key;
+    item.expected.offset = after.offset;
+    item.expected.length = after.length;
+    item.expected.last   = 1;
+    item.expected.status = STATUS_OK;
+    item.expected.pd     = domain;
+    return item;
+  endfunction
+
+  function automatic int watched_count(string name);
+    foreach (watched_cases[tag])
+      if (watched_cases[tag].name == name) return watched_seen.exists(tag) ? watched_seen[tag].size() : 0;
+    return 0;
+  endfunction
+
+  // cycle of segment `index` of the first request on `key` from `first_id` on
+  function automatic int segment_cycle(bit [31:0] key, int first_id, int index);
+    foreach (scoreboard.requests[i]) begin
+      mkr_expected item;
+      item = scoreboard.requests[i];
+      if (item.id < first_id || item.is_config || item.beat[63:32] != key) continue;
+      return (index < item.segment_cycles.size()) ? item.segment_cycles[index] : -1;
+    end
+    return -1;
+  endfunction
+
+  // Walk A descends from P_A {X0, 10} {C_A, 400} {X1, 10} into C_A, 40
+  // entries of 10 bytes, and walk B from P_B {Y, 10} {C_B, 20} {Z, 10} into
+  // C_B, two entries of 10 bytes. Both parents are pushed, so both children
+  // are at level 3 below a pushed parent. B is sent alone, then while A
+  // searches C_A, with every key and line cached and seg_ready high.
+  task automatic test_nested_wait();
+    bit [31:0] walk_a;
+    bit [31:0] walk_b;
+    bit [31:0] nests [$];
+    entry_t    after;
+    directed_t case_a;
+    directed_t case_b;
+    directed_t item;
+    int        first_id;
+    int        gap_alone;
+    int        gap_beside;
+    int        descent_start;
+    int        search_end;
+    int        segments;
+    int        lookups;
+    int        cycles;
+    int        result;
+    int        reads;
+    populate(0, 0, 0);
+    nested_set = random.range(0, CONTEXT_SETS - 1);
+    walk_a = nested_walk(10, 40, 10, 10, after);
+    case_a = nested_case(walk_a, after, 42, "walk A into 40 entries");
+    walk_b = nested_walk(10, 2, 10, 10, after);
+    case_b = nested_case(walk_b, after, 4, "walk B into 2 entries");
+    for (int i = 0; i < 16; i++) nests.push_back(nested_walk(0, 4, 100, 100, after));
+    start();
+    stall_percent = 0;
+    gap_percent   = 0;
+
+    // contexts and lines fetched
+    send_directed(case_a);
+    send_directed(case_b);
+    wait_idle();
+    check_watched_answers("nested walks fetched");
+
+    // B alone
+    first_id  = reference.next_id;
+    item      = case_b;
+    item.name = {case_b.name, ", alone"};
+    send_directed(item);
+    wait_idle();
+    gap_alone = segment_cycle(walk_b, first_id, 1) - segment_cycle(walk_b, first_id, 0);
+
+    // B sent once A has left its second segment of C_A
+    first_id  = reference.next_id;
+    item      = case_a;
+    item.name = {case_a.name, ", beside B"};
+    send_directed(item);
+    while (watched_count(item.name) < 3) @(posedge clk);
+    item      = case_b;
+    item.name = {case_b.name, ", while A searches"};
+    send_directed(item);
+    wait_idle();
+    check_watched_answers("nested walks cached");
+    gap_beside    = segment_cycle(walk_b, first_id, 1) - segment_cycle(walk_b, first_id, 0);
+    descent_start = segment_cycle(walk_b, first_id, 0);
+    search_end    = segment_cycle(walk_a, first_id, 40);
+    $display("[%s] walk B, Y to the first segment of C_B: %0d cycles alone, %0d while A searches C_A", test_name,
+             gap_alone, gap_beside);
+    if (descent_start >= search_end)
+      fail($sformatf("walk B left Y at cycle %0d, after A left C_A at cycle %0d", descent_start, search_end));
+    if (gap_beside > gap_alone + NESTED_MARGIN)
+      fail($sformatf("walk B's descent into C_B took %0d cycles from Y while A searched C_A, %0d alone", gap_beside,
+                     gap_alone));
+
+    // sixteen such walks, four requests always queued
+    foreach (nests[i]) send_whole(nests[i]);
+    wait_idle();
+    first_id = reference.next_id;
+    reads    = fabric.reads_accepted;
+    for (int k = 0; k < 160; k++) begin
+      while (beats.size() >= 4) @(posedge clk);
+      send_whole(nests[k % nests.size()]);
+    end
+    wait_idle();
+    requests_since(first_id, segments, lookups, cycles);
+    result = (segments * 1000) / cycles;
+    $display("[%s] nested walks: %0d segments, %0d lookups, %0d cycles, %0d reads, %0d segments per 1,000 cycles, bound %0d",
+             test_name, segments, lookups, cycles, fabric.reads_accepted - reads, result, (segments * 1000) / lookups);
+    if (result < NESTED_FLOOR)
+      fail($sformatf("nested walks left %0d segments per 1,000 cycles, below %0d", result, NESTED_FLOOR));
   endtask
 
   // ===========================================================================
