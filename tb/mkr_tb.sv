@@ -754,6 +754,11 @@ module mkr_tb;
         stall_percent = 0;
         gap_percent   = 0;
         stage         = "";
+
+        // The next power-on reset falls after an edge, not on it, where the
+        // edge's check of the gated outputs could see rst_n low first.
+        @(posedge clk);
+        #(reset_offset_ns);
       end
       test_name            = names[i];
       scoreboard.test_name = names[i];
