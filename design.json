@@ -67,7 +67,7 @@
    "+test=busy_walks",
    "+test=walk_step",
    "+test=coherence",
-   "+test=status,context_set,line_index,line_reset,offset_wrap,empty_list,return_error,return_overlap",
+   "+test=status,context_set,line_index,line_reset,offset_wrap,empty_list,return_error,return_overlap,nested_wait",
    "+test=fabric_error",
    "+test=core_reset",
    "+test=fabric_reset",

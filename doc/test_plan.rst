@@ -39,8 +39,8 @@ The following table lists the directed cases. The source names a finding of
 the MKR Key Resolver Design Review (R1 to R12 in section 1, S1 to S5 and the
 wait at the egress in section 2), a counterexample of the mkr Protocol Models
 (Models 5.1 to 5.6, section 5), a surviving mutant (section 5), or the section
-of the MKR Key Resolver Interface Datasheet whose rule the case holds the block
-to. A case whose first column names no run is not yet part of a bench run.
+of the MKR Key Resolver Interface Datasheet, or of the MKR Key Resolver Block
+Specification (Spec), whose rule the case holds the block to. A case whose first column names no run is not yet part of a bench run.
 
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
 | No.  | Case                             | Shows                        | Expected at the ports                  | Source         |
@@ -297,6 +297,23 @@ to. A case whose first column names no run is not yet part of a bench run.
 |      | clk_fab cycles 40 + 23 n cycles  |                              | memory, each round within 20,000       |                |
 |      | later, then 16 more requests     |                              | cycles                                 |                |
 +------+----------------------------------+------------------------------+----------------------------------------+----------------+
+| T36  | test=nested_wait, walk A         | A descent below a pushed     | B's gap from Y's segment to C_B's      | Spec 4.6       |
+|      | descends from P_A {X0, 10} {C_A, | parent does not wait while   | first within 6 cycles of its gap alone |                |
+|      | 400} {X1, 10} into C_A, 40       | another walk searches its    | (a walk step and a descent, 18         |                |
+|      | direct entries of 10 bytes, and  | nested list                  | cycles). The 16 walks leave at least   |                |
+|      | walk B from P_B {Y, 10} {C_B,    |                              | 400 segments per 1,000 cycles, against |                |
+|      | 20} {Z, 10} into C_B, two        |                              | the lookup bound of 625                |                |
+|      | entries of 10 bytes, with every  |                              |                                        |                |
+|      | key and line cached and          |                              |                                        |                |
+|      | seg_ready high. B is sent alone, |                              |                                        |                |
+|      | then once A has left its third   |                              |                                        |                |
+|      | segment. Then 160 whole-range    |                              |                                        |                |
+|      | requests over 16 keys whose      |                              |                                        |                |
+|      | level 2 lists hold {C_i, 400}    |                              |                                        |                |
+|      | {D_i, 100}, with four entries of |                              |                                        |                |
+|      | 100 bytes in C_i, four requests  |                              |                                        |                |
+|      | always queued                    |                              |                                        |                |
++------+----------------------------------+------------------------------+----------------------------------------+----------------+
 
 ``test=status`` and ``test=fabric_error`` cover every status code of the
 Interface Datasheet (section 4.2), the malformed packets and the fetch errors.
@@ -316,8 +333,8 @@ the key's own domain RIGHTS, and an invalid key of another domain
 KEY_INVALID. Each answer is checked for its status, key, offset, length,
 first and last flags and domain, and each case for its count of segments.
 
-Cases T29 to T35 run in the bench run of ``test=status``, after the status
-test itself, as ``test=status,context_set,line_index,line_reset,offset_wrap,empty_list,return_error,return_overlap``,
+Cases T29 to T36 run in the bench run of ``test=status``, after the status
+test itself, as ``test=status,context_set,line_index,line_reset,offset_wrap,empty_list,return_error,return_overlap,nested_wait``,
 because sign-off takes at most 12 runs of one bench. The testbench runs the
 tests of such a list one after the other. Each starts from a power-on reset of
 both domains, with its generators seeded as in a run of its own, and each also
