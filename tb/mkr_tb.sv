@@ -2449,9 +2449,8 @@ module mkr_tb;
   // B's gap from Y's segment to C_B's first is one walk step (5 cycles) and a
   // descent (13 cycles). While A searches C_A it holds one of the five read
   // slots, so B's first read of C_B may wait up to one turn of the slots for
-  // a free one, the only growth of a descent that the specification allows.
-  // One cycle more covers A's segments at the walker's output register. A wait
-  // for A to leave its 40-entry list takes about 150 cycles.
+  // a free one, and one cycle more covers A's segments at the walker's output
+  // register. Waiting for A to leave its 40-entry list takes about 150 cycles.
   localparam int NESTED_MARGIN = 6;
 
   // Each request takes 8 lookups for 5 segments, so the lookup port bounds
@@ -2468,6 +2467,10 @@ module mkr_tb;
     return nested_set;
   endfunction
 
+  function automatic bit [31:0] nested_direct();
+    return population.add_direct(domain, domain_rights, next_nested_set());
+  endfunction
+
   // Level 1 key G over the whole of P at level 2. P's list holds {D, lead}
   // unless lead is 0, then {C, whole} and {E, trail}, where C at level 3 has
   // `child_entries` direct entries of `child_bytes`. Lists take lines in
@@ -2478,13 +2481,13 @@ module mkr_tb;
     bit [31:0] child;
     bit [31:0] parent;
     for (int i = 0; i < child_entries; i++)
-      list.push_back(population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), child_bytes));
+      list.push_back(population.entry_for(nested_direct(), child_bytes));
     child = population.add_indirect(domain, domain_rights, list, -1, next_nested_set());
 
     list.delete();
-    if (lead != 0) list.push_back(population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), lead));
+    if (lead != 0) list.push_back(population.entry_for(nested_direct(), lead));
     list.push_back(whole_entry(child));
-    after = population.entry_for(population.add_direct(domain, domain_rights, next_nested_set()), trail);
+    after = population.entry_for(nested_direct(), trail);
     list.push_back(after);
     parent = population.add_indirect(domain, domain_rights, list, -1, next_nested_set());
 
@@ -2609,8 +2612,10 @@ module mkr_tb;
     wait_idle();
     requests_since(first_id, segments, lookups, cycles);
     result = (segments * 1000) / cycles;
-    $display("[%s] nested walks: %0d segments, %0d lookups, %0d cycles, %0d reads, %0d segments per 1,000 cycles, bound %0d",
-             test_name, segments, lookups, cycles, fabric.reads_accepted - reads, result, (segments * 1000) / lookups);
+    $display("[%s] nested walks: %0d segments, %0d lookups, %0d cycles, %0d reads", test_name, segments, lookups,
+             cycles, fabric.reads_accepted - reads);
+    $display("[%s] nested walks: %0d segments per 1,000 cycles, bound %0d", test_name, result,
+             (segments * 1000) / lookups);
     if (result < NESTED_FLOOR)
       fail($sformatf("nested walks left %0d segments per 1,000 cycles, below %0d", result, NESTED_FLOOR));
   endtask
