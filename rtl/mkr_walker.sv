@@ -830,7 +830,7 @@ module mkr_walker
     logic         request_clk;
     logic         presented_clk;
     presented_t   presented_store;
-    presented_t   parent_range [2];
+    presented_t [1:0] parent_range;
     list_state_t  list_value;
     list_owner_t  owner_value;
     sub_request_t sub_store;
