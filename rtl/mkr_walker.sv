@@ -783,29 +783,6 @@ module mkr_walker
     end
   end
 
-  // A pushed parent at level 2 or 3 keeps its presented range in a register
-  // of its own walk, one for each level. The range comes back a cycle after
-  // the parent's stack record, while the walk decides its next move, so the
-  // register file output meets only a register.
-  logic              restore_valid;
-  logic [WALK_W-1:0] restore_walk;
-  logic              restore_upper;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      restore_valid <= 1'b0;
-    end else begin
-      restore_valid <= pop_done & (pop_record.level != 3'd1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop_done) begin
-      restore_walk  <= pop_wait_walk;
-      restore_upper <= (pop_record.level == 3'd3);
-    end
-  end
-
   logic other_drained;
   logic other_ended;
   logic step_drained;
@@ -821,8 +798,7 @@ module mkr_walker
     logic         other_hit;
     logic         sub_hit;
     logic         present_hit;
-    logic         restore_hit;
-    logic [1:0]   park_hit;
+    logic [1:0]   deep_hit;
     logic         alloc_hit;
     logic         list_clk;
     logic         owner_clk;
@@ -830,7 +806,7 @@ module mkr_walker
     logic         request_clk;
     logic         presented_clk;
     presented_t   presented_store;
-    presented_t [1:0] parent_range;
+    presented_t [1:0] deep_range;
     list_state_t  list_value;
     list_owner_t  owner_value;
     sub_request_t sub_store;
@@ -839,10 +815,10 @@ module mkr_walker
     assign step_hit  = step_live & (step_walk == WALK_W'(w));
     assign other_hit = other_list_go & (other_walk == WALK_W'(w));
     assign sub_hit   = (sub_save | alloc_go) & (sub_walk == WALK_W'(w));
-    assign present_hit = (descend_go | present_done | alloc_go) & (presented_walk == WALK_W'(w));
-    assign restore_hit = restore_valid & (restore_walk == WALK_W'(w));
-    assign park_hit[0] = push_go & (result_walk == WALK_W'(w)) & (owner_value.level == 3'd2);
-    assign park_hit[1] = push_go & (result_walk == WALK_W'(w)) & (owner_value.level == 3'd3);
+    assign present_hit = ((descend_go & (result.level == 3'd2)) | present_done | alloc_go) &
+                         (presented_walk == WALK_W'(w));
+    assign deep_hit[0] = descend_go & (result_walk == WALK_W'(w)) & (result.level == 3'd3);
+    assign deep_hit[1] = descend_go & (result_walk == WALK_W'(w)) & (result.level == 3'd4);
     assign alloc_hit = alloc_go & (alloc_walk == WALK_W'(w));
 
     mkr_clock_gate u_list_gate (
@@ -858,18 +834,24 @@ module mkr_walker
     );
 
     mkr_clock_gate u_presented_gate (
-      .clk (clk), .enable (present_hit | restore_hit), .test_enable (scan_en), .gated_clk (presented_clk)
+      .clk (clk), .enable (present_hit), .test_enable (scan_en), .gated_clk (presented_clk)
     );
 
-    for (genvar k = 0; k < 2; k++) begin : g_parent
-      logic parent_clk;
+    // Lists at levels 3 and 4 keep their presented ranges in banks of their
+    // own, and levels 1 and 2 share the first bank, so the range of a pushed
+    // parent stays in place while the walk is below it. A descent to level 2
+    // overwrites level 1's range, which comes back from the fourth stack word
+    // on a return to level 1.
+    for (genvar k = 0; k < 2; k++) begin : g_deep
+      logic deep_clk;
 
-      mkr_clock_gate u_parent_gate (
-        .clk (clk), .enable (park_hit[k]), .test_enable (scan_en), .gated_clk (parent_clk)
+      mkr_clock_gate u_deep_gate (
+        .clk (clk), .enable (deep_hit[k]), .test_enable (scan_en), .gated_clk (deep_clk)
       );
 
-      always_ff @(posedge parent_clk) begin
-        parent_range[k] <= presented_store;
+      always_ff @(posedge deep_clk) begin
+        deep_range[k].offset <= result.offset;
+        deep_range[k].length <= result.length;
       end
     end
 
@@ -890,7 +872,7 @@ module mkr_walker
     end
 
     always_ff @(posedge presented_clk) begin
-      presented_store <= restore_hit ? parent_range[restore_upper] : presented_value;
+      presented_store <= presented_value;
     end
 
     always_ff @(posedge request_clk) begin
@@ -903,7 +885,13 @@ module mkr_walker
     assign owner[w]   = owner_value;
     assign sub[w]     = sub_store;
     assign request[w]   = request_value;
-    assign presented[w] = presented_store;
+    always_comb begin
+      case (owner_value.level)
+        3'd3:    presented[w] = deep_range[0];
+        3'd4:    presented[w] = deep_range[1];
+        default: presented[w] = presented_store;
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
