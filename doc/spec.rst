@@ -370,25 +370,25 @@ request presented at level 1.
 
 A fetch error carries the range that the level of the failing list received
 (Interface Datasheet, section 4.3), so each list's presented range is kept
-until the walk leaves that list. A walk keeps the range of its current list
-in a register bank of its own, and has two more range registers for pushed
-parents at levels 2 and 3. The table gives where the range of a pushed parent
-is kept and how it comes back.
+until the walk leaves that list. Each walk has three range banks of its own,
+and a descent writes the child's range into the bank of the child's level, as
+the following table gives. A deeper descent writes only a deeper bank, so the
+range of a pushed parent stays in place while the walk is below it.
 
-============  =====================================  ==========================================
-Parent level  Kept while the walk is below it        On the return to the parent
-============  =====================================  ==========================================
-1             Fourth stack word, written at          Read from the stack after the parent's
-              admission                              record, 4 cycles (table above)
-2             The walk's level 2 range register,     Copied into the bank in the cycle after
-              copied from the bank at the push       the parent's record is read
-3             The walk's level 3 range register,     As for level 2
-              copied from the bank at the push
-============  =====================================  ==========================================
+=====  ==========================  ==========================================
+Level  Range bank                  Written
+=====  ==========================  ==========================================
+1      First bank                  At admission, and on a return to level 1
+                                   from the fourth stack word
+2      First bank                  At the descent to level 2
+3      Second bank                 At the descent to level 3
+4      Third bank                  At the descent to level 4
+=====  ==========================  ==========================================
 
-The child's range takes the bank at every descent. A parent that is not pushed
-is never returned to, and its range is not kept. Because each walk has its own
-registers, no descent waits for another walk.
+A descent to level 2 overwrites level 1's range in the first bank. That is
+why level 1's range is also kept in the fourth stack word and is read back on
+a return to level 1. An error segment takes the bank of its list's level.
+Because the banks belong to the walk, no descent waits for another walk.
 
 4.7 Queues
 ----------
