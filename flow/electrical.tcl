@@ -321,6 +321,18 @@ for {set round 0} {$round < 2} {incr round} {
     incr nets_second [legalize_and_route $snapshot $report_dir]
 }
 
+# ------------------------------------------------------------------------------
+# Setup after the edits
+# ------------------------------------------------------------------------------
+
+# The clock edits move arrivals. On run 53 the worst setup slack fell from
+# +1.0 ps after the route stage to -11.7 ps at finish, on a path from
+# seg_ready, so setup is repaired once more on extracted wires, in the
+# function mode and with the clock nets left as they are.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+run_hook routed_setup
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 set changed_cells 0
 set added_cells 0
 foreach inst [changed_cells $before] {

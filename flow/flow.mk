@@ -79,7 +79,7 @@ $(eval $(call layout_stage,detail_place,scan_stitch,$(FUNC_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,cts,detail_place,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,global_route,cts,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC)))
 $(eval $(call layout_stage,route,global_route,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/routed_repair.tcl))
-$(eval $(call layout_stage,electrical,route,$(FUNC_SDC) $(SIGNOFF_SDC)))
+$(eval $(call layout_stage,electrical,route,$(FUNC_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/routed_setup.tcl))
 $(eval $(call layout_stage,finish,electrical,$(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC) $(LAYOUT_HOOKS)/wiring_check.tcl))
 
 # The finish stage writes the hand-off views beside its database

@@ -73,7 +73,10 @@ puts [format "place: %d egress cells of %.1f um2, band %.1f x %.1f um" $members 
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven \
+# The range banks of the walks raised the placed utilization from 53% to 57%,
+# and the global routes then left one or two gcell edges over capacity at the
+# macro corners, so placement also makes room for routes
+global_placement -timing_driven -routability_driven \
     -density      $place_density \
     -pad_left     $place_pad \
     -pad_right    $place_pad
