@@ -148,7 +148,7 @@ is not part of this delivery. It is built at commit 71c1ce7, and its check
 order is that of both delivered revisions.
 
 The revisions differ as follows. The figures are the flow's own, at its
-extraction, for run 52 and its ECO revision E10.
+extraction, for run 57 and its ECO revision E11.
 
 =======================================  ================  ================
 Item                                     Base              ECO revision
@@ -156,11 +156,11 @@ Item                                     Base              ECO revision
 Hold uncertainty                         5 ps              10 ps
 Maximum transition                       160 ps            120 ps
 Constraints                              ``constraints/``  ``eco/``
-Cells added, resized, moved              \-                100, 85, 8
+Cells added, resized, moved              \-                64, 62, 7
 Spare cells, of which used               2,124, none       2,124, none
-Hold buffer share of cell area           1.89%             1.89%
-Setup slack at SS                        +43.8 ps          +43.4 ps
-Hold slack at FF                         +3.0 ps at 5 ps   +7.2 ps at 10 ps
+Hold buffer share of cell area           1.71%             1.71%
+Setup slack at SS                        +2.0 ps           +0.4 ps
+Hold slack at FF                         +10.8 ps at 5 ps  +5.9 ps at 10 ps
 =======================================  ================  ================
 
 The ECO's changed cells are buffers, hold cells and resized or swapped cells,

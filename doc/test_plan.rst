@@ -610,6 +610,17 @@ of walks that end with FETCH_ERROR is neither printed nor checked.
 |        |                           | decided. No output changes.                                   |
 +--------+---------------------------+---------------------------------------------------------------+
 
+The draw on the RTL with a range bank for each level (commit 5c8f0b6 and
+later, case T36 in the bench) caught 28 of the 30 mutants over all modules (1
+proved equivalent, 1 set aside) and 16 of the 20 in control logic. Its
+survivors are 15 and 31 over all modules and 90, 92, 98 and 102 in control
+logic. Mutants 15, 31, 90 and 92 are those above. Mutant 102 is the change of
+mutant 104 above, the lost flag's term of the held-back fetch, and the
+argument for 104 applies to it. Mutant 98 inverts the walk-state term of the
+fill hold's start, so that the hold of the lookup port after a walk's own
+context fill does not start. Case T29 passes with it. Why was not analysed,
+and no test catches it yet.
+
 These are arguments from the RTL and the specifications, not proofs. Every run
 checks the first flag of the first segment after each reset, T27 drives the
 closest push and pop of each stack word on all 16 walk contexts, and T28 has

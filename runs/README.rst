@@ -77,6 +77,11 @@ Run  Name                 Commit    Stage reached   WNS      TNS      Hold    Ov
 50   store in generate    9606f5f   global route    -31.2    -173.6   +6.6    1         --     --        --
 51   store packed         6930ae4   GDS             +35.6    0.0      +7.4    0         --     --        --
 52   clock nets split     411fa17   sign-off        +43.8    0.0      +3.0    0         0      14,103    83,765
+53   parent registers     0de2c9f   GDS             +15.1    0.0      +10.6   0         0      --        --
+54   parents packed       8f12310   global route    -27.3    -56.3    +8.3    2         --     --        --
+55   range banks          5c8f0b6   global route    +21.3    0.0      +7.7    1         --     --        --
+56   routability          5c8f0b6+  GDS             -11.7    -16.1    +10.8   0         0      --        --
+57   setup after edits    01d9f9f   sign-off        +2.0     0.0      +10.8   0         0      15,570    91,057
 ===  ===================  ========  ==============  =======  =======  ======  ========  =====  ========  =======
 
 Run 00 was made on an earlier draft of the RTL that was not committed, and is
@@ -123,7 +128,12 @@ slack after repair on the global routes, and E9 failed the slew limit on one
 clock tree pin (``13_signoff.rst``). Run 52 is the layout of the recorded run
 of commit 411fa17, and E10 its ECO revision. It differs from run 51 only from
 the electrical stage on, which split that clock net, and gives the figures
-after finish (``13_signoff.rst``).
+after finish (``13_signoff.rst``). Runs 53 to 57 are layouts of the range
+banks of nested walks (``14_nested_walks.rst``). Runs 54 and 55 stopped at the
+route stage on edges over capacity and give their slack after repair on the
+global routes, and the others give the figures after finish. Run 56 ran on
+commit 5c8f0b6 with the placement edit of commit ca9b519. Run 57 is the layout
+of the recorded run of commit 01d9f9f, and E11 its ECO revision.
 
 Up to run 32 the overflow after repair was read from the congestion report of
 the last global route. When that route stores no markers, the router writes
@@ -152,18 +162,19 @@ Record                      Runs
 10_spares.rst               40 to 44 and E7, spare cells in the base
 11_metal.rst                M1, the metal-only change of the check order
 12_port_faults.rst          45 to 51, E8 and E9, six port faults mended and laid out
-13_signoff.rst              49, 51, 52 and E8 to E10, recorded sign-off runs of the present RTL
+13_signoff.rst              49, 51, 52 and E8 to E10, recorded sign-off runs of the six mends
+14_nested_walks.rst         53 to 57 and E11, range banks of nested walks, and their sign-off
 signoff.rst                 the whole sign-off runs of release 1.2's three revisions, and its
                             release run
 ==========================  ==============================================================
 
-The pictures of run 52, from the recorded run of commit 411fa17, are
+The pictures of run 57, from the recorded run of commit 01d9f9f, are
 ``placement.png`` (placed cells and macros), ``spares.png`` (the spare groups
 in red on the placement, macros in grey), ``layout.png`` (routed, supply nets
 and M5 to M9 left out) and ``congestion.png`` (the global route's use of the
 free tracks by gcell, in the worse direction, from blue at 50% to red at
-100%, with rings on any edge over capacity, of which run 52 has none);
-``layout_eco.png`` is the routed ECO revision E10. ``patch.png`` is release
+100%, with rings on any edge over capacity, of which run 57 has none);
+``layout_eco.png`` is the routed ECO revision E11. ``patch.png`` is release
 1.2's metal revision M1, its spare (red) and changed nets by layer, M1 blue,
 M2 green, M3 yellow and M4 pink. ``placement_run18.png`` and ``congestion_run18.png`` are
 run 18's placement, with the egress region that kept the south-east empty, and
