@@ -118,9 +118,9 @@ the supply on each rail at the SS corner (18.9 mV at 0.63 V), with each of its
 12 SRAMs taken as 1.5 mW. This is the block's own share. The drops of the
 levels add, so the NIC grid must keep its own drop to the block's M9 pins
 within the remainder of the chip's budget. On the mixed workload run the base
-revision takes 65.76 mW at SS, and its worst drop is 2.36% (14.9 mV) on VDD
-and 2.11% (13.3 mV) on VSS (run 52, recorded run of commit 411fa17), and the
-ECO revision takes 65.76 mW with the same drops. The spare cells draw
+revision takes 65.87 mW at SS, and its worst drop is 2.33% (14.7 mV) on VDD
+and 2.12% (13.4 mV) on VSS (run 57, recorded run of commit 01d9f9f), and the
+ECO revision takes 65.88 mW with the same drops. The spare cells draw
 leakage alone, since their inputs are tied. All are estimates, because the
 SRAM power is only what their Liberty views and the 1.5 mW allowance give.
 

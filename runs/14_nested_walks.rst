@@ -124,3 +124,34 @@ fail above it.
 The recorded run is ``make -j 3 signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=4`` on a clean checkout of commit 01d9f9f with an empty build
 folder (run record 13 gives what it runs).
+
+Both layouts equalled byte for byte those of the development folder (the
+final DEFs of both revisions). The run took 2 hours 4 minutes. The base ended
+with SIGNOFF PASS on 28 checks and the ECO revision on 29, and every own check
+passed, the targets check with its utilization row waived. The make target
+exited with 0. The constraint audit's four checks passed within the tripled
+time-outs, at 5,736 s into the base run and 5,537 s into the ECO run. The
+following lines are quoted from the two runs' output.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2611 s
+   PASS  clocks       16 of 16 items passed, 5736 s
+   SIGNOFF PASS mkr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mkr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==================================  ==============  ==============
+Figure (sign-off)                   Run 57          E11
+==================================  ==============  ==============
+Setup slack at SS                   +15.9 ps        +14.2 ps
+Hold slack at FF                    +9.0 ps         +4.1 ps
+Worst transition at SS              137.4 ps        111.8 ps
+Static IR drop, VDD and VSS         2.33%, 2.12%    2.33%, 2.12%
+Power at SS, mixed workload         65.87 mW        65.88 mW
+Mutants caught, all and control     28/30, 16/20    28/30, 16/20
+==================================  ==============  ==============
+
+The ECO's worst transition is a clock leaf buffer's input, 8.2 ps under its
+limit. Sign-off read the setup slack 14 ps better than the flow's own timing
+on both revisions. Mutants 92 and 98 survive with no test (Test Plan, section
+5).

@@ -4,30 +4,38 @@ mkr,bench_segments_per_kcycle,1000
 mkr,bench_walk_segments_bound_per_kcycle,793
 mkr,bench_walk_segments_per_kcycle,708
 mkr,bench_walk_step_cycles,5
-mkr,cell_area_um2,14103.2
+mkr,cell_area_um2,15570.3
 mkr,core_area_um2,44104.5
 mkr,die_area_um2,45314.6
-mkr,hold_slack_ns,0.001847
+mkr,excepted_endpoints,3832
+mkr,exceptions,14
+mkr,hold_slack_ns,0.009001
+mkr,max_delays_ns,11.111
 mkr,period_ns,1.111
-mkr,power_mw,65.7583
-mkr,setup_slack_ns,0.052102
-mkr,synth_cells,56386
-mkr,wire_length_um,944666
+mkr,power_mw,65.8702
+mkr,setup_slack_ns,0.015909
+mkr,synth_cells,61244
+mkr,timed_endpoints,103354
+mkr,wire_length_um,1.00524e+06
 mkr_eco,bench_direct_latency_cycles,7
 mkr_eco,bench_segments_per_kcycle,1000
 mkr_eco,bench_walk_segments_bound_per_kcycle,793
 mkr_eco,bench_walk_segments_per_kcycle,708
 mkr_eco,bench_walk_step_cycles,5
-mkr_eco,cell_area_um2,14110.3
-mkr_eco,cells_added_resized,185
+mkr_eco,cell_area_um2,15574.9
+mkr_eco,cells_added_resized,126
 mkr_eco,core_area_um2,44104.5
 mkr_eco,die_area_um2,45314.6
-mkr_eco,hold_slack_ns,0.006985
+mkr_eco,excepted_endpoints,3832
+mkr_eco,exceptions,14
+mkr_eco,hold_slack_ns,0.004065
+mkr_eco,max_delays_ns,11.111
 mkr_eco,period_ns,1.111
-mkr_eco,power_mw,65.7629
-mkr_eco,setup_slack_ns,0.051643
-mkr_eco,synth_cells,83647
-mkr_eco,wire_length_um,945939
+mkr_eco,power_mw,65.8765
+mkr_eco,setup_slack_ns,0.014174
+mkr_eco,synth_cells,90939
+mkr_eco,timed_endpoints,103354
+mkr_eco,wire_length_um,1.00574e+06
 mkr_metal,bench_direct_latency_cycles,7
 mkr_metal,bench_segments_per_kcycle,1000
 mkr_metal,bench_walk_segments_bound_per_kcycle,790
