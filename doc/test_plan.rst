@@ -571,7 +571,7 @@ argued below, and mutants 92 and 104 after them.
 |        |                           | it is used.                                                   |
 +--------+---------------------------+---------------------------------------------------------------+
 
-On the RTL with the range store in its present coding, the draw caught 28 of
+On the RTL with the shared range store (commit 411fa17), the draw caught 28 of
 the 30 mutants over all modules (1 proved equivalent, 1 set aside) and 17 of
 the 20 in control logic. Its survivors are 15 and 31 over all modules and 90,
 92 and 104 in control logic, and the first three are those above. Case T35
