@@ -43,11 +43,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICG
 
 set site_name         asap7sc7p5t
 set utilization       0.54
-# The walks' range banks for levels 3 and 4 (2,838 registers net), added after
-# RTL freeze, raise the routed utilization of the fixed outline to 58.3%
-# (run 57). The floorplan and targets checks mark a figure above the target's
-# margin as waived, not passed, up to this ceiling, and fail above it.
-set utilization_waived_pct 60.0
 set aspect            2.0
 set core_margin       1.35
 # Growth of the cell area from the scan netlist to the routed design (taps,

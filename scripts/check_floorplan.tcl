@@ -40,11 +40,8 @@ foreach inst [$block getInsts] {
 }
 set util [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 puts [format "check_floorplan: utilization %.1f%%" $util]
-if {$util > $utilization_waived_pct || $util < 100 * $utilization - 8.0} {
+if {$util > 100 * $utilization + 1.0 || $util < 100 * $utilization - 8.0} {
     fail [format "utilization %.1f%% is not near %.0f%%" $util [expr {100 * $utilization}]]
-} elseif {$util > 100 * $utilization + 1.0} {
-    puts [format "check_floorplan: WAIVED utilization %.1f%% over the %.0f%% target, up to %.1f%%" \
-        $util [expr {100 * $utilization}] $utilization_waived_pct]
 }
 
 # ------------------------------------------------------------------------------

@@ -25,11 +25,9 @@ set eco_cell_limit        1000
 set rows     {}
 set failures 0
 
-proc record {figure value limit pass {verdict ""}} {
+proc record {figure value limit pass} {
     global rows failures
-    if {$verdict eq ""} {
-        set verdict [expr {$pass ? "PASS" : "FAIL"}]
-    }
+    set verdict [expr {$pass ? "PASS" : "FAIL"}]
     lappend rows [list $figure $value $limit $verdict]
     if {!$pass} {
         incr failures
@@ -193,14 +191,9 @@ if {$cells == 0 || $core_area <= 0} {
     record cell_area_um2      [format %.1f $cell_area]  -  1
     record tap_area_um2       [format %.1f $tap_area]   -  1
     record macro_area_um2     [format %.1f $macro_area] -  1
-    if {$utilization_pct > $target + $utilization_tolerance && $utilization_pct <= $utilization_waived_pct} {
-        record utilization_pct [format %.2f $utilization_pct] \
-            [format "%.0f +- %.0f" $target $utilization_tolerance] 1 WAIVED
-    } else {
-        record utilization_pct [format %.2f $utilization_pct] \
-            [format "%.0f +- %.0f" $target $utilization_tolerance] \
-            [expr {abs($utilization_pct - $target) <= $utilization_tolerance}]
-    }
+    record utilization_pct    [format %.2f $utilization_pct] \
+        [format "%.0f +- %.0f" $target $utilization_tolerance] \
+        [expr {abs($utilization_pct - $target) <= $utilization_tolerance}]
 
     set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
     record standard_cells     $cells      -  1
