@@ -47,7 +47,8 @@ early: $(FLOW_OUT)/detail_place.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: function xprop xprop-bad fetch-reset fetch-reset-bad flow-ci floorplan-check-bad equivalence-ci early
+ci: function xprop xprop-bad fetch-reset fetch-reset-bad flow-ci floorplan-check-bad floorplan-check-pending-bad \
+    equivalence-ci early
 
 # ------------------------------------------------------------------------------
 # ECO revision: views and picture
@@ -112,7 +113,7 @@ own-checks: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/6_final.gds
 .PHONY: eco-targets eco-scan-shift
 eco-targets: $(ECO_OUT)/6_final.odb
 	@$(SUBMAKE) targets TARGETS_DATABASE=$(ECO_OUT)/6_final.odb TARGETS_REPORTS=$(FLOW_OUT)/reports \
-	    TARGETS_RESULT=$(ECO_OUT)/reports/targets.rpt
+	    TARGETS_RESULT=$(ECO_OUT)/reports/targets.rpt TARGETS_CHECK=eco-targets
 
 eco-scan-shift: $(ECO_OUT)/6_final.v
 	@$(SUBMAKE) scan-shift SCAN_NETLIST=$(ECO_OUT)/6_final.v SCAN_CHAINS=$(FLOW_OUT)/scan_chains.rpt \

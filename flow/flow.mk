@@ -228,19 +228,39 @@ constraint-check: $(FLOW_OUT)/detail_place.odb
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
+# PASS, or OPEN with each miss listed in signoff/pending (scripts/pending.tcl)
 floorplan-check: $(FLOW_OUT)/detail_place.odb
-	@$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check.log | grep -E "^check_floorplan:"; \
-	    grep -q "^check_floorplan: PASS" $(FLOW_LOGS)/floorplan_check.log
+	@$(LAYOUT_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan_check.log \
+	    | grep -E "^(check_floorplan|pending):"; \
+	    grep -qE "^check_floorplan: (PASS|OPEN)" $(FLOW_LOGS)/floorplan_check.log
 
 # The check on a layout with known faults; this target passes only if it fails
 floorplan-check-bad: $(FLOW_OUT)/detail_place.odb
 	@$(LAYOUT_ENV) CHECK_EDIT=tests/cases/floorplan_bad_edit.tcl $(LAYOUT_RUN) scripts/check_floorplan.tcl 2>&1 \
-	    | tee $(FLOW_LOGS)/floorplan_check_bad.log | grep -E "^check_floorplan:" | head -20
-	@if grep -q "^check_floorplan: PASS" $(FLOW_LOGS)/floorplan_check_bad.log; then \
+	    | tee $(FLOW_LOGS)/floorplan_check_bad.log | grep -E "^(check_floorplan|pending):" | head -20
+	@if grep -qE "^check_floorplan: (PASS|OPEN)" $(FLOW_LOGS)/floorplan_check_bad.log; then \
 	    echo "check: the floorplan check passed a faulty layout"; exit 1; \
 	else \
 	    echo "check: the floorplan check failed on the faulty layout, as it must"; \
 	fi
+
+# The check on the real layout against faulty pending lists, each of which
+# must fail it: a list without the utilization row, a list with a row under
+# which nothing fails, and a list with a line that is not a key and a reason
+PENDING_BAD_CASES := $(sort $(wildcard tests/cases/pending_bad_*))
+.PHONY: floorplan-check-pending-bad
+floorplan-check-pending-bad: $(FLOW_OUT)/detail_place.odb
+	@test -n "$(PENDING_BAD_CASES)" || { echo "check: no faulty pending lists in tests/cases"; exit 1; }
+	@for list in $(PENDING_BAD_CASES); do \
+	    log=$(FLOW_LOGS)/floorplan_check_$$(basename $$list).log; \
+	    $(LAYOUT_ENV) PENDING_FILE=$$list $(LAYOUT_RUN) scripts/check_floorplan.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E "^(check_floorplan|pending): FAIL" $$log | head -5; \
+	    if [ $$status -eq 0 ] || grep -qE "^check_floorplan: (PASS|OPEN)" $$log; then \
+	        echo "check: the floorplan check passed with $$list"; exit 1; \
+	    fi; \
+	    echo "check: the floorplan check failed with $$list, as it must"; \
+	done
 
 .PHONY: flow-clean
 flow-clean:

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 source $flow_dir/netlist.tcl
+source [file join [file dirname [file normalize [info script]]] pending.tcl]
+set pending [pending_rows floorplan-check]
+set listed  {}
 load_stage detail_place
 
 # An edit of the layout, applied first to show that a faulty one fails
@@ -41,7 +44,15 @@ foreach inst [$block getInsts] {
 set util [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
 puts [format "check_floorplan: utilization %.1f%%" $util]
 if {$util > 100 * $utilization + 1.0 || $util < 100 * $utilization - 8.0} {
-    fail [format "utilization %.1f%% is not near %.0f%%" $util [expr {100 * $utilization}]]
+    set text [format "utilization %.1f%% is not near %.0f%%" $util [expr {100 * $utilization}]]
+    set key [pending_row $pending floorplan-check utilization_pct]
+    if {$key ne ""} {
+        # A listed miss (scripts/pending.tcl)
+        puts "check_floorplan: MISS $text, listed under $key: [dict get $pending $key]"
+        lappend listed $key
+    } else {
+        fail $text
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -252,8 +263,15 @@ if {$loose} {
     fail "$loose scan flops are in no chain"
 }
 
+foreach key [pending_unused $pending] {
+    fail "nothing fails under the pending row $key of $pending_path; remove it"
+}
 if {$failures} {
     puts "check_floorplan: $failures failures"
     exit 1
 }
-puts "check_floorplan: PASS"
+if {[llength $listed]} {
+    puts "check_floorplan: OPEN, listed misses: [llength $listed]"
+} else {
+    puts "check_floorplan: PASS"
+}

@@ -3,11 +3,15 @@
 # ==============================================================================
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] pending.tcl]
 
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 set database_path [setting TARGETS_DATABASE $out_dir/6_final.odb]
+# The make target that runs the check, which names its rows in the pending list
+set targets_check [setting TARGETS_CHECK targets]
+set pending       [pending_rows $targets_check]
 set flow_report   [setting TARGETS_REPORTS  $out_dir/reports]
 set result        [setting TARGETS_RESULT   $out_dir/reports/targets.rpt]
 
@@ -25,13 +29,21 @@ set eco_cell_limit        1000
 set rows     {}
 set failures 0
 
+# A failed figure that a row of the pending list names is a listed miss: it
+# is printed as MISS and leaves the check OPEN, not failed (scripts/pending.tcl)
+set listed  {}
 proc record {figure value limit pass} {
-    global rows failures
-    set verdict [expr {$pass ? "PASS" : "FAIL"}]
-    lappend rows [list $figure $value $limit $verdict]
-    if {!$pass} {
+    global rows failures listed pending targets_check
+    if {$pass} {
+        set verdict PASS
+    } elseif {[set key [pending_row $pending $targets_check $figure]] ne ""} {
+        set verdict MISS
+        lappend listed "$figure under $key"
+    } else {
+        set verdict FAIL
         incr failures
     }
+    lappend rows [list $figure $value $limit $verdict]
     puts "check_targets: $verdict $figure $value"
 }
 
@@ -395,8 +407,19 @@ close $channel
 puts [exec cat $result]
 puts "check_targets: [expr {[clock seconds] - $start}] s"
 
+foreach key [pending_unused $pending] {
+    puts "check_targets: FAIL nothing fails under the pending row $key of $pending_path; remove it"
+    incr failures
+}
+foreach miss $listed {
+    puts "check_targets: listed miss $miss: [dict get $pending [lindex $miss end]]"
+}
 if {$failures} {
     puts "check_targets: $failures failures"
     exit 1
 }
-puts "check_targets: PASS"
+if {[llength $listed]} {
+    puts "check_targets: OPEN, listed misses: [llength $listed]"
+} else {
+    puts "check_targets: PASS"
+}

@@ -9,9 +9,12 @@ TARGETS_RESULT   ?= $(FLOW_OUT)/reports/targets.rpt
 TARGETS_BAD      ?= $(FLOW_OUT)/reports/targets_bad.rpt
 TARGETS_LOGS     := $(FLOW_OUT)/logs
 
-TARGETS_ENV := TARGETS_DATABASE=$(TARGETS_DATABASE) TARGETS_REPORTS=$(TARGETS_REPORTS)
+# The make target, which names the check's rows in signoff/pending
+TARGETS_CHECK    ?= targets
 
-.PHONY: targets targets-bad
+TARGETS_ENV := TARGETS_DATABASE=$(TARGETS_DATABASE) TARGETS_REPORTS=$(TARGETS_REPORTS) TARGETS_CHECK=$(TARGETS_CHECK)
+
+.PHONY: targets targets-bad targets-pending-bad
 
 targets: $(TARGETS_DATABASE)
 	@mkdir -p $(TARGETS_LOGS)
@@ -21,7 +24,7 @@ targets: $(TARGETS_DATABASE)
 	    > $(TARGETS_LOGS)/targets.log 2>&1; \
 	    status=$$?; \
 	    if [ -s $(TARGETS_RESULT) ]; then cat $(TARGETS_RESULT); else tail -20 $(TARGETS_LOGS)/targets.log; fi; \
-	    grep -E "^check_targets: (FAIL|[0-9]+ s)" $(TARGETS_LOGS)/targets.log; \
+	    grep -E "^check_targets: (FAIL|MISS|OPEN|PASS|listed|[0-9]+ s)|^pending:" $(TARGETS_LOGS)/targets.log; \
 	    [ $$status -eq 0 ]
 
 # The check on a database with a known fault; this target passes only if the
@@ -38,6 +41,22 @@ targets-bad: $(TARGETS_DATABASE)
 	        echo "check: the target check failed on the faulty database, as it must"; \
 	    else \
 	        echo "check: the target check did not fail on the SLVT share of the faulty database"; exit 1; \
+	    fi
+
+# The check on the real database with a pending list that lacks the
+# utilization row; this target passes only if that row fails
+targets-pending-bad: $(TARGETS_DATABASE)
+	@mkdir -p $(TARGETS_LOGS)
+	@echo "check: targets on $(TARGETS_DATABASE) with tests/cases/pending_bad_unlisted"
+	@rm -f $(TARGETS_BAD)
+	@$(TARGETS_ENV) TARGETS_RESULT=$(TARGETS_BAD) PENDING_FILE=tests/cases/pending_bad_unlisted \
+	    $(LAYOUT_RUN) scripts/check_targets.tcl > $(TARGETS_LOGS)/targets_pending_bad.log 2>&1; \
+	    status=$$?; \
+	    grep -E "^check_targets: (FAIL|MISS|OPEN|[0-9]+ failures)|^pending:" $(TARGETS_LOGS)/targets_pending_bad.log; \
+	    if [ $$status -ne 0 ] && grep -sqE "^utilization_pct .* FAIL$$" $(TARGETS_BAD); then \
+	        echo "check: the target check failed on the unlisted utilization, as it must"; \
+	    else \
+	        echo "check: the target check did not fail on the unlisted utilization"; exit 1; \
 	    fi
 
 # ------------------------------------------------------------------------------
