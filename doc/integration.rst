@@ -129,7 +129,10 @@ SRAM power is only what their Liberty views and the 1.5 mW allowance give.
 
 Two revisions are delivered, each with GDS, LEF, Liberty at SS, TT and FF,
 the final netlist, SPEF, the SDC of each mode and timing reports, in folders
-of their own (README, section 2).
+of their own (README, section 2). Neither is signed off: the standard cells,
+taps and macros fill 58.28% (base) and 58.29% (ECO) of the core, against the
+target of 54% +- 1 (Block Specification, section 11.1). The outline, the pins
+and the views are those given here.
 
 ====================  ==============================  ==================================
 Revision              Goes to                         Made from

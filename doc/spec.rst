@@ -1188,10 +1188,13 @@ before it.
 
 The metal revision is not part of this delivery, and is built at commit
 71c1ce7 (section 9.4). The base and ECO revisions were laid out again from
-the present RTL as run 57 and E11. The recorded run of commit 01d9f9f ended
-with SIGNOFF PASS for both, and every own check passed, the targets check
-with its utilization row waived (run record 14). Section 11.2 gives the
-figures of run 57 and E11.
+the present RTL as run 57 and E11, and neither is signed off: their
+utilization, 58.28% and 58.29%, misses the target of 54% +- 1 (section
+11.1). The miss stands in the pending list with its figure and cause, and the
+floorplan and targets checks print it as a miss and end OPEN. The recorded
+run of commit 8bac51d ended with SIGNOFF PASS for both, and every own check
+passed but the targets checks, which ended OPEN on that miss (run record 15).
+Section 11.2 gives the figures of run 57 and E11.
 
 11.1 RTL freeze
 ---------------
@@ -1244,9 +1247,10 @@ woken by a line fill (section 4.8), the carry of the lookup's offset sum
 the fetch engine (section 4.9). Their synthesis figures are those of run 57 in
 sections 4.11 and 11.2. The outline did not move. The range banks added 2,838
 registers and 1,073.6 um2 of synthesized cell area, and took the routed
-utilization to 58.28%, over the target of 54%. The flow's settings record this
-as a waiver, which the floorplan and targets checks report as waived up to
-60%.
+utilization from 54.96% (run 52, the RTL before them) to 58.28% (run 57), over
+the target of 54% +- 1. The routed standard cells grew by 1,467 um2, and the
+target's upper edge of 55% lies 1,447 um2 below run 57. The target is
+missed, and the base and ECO revisions are not signed off on utilization.
 
 The area recovery of release 1.1 changed no RTL. Its reason was the targets
 check's miss on the ECO revision of release 1.0 (55.0007% against 53 to 55%)

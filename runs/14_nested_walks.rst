@@ -114,9 +114,10 @@ and run 57 finished at +2.0 ps. Its ECO revision E11 added 64 cells, resized
 with the ECO's 10 ps uncertainty, by the flow's timing.
 
 The utilization of run 57 is over the target of 54% and over the 55% that the
-floorplan and targets checks allowed. The checks now report the figure as
-waived, not passed, up to 60%, with the reason in the flow's settings, and
-fail above it.
+floorplan and targets checks allowed. At commit 01d9f9f the checks reported
+the figure as waived, not passed, up to 60%, with the reason in the flow's
+settings. That waiver relaxed the target, and run record 15 gives how it was
+taken out and the miss listed.
 
 4. Sign-off
 ===========

@@ -164,6 +164,7 @@ Record                      Runs
 12_port_faults.rst          45 to 51, E8 and E9, six port faults mended and laid out
 13_signoff.rst              49, 51, 52 and E8 to E10, recorded sign-off runs of the six mends
 14_nested_walks.rst         53 to 57 and E11, range banks of nested walks, and their sign-off
+15_utilization.rst          57 and E11, the utilization listed as a miss, and their sign-off
 signoff.rst                 the whole sign-off runs of release 1.2's three revisions, and its
                             release run
 ==========================  ==============================================================
